@@ -381,13 +381,23 @@ Skew offsets
 ------------
 
 The bank of a vote is ``(difference bin [2:0] + offset[segment][gray bin]) mod
-8``. Two different bins of one beat in one bank cost throughput, so the offsets
-are set from the die pattern: for every pair of (segment, gray bin) cells that
-meet at a feature edge of the pattern, the two offsets should differ by 4 (mod
-8), and cells whose offsets already differ by 3 to 5 are left alone. Where a cell
-meets several others, the edges with the most pixels come first. The reset value
-(the gray bin mod 8) is right for a pattern whose edges join neighbouring gray
-bins of one segment.
+8``. Two different bins of one beat in one bank cost throughput, so software
+sets the offsets from the die pattern, as follows.
+
+1. For every pair of (segment, gray bin) cells, count the beats of the
+   noise-free pattern that hold pixels of both. A cell's weight is the sum of
+   the counts of its pairs.
+2. Take the cells in order of falling weight. Each takes the offset with the
+   least cost against the cells already placed, where a pair costs its beat
+   count times 35, 22, 8, 2 or 1 for a circular offset distance of 0, 1, 2, 3
+   or 4. A tie keeps the reset value, then the lowest offset.
+3. Sweep the cells again in the same order, moving a cell to its cheapest
+   offset while that lowers its cost, for at most eight sweeps.
+
+The weights are the chance, in percent, that two pixels with a few gray levels
+of noise fall in one bank at that offset distance with the reset edges. Cells
+that share no beat keep their reset value, the gray bin mod 8, which already
+separates neighbouring gray bins of one segment.
 
 Resets
 ------

@@ -174,3 +174,446 @@ side of ``dhc_reg_if``. ``enable`` is ``CTRL.enable``; every unit treats
    * - ``dhc_sync``, ``dhc_reset_sync``, ``dhc_clock_gate``
      - two-stage synchronizer, reset synchronizer with the ``test_mode``
        bypass, and the clock gate on ``sg13g2_slgcp_1``
+
+Pipeline
+--------
+
+Everything in the core runs on ``clk``. Input beats flow through one
+pipeline from ``pix`` to the histogram banks, with a branch to ``dfo``.
+Returning beats flow through a second, short pipeline from ``dfr`` to ``def``.
+The threshold pass and the threshold table join the two.
+
+Input to banks
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - stage
+     - what happens
+   * - input register and skid
+     - A beat is accepted at an edge where ``pix_valid`` and ``pix_ready`` are
+       high. ``pix_ready`` is a flop, so it falls one edge after a stall is
+       seen, and the beat accepted at that edge waits in the one-beat skid
+       register. The stage counts beats and tags the tile's last beat.
+   * - difference stage 1
+     - Saturated difference and gray bin of each lane.
+   * - difference stage 2
+     - Compare with the 31 edges (a thermometer code) and count the ones to get
+       the difference bin. The beat then goes both to the outgoing FIFO and
+       to the coalescer.
+   * - outgoing stream
+     - A small FIFO to ``dfo``. Its almost-full threshold leaves room for the
+       beats already in flight, and stalls the input.
+   * - coalescer
+     - Pixels of the beat with equal bin keys become one vote with a count
+       of 1 to 4, so a beat gives one to four votes.
+   * - bank scheduler
+     - Maps each vote to its bank through the skew table and issues one
+       vote a bank. A vote that meets another bin in its bank waits in that
+       bank's one-vote hold register and issues in the next cycle, ahead of
+       any later vote to the bank. The beat stalls only when a bank has more
+       distinct bins than it can issue and hold, and the stall reaches the
+       input stage in the same cycle.
+   * - vote transport
+     - One register per bank carries the vote from the center column to the
+       bank's channel. It drives the SRAM's port A address.
+   * - histogram bank
+     - Read, capture, increment and write, below.
+
+The bank's timing is fixed by the SRAM. Its clock-to-output at the slow corner
+is about 6.6 ns of the 8.333 ns period, so read data can only be captured at
+the next edge, and the increment gets a cycle of its own. For a vote read at
+edge 0:
+
+* At edge 0 port A reads the word, addressed by the transport register.
+* At edge 1 ``A_DOUT`` is captured in the channel, next to its pin.
+* Between edges 1 and 2 the forward mux picks the newest value of the word,
+  the count is added and saturated at 16,383, and the sum drives ``B_DIN``
+  directly.
+* At edge 2 port B writes the word, and the sum is kept in the increment
+  register. The value that the increment register held moves on to the write
+  register.
+
+A vote sees the SRAM's own data only if every earlier vote to its word wrote
+before the edge at which it reads. The distance ``k`` in cycles from the
+newest earlier vote to the same word decides the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - earlier vote writes at
+     - read data at edge 0
+     - source of the old count
+   * - 1
+     - edge 1
+     - stale
+     - increment register (the one-cycle loop)
+   * - 2
+     - edge 0
+     - undefined (read and write of one word at one edge)
+     - write register
+   * - 3 or more
+     - edge -1 or earlier
+     - correct
+     - the SRAM
+
+So there are exactly two forwarding sources, and the newer one wins. A
+register between the increment and ``B_DIN`` would move the write to edge 3,
+make ``k = 3`` a hazard too and need a third source. The loop (increment register, forward mux, adder, saturation, back
+to the increment register) and the stall from the scheduler back to the
+input stage must each close in one cycle. Neither can take another stage.
+
+Threshold pass and table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass starts once every bank has written past the votes that carry the
+last-of-tile tag. It reads the finished set on port A in cycles that carry
+no vote. A port A cycle with no vote at edge ``t`` also leaves port B free at
+edge ``t+2``, which is where the clear of the same word fits. No vote of the
+current tile touches the finished set, so the pass needs no forwarding. Each
+bank holds four words (``b[4:3]`` = 0 to 3) of every segment and gray bin,
+256 words a set at 16 gray bins, and the bank of each count is ``(b[2:0] + offset) mod 8``
+with the offset that the votes used. A small buffer collects the 32 counts of
+one segment and gray bin from the eight banks, which progress separately. The
+dark search then runs up from bin 0 and the bright search down from bin 31,
+each stopping at the zero bin, and the two thresholds go to the result
+buffer.
+
+The result buffer, the shadow copy and the active copy each hold
+4 x ``GRAY_BINS`` x 2 thresholds of 8 bits (1,024 flops at 16 gray bins). The
+result buffer moves to the shadow copy in one cycle once the pass has ended
+and the shadow copy is free. The active copy loads from the shadow copy at
+the edge on which the first beat of a returning tile enters the lookup, with
+the load enable taken from the stage before, so that beat is the first to use
+the new thresholds.
+
+Returning to defect
+~~~~~~~~~~~~~~~~~~~
+
+A returning beat is accepted into the returning register. The classifier
+then looks up the two thresholds of each lane by segment and gray bin (a
+64:1 mux for each threshold and lane at 16 gray bins), compares, forms class
+and excess, and registers the defect beat. The lookup is split over pipeline
+stages because one flop array fans out to four lanes. All of it must fit
+within the five edges that the interface document allows from the acceptance
+of the returning beat to the acceptance of its defect beat with ``def_ready``
+high.
+
+Throughput budget
+-----------------
+
+A tile is 4,096 beats and 16,384 pixels. At the required 3.5 pixels a cycle
+it may take 16,384 / 3.5 = 4,681 cycles, so at most 4,681 - 4,096 = 585
+cycles a tile may be lost. We split them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - share (cycles a tile)
+   * - threshold pass holding the scheduler
+     - 250
+   * - bank conflicts
+     - 300
+   * - margin
+     - 35
+
+The pass needs 256 reads in each bank within 1,500 cycles. A beat gives at
+most four votes for eight banks, so on average a bank is free in at least
+half of its cycles, about 750 in the pass window, and the pass holds the
+scheduler only when the votes pile onto one bank. Each cycle that it holds
+frees every bank, so the pass can never cost more than 256 cycles a tile.
+That exceeds the share by 6 cycles only when one bank takes a vote in nearly
+every cycle of the window, as in a flat region that coalesces to one vote a
+beat. Such a tile has no conflicts and still runs at
+16,384 / (4,096 + 256) = 3.76 pixels a cycle.
+
+A plain stall costs a cycle for every extra distinct bin in one bank. On 4 to
+8 pixel features a quick estimate gave 3.0 to 3.4 pixels a cycle, that is 723
+to 1,365 lost cycles a tile, far over the conflict share. The plan therefore
+built the plain stall only if it reached 3.5 pixels a cycle with margin, and
+the one-vote hold register otherwise. The reference model counted both
+schedulers on the workload and on the directed images (lines and spaces 2 to
+6 pixels wide, gray bins 8 apart, one gray in two segments) before any
+scheduler RTL, and its run record, "Bank scheduler throughput in the
+reference model", gives the counts. The plain stall came close to the
+conflict share on average and exceeded it in half the workload's tiles,
+while the hold register stayed far inside it, so the hold register is built.
+The model's counts are not measurements of the RTL. The workload's
+``pixels_per_kcycle`` figure on the RTL is what sign-off reads.
+
+The SRAM clear (256 cycles) runs once after each core reset and each rise of
+the enable, not once a tile. The first beat of tile ``n`` waits for the pass
+of tile ``n-2``, which ends within 1,500 cycles of that tile's last beat,
+while tile ``n-1`` takes at least 4,096 cycles, so this gate never stalls a
+run that keeps up.
+
+Timing budget
+-------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 0.25 ns setup
+uncertainty and 5% derates. SRAM figures come from the slow Liberty view of
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, whose datasheet gives a clock-to-output
+of 6.62 ns and whose tables give 6.45 to 6.71 ns for clock slews up to 65 ps
+and loads up to 64 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - path
+     - budget
+   * - SRAM read to capture
+     - 8.333 - 0.25 - 6.95 (6.62 ns + 5%) = 1.13 ns, less the capture flop's
+       setup (0.17 to 0.32 ns) and the clock derates, leaves about 0.7 ns.
+       The early SRAM clock adds about 1 ns, so about 1.7 ns remain for the
+       wire from ``A_DOUT`` to its capture flop. The capture flop sits at its
+       pin, and the SRAM clock pins must see a sharp edge, because the
+       clock-to-output reaches 6.86 ns at 600 ps of clock slew.
+   * - increment loop
+     - 14-bit add, saturation, two address compares and the forward mux,
+       within about 3 ns.
+   * - into the SRAM
+     - 8.333 - 1.0 (early SRAM clock) - 0.25 - 0.7 (flop clock-to-output)
+       - 0.97 (worst enable setup in the table) = 5.4 ns at least. Address
+       and data setup times are negative (-0.95 to -0.56 ns at usual slews),
+       so those pins keep more.
+   * - table lookup
+     - index flops through a 64:1 mux for each threshold and lane, then the
+       compare, split over two stages.
+   * - wide bus ports
+     - 8.333 - 3.3 - 0.25 = 4.78 ns from pin to flop or flop to pin, and
+       8.333 - 4.2 - 0.25 = 3.88 ns with the ECO's budgets.
+   * - register port
+     - 25 - 11 - 0.25 = 13.75 ns on ``reg_clk``.
+   * - clock-domain crossings
+     - at most 8.0 ns, datapath only, through a synchronizer or on data held
+       stable by the handshake.
+
+The crossing bound is below one ``clk`` period, because data held by the
+handshake is first sampled in the destination domain at least one period
+after the synchronized control can arrive. Port budgets count from the mean
+clock arrival at the port registers, so the tree's insertion delay does not
+come out of them. We fix long paths in the RTL until the placed slack at the
+slow corner, with scan flops, clock gates, derates and uncertainty, is within
+about 5% of the period (0.42 ns).
+
+Floorplan
+---------
+
+Core area
+~~~~~~~~~
+
+Utilization is measured on the routed design as standard cells (without
+fill) plus SRAMs, over the core area, and the target is 53%. The core is
+sized from these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - area
+   * - eight SRAMs of 685.49 x 219.77 um
+     - 8 x 150,650 um² = 1.205 mm²
+   * - synthesized cells
+     - about 0.70 mm²
+   * - scan flops (about 4,300 flops at 16.3 um² more each)
+     - about 0.07 mm²
+   * - clock tree and repairs (15 to 20% of the cells)
+     - 0.12 to 0.15 mm²
+
+With 15% growth, (1.205 + 0.77 x 1.15) / 0.53 = 3.95 mm², which at 1.8:1 is
+about 2,670 x 1,480 um. With 20% it is 4.02 mm² (about 2,690 x 1,495 um). The
+synthesis figure alone would give 52.6% on 3.62 mm², and the routed design
+would then sit near 58%, so the outline is taken from the first full pass's
+routed area and then stays fixed. These areas are estimates until that pass.
+
+Arrangement
+~~~~~~~~~~~
+
+Each SRAM has every signal pin on its south edge (Metal2) and obstructs
+Metal1 to Metal4. The data pins of one bit sit together, spread over the
+whole 685 um width, and the address and control pins sit in the middle, from
+307 to 378 um. The SRAMs stand in two stacks of four at the west and east
+ends of the north side. From the north a stack holds an SRAM in R0 (pins
+down), a channel of about 90 um (24 rows), an SRAM in MX (pins up), a small
+gap back to back, an SRAM in R0, a second channel and an SRAM in MX. Four
+SRAMs and two channels take 4 x 219.77 + 2 x 90 = 1,059 um, so a stack is
+about 1,070 um tall, and 410 um of each edge is left below it.
+
+Each channel holds the logic of the two banks whose pin edges face it,
+bit-sliced, so that ``A_DOUT[i]``, the increment and ``B_DIN[i]`` of one bit
+are local. The request registers sit near the address pins in the middle of
+the edge. The channels open toward the center column, which is
+2,670 - 2 x 685.49 = 1,299 um wide.
+The column holds the data path in flow order:
+
+* the input stage, difference unit and outgoing stream at the south-west,
+  over their pins
+* the coalescer and scheduler above them, between the channel mouths
+* the threshold pass at the north
+* the threshold table and classifier at the south-east, over the returning
+  and defect pins
+
+The register interface and register file sit in the south-west corner under
+the west stack, beside their pins. The band under the east stack is kept
+with room to spare for the ECO.
+
+.. code-block:: text
+
+     north
+     +----------------+-----------------------------+----------------+
+     | SRAM R0        |                             | SRAM R0        |
+     | == channel ==> |       threshold pass        | <== channel == |
+     | SRAM MX        |                             | SRAM MX        |
+     | SRAM R0        |   coalescer and scheduler   | SRAM R0        |
+     | == channel ==> |                             | <== channel == |
+     | SRAM MX        |                             | SRAM MX        |
+     +----------------+  input and      table and   +----------------+
+     | register port  |  difference     classifier  | kept for the   |
+     | and registers  |                             | ECO            |
+     +----------------+-----------------------------+----------------+
+      west edge pins     pix   dfo  clk  dfr   def      no pins
+                                 south edge
+
+Pins
+~~~~
+
+The wide buses take the middle of the south edge under the center column,
+west to east: ``pix``, ``dfo``, ``clk`` and ``rst_n``, ``dfr``, ``def``, each
+in bit order from bit 0 in the west, with each bus's valid and ready at its
+west end. That is 226 pins, with a gap of one slot between groups, over the
+1,291 um between the stacks' 4 um halos, a pitch of about 5.3 um on
+Metal2. The east end of the south edge, about a quarter of its length
+(670 um, under the east stack), carries no pin in the base, because the ECO
+moves ``dfr`` there. The register port and test pins (95) stand on the west
+edge below the west stack on Metal3, about 4.3 um apart over 410 um.
+
+Power grid
+----------
+
+The standard cells take their supply from Metal1 follow-pin rails (0.44 um
+wide, one every 3.78 um row). Via stacks carry each rail up to vertical
+TopMetal1 straps, and the TopMetal1 straps are the block's ``VDD`` and
+``VSS`` pins. The SRAMs bring their supply up as vertical Metal4 bands
+(``VDD!`` and ``VSS!`` 40 each, ``VDDARRAY!`` 32, all 4.42 um wide).
+Horizontal Metal5 straps form a macro grid over the stacks only, cross every
+band and join the TopMetal1 straps above. ``VDDARRAY!`` joins ``VDD``. Its
+bands start 53.4 um from the pin edge, so the straps that reach them must lie
+over the array part of the macro.
+
+Metal5 is not used over the cells. Like Metal1 it runs horizontally, so a
+strap of one net lies along a rail of the other net, covers that rail's via
+stacks and cuts its rows off the grid. Over the SRAMs, Metal1 to Metal4 are
+obstructed anyway, and the horizontal Metal5 is exactly what the vertical
+bands need. Over the cells, Metal5 stays free for signals. TopMetal2 is left
+to the chip.
+
+The static drop may be 3% of the supply on each rail, 36 mV at the typical
+corner's 1.20 V, at the workload's power. The chip feeds the TopMetal1
+straps through its own TopMetal2 straps, and the two drops add, so we design
+the block for about half the limit at its pins (18 mV) and leave the rest to
+the chip. The sign-off's IR check feeds the grid only at the points where
+the chip's straps cross the block's straps, not along their whole length.
+
+For scale, the SRAMs' typical figure of 47.6 uW/MHz gives 5.7 mW for one
+access a cycle, and at most four votes a cycle (eight accesses) give 46 mW.
+With an estimated 30 to 50 mW in the cells the block draws about 100 mW,
+about 80 mA, or 20 nA/um² over the core. A TopMetal1 strap (21 mohm/sq) of
+width ``w`` every ``p`` um for its net, fed only at its two ends 1,480 um
+apart, drops 20 nA/um² x ``p`` x (0.021 / ``w``) x 1,480² / 8 at mid-height.
+With 6 um straps of each net every 100 um that is about 1.9 mV. The straps are
+therefore sized for via stacks and routing, and the drop budget is spent
+mainly in the via stacks and in the SRAM grid. These are estimates from the
+typical view and the abstract. The IR check uses the measured workload power.
+
+Clock tree
+----------
+
+``clk`` enters at its pin in the middle of the south edge. The tree keeps a
+fanout of at most 8 on IHP, on clock nets too. The sinks are about 4,300
+flops (an estimate from the scan area), their clock gates and the 16 SRAM
+clock pins. Each channel holds four SRAM clock pins (``A_CLK`` and ``B_CLK``
+of two SRAMs, 29 um apart), so one buffer per channel serves them, and the
+four channel buffers hang on a branch of their own.
+
+That branch arrives about 1 ns before the registers at the slow corner, and
+about 0.45 ns before them at the fast corner, where the same cells are about
+twice as fast. From the SRAM's Liberty views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - clock to ``A_DOUT``, ``B_DOUT``
+     - 6.45 to 6.71 ns
+     - 2.35 to 2.46 ns
+   * - hold on the addresses
+     - 0.67 to 0.94 ns
+     - 0.28 to 0.43 ns
+   * - hold on the data
+     - 0.92 to 1.07 ns
+     - 0.35 to 0.42 ns
+   * - hold on the enables
+     - 0.35 to 0.51 ns
+     - 0.16 to 0.28 ns
+   * - setup on the addresses and data
+     - -0.95 to -0.56 ns
+     - -0.32 to -0.18 ns
+
+The constraints are for clock slews of 30 to 110 ps and data slews of up to
+60 ps at the slow corner and 34 ps at the fast one. A flop's clock-to-output
+is about 0.27 ns at the slow corner and 0.12 ns at the fast one
+(``sg13g2_sdfrbp_1``, ``Q`` at light load), so a launch at the register edge
+reaches the SRAM long before its hold ends. To meet hold the SRAM clock must
+arrive early by at least 1.07 + 0.05 - 0.27 = 0.85 ns at the slow corner and
+0.43 + 0.05 - 0.12 = 0.36 ns at the fast one, so the planned 1 ns and 0.45 ns
+cover the nominal hold with 0.1 to 0.15 ns to spare. The early clock also
+buys about 1 ns on the 6.6 ns read path. With only 0.5 ns the SRAM inputs
+would be left with -0.2 to -0.45 ns of hold slack once derates are counted.
+
+What hold remains after derates is repaired with delay cells in the
+channels, with both corners loaded, within a budget of 500 cells. About 300
+SRAM inputs are live (two 9-bit addresses, six enables and 14 count bits a
+bank, with the upper data bits constant), so the budget allows more than one
+cell a pin. A ``sg13g2_dlygate4sd3_1`` adds 0.54 to 1.0 ns at the slow corner
+and 0.24 to 0.45 ns at the fast one, which the 5 ns of setup margin easily
+absorbs.
+
+The stacks are the sinks farthest from the pin, 1.7 to 2.2 mm of wire away,
+so the SRAM branch is taken off near the root and the register tree is built
+about 1 ns longer than it. The registers on port paths are balanced within
+sign-off's port skew, and no SRAM is on a port path. ``reg_clk`` has a small
+tree of two or three levels of its own in the south-west corner, beside its
+pin.
+
+Test
+----
+
+The block has full scan in eight chains. Chains 0 to 6 hold the ``clk``
+flops, balanced by length (about 600 flops each by the area estimate).
+Chain 7 holds the ``reg_clk`` flops, so no chain crosses a clock and no
+lockup latch is needed. Shift runs at 25 MHz in the ``shift`` mode.
+
+Flops are swapped to ``sg13g2_sdfrbp_1`` after the floorplan and stitched by
+location after global placement. No chain ends on the first stage of a
+synchronizer, so that stage never drives the long net to a ``scan_out`` pin,
+which would slow its settling. Clock gates are
+instances of ``dhc_clock_gate`` around ``sg13g2_slgcp_1``, with the test
+enable on ``scan_en``, so every gated clock runs during shift. They gate the
+result-buffer rows, the shadow and active copies, the pass's buffers, the
+configuration registers and the pipeline stages that a stall holds.
+
+While ``test_mode`` is 1 the reset synchronizers pass the raw pins, so shift
+never pulses a reset. The SRAMs leave scan shift with arbitrary contents, and
+the scanned-in state of the register interface may look like a request.
+Leaving test mode therefore needs both resets, asserted together, with
+``rst_n`` released no earlier than ``reg_rst_n``. The core reset then starts
+the SRAM clear.
+
+.. include:: workload.rst

@@ -1,0 +1,231 @@
+Seamark-DHC design review
+=========================
+
+Before any design work the plan was reviewed against the requirements by
+reviewers who had no part in it. Each finding below comes with a case that
+fails under the original plan, and the plan was changed as the fix says. The
+specification and the interface document hold the rules that resulted.
+
+The reference model's own checks (its worked example, threshold cases,
+``late_tail`` and table swap) pass, and its throughput study is recorded in
+the run record "Bank scheduler throughput in the reference model". Nothing
+else in the last column has run yet. Testbench runs and project scripts
+marked open are not written, and the sign-off checks wait for a routed
+database.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Only the threshold pass cleared a set. After power-up, scan shift or
+       a core reset in mid-tile, tiles 0 and 1 counted on top of arbitrary
+       words, and an all-ones start saturated every count, so returning
+       tiles 0 and 1 showed no defects.
+     - high
+     - Every bank writes zero to all 512 words through both ports (256
+       cycles) after each core reset and each rise of the enable, with
+       ``pix_ready`` low until the clear ends. Leaving test mode needs a core
+       reset.
+     - ``reset_core`` run, with a reset in mid-tile and one during a pass,
+       each checked over the next two tiles, and ``pix_valid`` high from the
+       first cycle after reset (open). Sign-off gate-level runs from random
+       and all-ones starts.
+   * - DR-2
+     - At 3.5 pixels a cycle a tile may lose 585 cycles. A pass that read all
+       eight banks in step found no free cycle and stalled 256 cycles, and
+       the skew of gray bits 2 to 0 let lines at gray bin 3 on spaces at gray
+       bin 11 conflict in 7 of 8 edge beats (about 2.4 pixels a cycle).
+     - high
+     - A budget of 585 lost cycles a tile, at most 250 for the pass and 300
+       for conflicts. Each bank serves the pass in its own free cycles. The
+       skew is a programmable 3-bit offset per segment and gray bin, locked
+       while enabled.
+     - Throughput model's run record, with conflict and pass-stall counts on
+       the workload and the directed images. ``workload`` run's
+       ``pixels_per_kcycle`` goal and ``conflicts`` run with the programmed
+       skew (both open).
+   * - DR-3
+     - The pass waited for the shadow table, which the returning stream
+       freed. With ``def_ready`` low for 2,000 cycles across a returning tile
+       boundary the pass took about 2,800 cycles, at 3,300 cycles a set was
+       left uncleared, and a hub that returns tile k on tile k+2's first beat
+       deadlocked.
+     - high
+     - The pass writes its own result buffer, which moves to the shadow copy
+       when that is free. The pass holds votes only for port cycles, and a
+       tile's first beat waits only for the pass that cleared its set.
+     - ``hub_latency`` run with a latency of 1,000 cycles and with a hub
+       that returns a tile on the first beat two tiles later, and
+       ``late_return`` run with ``def_ready`` low for 2,000 and 5,000 cycles
+       across a boundary, each checking the 1,500-cycle pass and every tile
+       against the model (open).
+   * - DR-4
+     - A register interface reset that cleared the held address and data
+       while the core still saw the request made the core write 0 to
+       address 0x00. A write cut short on a busy unit later gave a stale
+       acknowledge to the next request, whose read was lost.
+     - high
+     - ``reg_rst_n`` clears only the request and acknowledge state. The core
+       abandons an access whose request falls before it completes, and the
+       register side takes no new request until the synchronized acknowledge
+       reads 0. Writes never wait on a busy unit.
+     - ``reg_reset`` run sweeping the reset across a write handshake, then a
+       write in the first ``reg_clk`` cycle after reset and a read-back of
+       the whole map (open).
+   * - DR-5
+     - Four bins of one bank in each of the last five beats put the last vote
+       about 20 cycles after the last acceptance, and an output stall made
+       the delay unbounded. A pass started on a fixed count cleared those
+       words first and lost the votes.
+     - medium
+     - The tile's last beat is tagged, and the pass starts once every bank
+       has written past the tagged votes.
+     - ``tile_drain`` run with same-bank bins at the tile end and
+       ``dfo_ready`` toggling, with an assertion that the pass never reads a
+       set with a vote in flight and an SRAM wrapper assertion against using
+       a read of a word written at the same edge (open).
+   * - DR-6
+     - Three pixels at -2, 0 and +3 with an allowance of 2 gave a dark
+       threshold of +3 and a bright one of -1, so a zero difference was both.
+       A cell under the allowance had no threshold, and the bright search
+       left 47 pixels against an allowance of 10.
+     - medium
+     - Dark is the lower edge of the first crossing bin from bin 0, bright
+       is the upper edge of the first crossing bin from bin 31, and both
+       searches stop at the zero bin. A side with no crossing falls back to
+       the zero bin (see the second table). The pass keeps a cell's 32
+       counts until both searches end.
+     - Model cases with the three-pixel cell, a two-pixel cell, a saturated
+       cell, allowances of 0 and 65,535, and crossings at bins 0 and 31 and
+       exactly at the allowance. ``thresholds`` run on the RTL (open).
+   * - DR-7
+     - The active copy loaded while the first beat of returning tile k was
+       already in the lookup stage, so that beat used tile k-1's thresholds.
+     - medium
+     - The active copy loads at the edge on which that beat enters the
+       lookup, enabled from the stage before.
+     - Model case with two tiles of very different thresholds and a probe
+       pixel at the tile boundary. ``table_swap`` run on the RTL (open).
+   * - DR-8
+     - With the SRAM clock 0.5 ns early and a 0.31 ns flop clock-to-output,
+       the SRAM's hold of 0.89 to 1.09 ns left -0.2 to -0.45 ns of slack at
+       the slow corner and down to -0.1 ns at the fast corner.
+     - medium
+     - The SRAM branch arrives about 1 ns early at the slow corner, and delay
+       cells in the channels repair the rest at both corners, within 500
+       cells.
+     - Sign-off hold slack in ``func`` at the slow and fast corners, and a
+       post-tree minimum-delay report to the SRAM pins at both corners
+       (open).
+   * - DR-9
+     - (0.70 + 1.205) / 3.62 mm² is 52.6% at synthesis, but scan flops and
+       the tree and repairs put the routed design near 58%.
+     - medium
+     - Utilization is measured on the routed design. The core is about
+       3.95 mm² (2,670 x 1,480 um), fixed from the first full pass's routed
+       area.
+     - Floorplan check script on the routed design, and the die-area goal
+       once the outline is fixed (both open).
+   * - DR-10
+     - Metal5 and Metal1 both run horizontally, so a 2.2 um Metal5 strap
+       over the cells covered a rail of the other net, its stacks to
+       TopMetal1 were dropped and two rows lost their supply.
+     - medium
+     - Metal5 forms a macro grid over the SRAM stacks only. Rows are fed by
+       stacks from Metal1 to TopMetal1.
+     - The grid script's log with no dropped via and ``check_power_grid`` on
+       both nets (open), and sign-off grid and IR checks.
+   * - DR-11
+     - A beat across an edge between gray bins 12 and 3 put difference bins
+       16 and 17 both in bank 4. With 4 to 6 pixel features about 23% of
+       beats stall (about 3.25 pixels a cycle, where 14.3% is the most the
+       budget allows), and a
+       random model gave 2.99 to 3.37 pixels a cycle.
+     - high
+     - The model counted a scheduler with a one-vote hold register per bank
+       as well. The plain stall exceeded the conflict share in half the
+       workload's tiles, so the hold register is built.
+     - Throughput model's run record for both schedulers, made before the
+       scheduler RTL. ``workload`` run's ``pixels_per_kcycle`` goal and the
+       edge beat in the ``conflicts`` run (both open).
+   * - DR-12
+     - The chip's TopMetal2 feed and the block's grid drop in series. A
+       block grid at 2.8%, checked with a feed along each strap's whole
+       length, passed alone and put the cells at 3.3% in the chip.
+     - medium
+     - The grid is designed for about half the 3% limit at the block's pins,
+       fed where the chip's straps cross. The integration notes give the
+       chip its share, and the locked limit stays at 3%.
+     - Sign-off IR check with those feed points, and the figure in the
+       README (open).
+
+Further cases
+-------------
+
+A later reading of the plan found six more cases. Each was fixed in the
+specification or the interface document before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - A dark or bright tail wholly within the allowance gave -128 or +127
+       when the search reached the zero bin without crossing, so a cell
+       whose pixels sat almost all on one side left its few defects on the
+       other side unflagged.
+     - medium
+     - The threshold rule falls back to the edge of the zero bin on a side
+       that never crosses.
+     - Model case ``late_tail``. ``thresholds`` run on the RTL (open).
+   * - F-2
+     - A returning stream running late left tile k-1's thresholds in the
+       result buffer while pass k finished and overwrote them.
+     - high
+     - A tile's last beat is accepted only once the previous tile's results
+       have moved to the shadow table.
+     - ``late_return`` run (open).
+   * - F-3
+     - Clearing and setting the enable could leave the returning stream
+       waiting for thresholds that the restart had thrown away, so it hung.
+     - high
+     - Enable low discards the stream, pass, result-buffer and shadow state,
+       and the hub drops the tiles it holds.
+     - ``enable_restart`` run (open).
+   * - F-4
+     - Difference-bin edges changed between binning and the pass gave
+       thresholds from edges that the votes never used.
+     - medium
+     - Edges, allowances and skew offsets are locked while the enable is 1.
+     - ``enable_restart`` run (open).
+   * - F-5
+     - A core reset while a read acknowledge was crossing could clear the
+       read data before the register side sampled it.
+     - medium
+     - Read data is held in core flops without reset, and such an
+       acknowledge completes with that data.
+     - ``reg_reset`` run (open).
+   * - F-6
+     - After scan, a core reset alone could let a scanned-in request in the
+       register interface perform a write to a random address.
+     - medium
+     - Both resets are asserted on leaving test mode, with ``rst_n``
+       released no earlier than ``reg_rst_n``, as the interface document
+       requires. The RTL cannot tell scanned-in state from a real request.
+     - The rule in the interface document, and the sign-off gate-level runs
+       from random starts. No directed RTL test can create scanned-in
+       state, so none covers it.
