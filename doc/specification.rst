@@ -97,7 +97,7 @@ Throughput
 The pixels of a beat that share a bin key are merged into one vote with a count
 of 1 to 4. Each vote goes to bank ``(b[2:0] + offset[s][g]) mod 8`` at word
 ``{set, s, g, b[4:3]}``. A beat moves on in one cycle when no bank receives
-more votes than it can issue and hold (see the bank scheduler below) and the
+more votes than it can issue and hold (see the bank scheduler under "Pipeline") and the
 threshold pass is not holding the scheduler.
 
 Clocks, modes and resets
