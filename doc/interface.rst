@@ -241,9 +241,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block drops ``reg_ack``. The next request may be raised once
    ``reg_ack`` is low.
 
-An access takes about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
-and 3 from the fall of ``reg_req`` to the fall of ``reg_ack``, depending on the
-phase of the two clocks. No access waits on a busy unit: a write to a locked
+An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
+(up to 7 for the first access after a core reset) and 1 from the fall of
+``reg_req`` to the fall of ``reg_ack``, depending on the phase of the two
+clocks. The next request is taken once the core has dropped its own
+acknowledge, about 3 ``reg_clk`` cycles after ``reg_req`` falls. No access waits on a busy unit: a write to a locked
 register is acknowledged at once and has no effect other than setting
 ``FLAGS.locked_write``. Reads have no side effects.
 
