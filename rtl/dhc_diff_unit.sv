@@ -1,8 +1,8 @@
 // Difference unit: four lanes in two stages.
-// The first stage saturates test minus reference to -127..127 and takes the
-// gray bin from the reference; the second compares the difference with the 31
-// edges and counts the edges at or below it, which gives the difference bin for
-// any edge table. Both stages hold together when the last one cannot hand its
+// The first stage saturates test minus reference to -127..127, takes the
+// gray bin from the reference and compares the difference with the 31 edges;
+// the second counts the edges at or below it, which gives the difference bin
+// for any edge table. Both stages hold together when the last one cannot hand its
 // beat to the outgoing FIFO and the histogram at the same edge.
 module dhc_diff_unit #(
   parameter int GRAY_BINS = 16
@@ -34,6 +34,7 @@ module dhc_diff_unit #(
   logic [3:0][7:0]  first_diff;
   logic [3:0][3:0]  first_gray;
   logic [3:0][1:0]  first_segment;
+  logic [3:0][30:0] first_thermometer;
   logic [3:0][7:0]  second_diff;
   logic [3:0][3:0]  second_gray;
   logic [3:0][1:0]  second_segment;
@@ -41,6 +42,7 @@ module dhc_diff_unit #(
   logic [3:0][7:0]  clamped;
   logic [3:0][3:0]  gray_bin;
   logic [3:0][4:0]  difference_bin;
+  logic [3:0][30:0] thermometer;
 
   // Stage hold
   assign advance = ~second_valid | (~fifo_full & bin_ready);
@@ -81,6 +83,10 @@ module dhc_diff_unit #(
         clamped[p] = raw_diff[7:0];
       end
     end
+
+    for (genvar i = 0; i < 31; i++) begin : g_edge
+      assign thermometer[p][i] = (signed'(clamped[p]) >= signed'(edges[i]));
+    end
   end
 
   always_ff @(posedge first_clk) begin
@@ -88,19 +94,14 @@ module dhc_diff_unit #(
       first_diff[p] <= clamped[p];
       first_gray[p] <= gray_bin[p];
       first_segment[p] <= beat_data[18*p+16 +: 2];
+      first_thermometer[p] <= thermometer[p];
     end
   end
 
   // Difference bin
   for (genvar p = 0; p < 4; p++) begin : g_second
-    logic [30:0] at_or_above;
-
-    for (genvar i = 0; i < 31; i++) begin : g_edge
-      assign at_or_above[i] = (signed'(first_diff[p]) >= signed'(edges[i]));
-    end
-
     dhc_bit_count u_count (
-      .bits  (at_or_above),
+      .bits  (first_thermometer[p]),
       .count (difference_bin[p])
     );
   end

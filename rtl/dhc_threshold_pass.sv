@@ -50,7 +50,10 @@ module dhc_threshold_pass #(
 );
 
   localparam int WORDS = 16 * GRAY_BINS;
-  localparam logic [10:0] READ_END = 11'd1400;
+  // The read schedule advances WORDS / 1400 words a cycle. Both are kept in
+  // eighths, so that no bit of the accumulator is constant.
+  localparam logic [7:0] READ_END = 8'd175;
+  localparam logic [8:0] CREDIT_STEP = 9'(WORDS / 8);
   localparam logic [15:0] LATE_LIMIT = 16'd1500;
   localparam logic [3:0] LAST_GRAY = 4'(GRAY_BINS - 1);
   localparam logic [5:0] LAST_CELL = {2'd3, LAST_GRAY};
@@ -85,8 +88,8 @@ module dhc_threshold_pass #(
   logic        timer_run;
   logic [15:0] elapsed;
   logic        late;
-  logic [10:0] credit;
-  logic [11:0] credit_sum;
+  logic [7:0]  credit;
+  logic [8:0]  credit_sum;
   logic [7:0]  schedule_next;
 
   // Zero bin and steps per cell
@@ -260,7 +263,7 @@ module dhc_threshold_pass #(
   );
 
   // Cycles from the tile's last beat, and the read schedule
-  assign credit_sum = {1'b0, credit} + 12'(WORDS);
+  assign credit_sum = {1'b0, credit} + CREDIT_STEP;
 
   always_comb begin
     if (schedule_word[1:0] != 2'd3) begin
@@ -288,7 +291,7 @@ module dhc_threshold_pass #(
     end else if (in_last_accept) begin
       timer_run <= 1'b1;
       elapsed <= 16'd1;
-      credit <= 11'(WORDS);
+      credit <= CREDIT_STEP[7:0];
       schedule_word <= '0;
       schedule_end <= 1'b0;
     end else if (timer_run) begin
@@ -299,14 +302,14 @@ module dhc_threshold_pass #(
         elapsed <= elapsed + 16'd1;
       end
       if (credit_sum >= {1'b0, READ_END}) begin
-        credit <= 11'(credit_sum - {1'b0, READ_END});
+        credit <= 8'(credit_sum - {1'b0, READ_END});
         if (schedule_word == LAST_WORD) begin
           schedule_end <= 1'b1;
         end else begin
           schedule_word <= schedule_next;
         end
       end else begin
-        credit <= credit_sum[10:0];
+        credit <= credit_sum[7:0];
       end
     end
   end
