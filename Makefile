@@ -1,0 +1,115 @@
+# Build of seamark_dhc through placement
+
+include flow/config.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+STAGE_DB = $(FLOW_DIR)/$(1)/$(DESIGN).odb
+PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN).def
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS)
+
+export DESIGN GRAY_BINS THREADS TECH_LEF CELL_LEF SRAM_LEF SRAM_NAME SLOW_LIBS FAST_LIBS RC_SETTINGS
+export SYNTH_EFFORT CLOCK_GATE_CELL SITE DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
+export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
+
+.PHONY: all synth floorplan pdn place cts route picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture check_floorplan
+
+# Fingerprints
+# A stage reruns when the content of its inputs, its settings or the tool
+# version changes. The fingerprint file is rewritten only then, and a stage
+# depends on its fingerprint alone, so a rebuilt but equal input or a touched
+# file redoes nothing.
+define fingerprint
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; echo '$(3)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage with its log and run time, and shows the log's end on failure
+define run_stage
+@echo "$(1): running, log in $(@D)/$(1).log"
+@start=$$(date +%s); $(2) > $(@D)/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+  if [ $$status -ne 0 ]; then tail -25 $(@D)/$(1).log; exit $$status; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call fingerprint,$(KIT_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS),$(SYNTH_VERSION))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call run_stage,synth,$(SYNTH_COMMAND))
+	@cat $(SYNTH_DIR)/counts.rpt
+
+# Floorplan, with the scan flops swapped in
+floorplan: $(call STAGE_DB,floorplan)
+$(FLOW_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call fingerprint,$(KIT_FILES) $(SYNTH_NETLIST) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl,$(FLOORPLAN_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,floorplan): $(FLOW_DIR)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,INPUT_NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/floorplan.tcl)
+
+# Power grid
+pdn: $(call STAGE_DB,pdn)
+$(FLOW_DIR)/pdn/inputs.sha256: $(call STAGE_DB,floorplan) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,floorplan) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,pdn): $(FLOW_DIR)/pdn/inputs.sha256
+	$(call run_stage,pdn,INPUT_DB=$(call STAGE_DB,floorplan) SDC=$(FUNC_SDC) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/pdn.tcl)
+
+# Placement, with the scan chains stitched
+place: $(call STAGE_DB,place)
+$(FLOW_DIR)/place/inputs.sha256: $(call STAGE_DB,pdn) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,pdn) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,place): $(FLOW_DIR)/place/inputs.sha256
+	$(call run_stage,place,INPUT_DB=$(call STAGE_DB,pdn) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/place.tcl)
+	@cat $(@D)/setup_summary.rpt $(@D)/hold_summary.rpt
+$(PLACED_DEF): $(call STAGE_DB,place)
+
+# Clock tree and routing
+cts: $(call STAGE_DB,cts)
+$(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,cts,INPUT_DB=$< SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/cts.tcl)
+route: $(call STAGE_DB,route)
+$(call STAGE_DB,route): $(call STAGE_DB,cts) flow/route.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,route,INPUT_DB=$< SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/route.tcl)
+
+# Picture of the placed layout
+picture: $(FLOW_DIR)/place/placed.png
+$(FLOW_DIR)/place/placed.png: $(PLACED_DEF) flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ > $(@D)/picture.log 2>&1
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(PLACED_DEF)
+	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The same check must reject a perturbed copy of the placed design
+check_floorplan_bad: $(PLACED_DEF)
+	@if INPUT_DEF=$< PERTURB=tests/cases/floorplan_bad.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep FAIL $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan rejected the bad floorplan, as it must"
+
+# Constraints and taps before routing
+EARLY_OUT ?= build/signoff/early
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $< --out $(EARLY_OUT)
+
+# The placed netlist against the RTL
+equivalence: $(PLACED_DEF)
+	$(EQUIVALENCE_COMMAND) $(FLOW_DIR)/place/$(DESIGN).v build/equivalence
+
+# Checks of every landing
+check:
+	tests/run_checks.sh
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route

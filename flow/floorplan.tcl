@@ -1,0 +1,168 @@
+# Floorplan of seamark_dhc: core, SRAM stacks, keep-outs, tracks and pins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+proc snap {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Core and die
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+# Synthesis buffers go; repair buffers again once cells have places
+remove_buffers
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
+}
+make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# SRAM stacks
+# Banks are found by master and taken in name order, four to a stack. From
+# the north each stack holds R0 (pins down), a channel, MX (pins up), a
+# back-to-back gap, R0, a second channel and MX.
+set sram_list {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
+    lappend sram_list [list [$inst getName] $inst]
+  }
+}
+set sram_list [lsort -dictionary -index 0 $sram_list]
+if {[llength $sram_list] != 8} {
+  error "expected 8 SRAMs of $::env(SRAM_NAME), found [llength $sram_list]"
+}
+set master [[lindex $sram_list 0 1] getMaster]
+set sram_width [expr {[$master getWidth] / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
+set channel $::env(STACK_CHANNEL)
+set gap $::env(STACK_GAP)
+set core_left $margin_x
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set stack_top [snap [expr {$core_top - $sram_height}] $grid]
+set levels [list \
+  [list $stack_top R0] \
+  [list [expr {$stack_top - $channel - $sram_height}] MX] \
+  [list [expr {$stack_top - $channel - $gap - 2 * $sram_height}] R0] \
+  [list [expr {$stack_top - 2 * $channel - $gap - 3 * $sram_height}] MX]]
+set west_x $core_left
+set east_x [snap [expr {$core_right - $sram_width}] $site_width]
+set index 0
+foreach entry $sram_list {
+  set inst [lindex $entry 1]
+  set x [expr {$index < 4 ? $west_x : $east_x}]
+  lassign [lindex $levels [expr {$index % 4}]] y orient
+  place_macro -macro_name [$inst getName] -location [list $x [snap $y $grid]] -orientation $orient
+  $inst setPlacementStatus FIRM
+  incr index
+}
+set stack_bottom [snap [lindex $levels 3 0] $grid]
+
+# Keep-outs
+# Rows stop a halo short of every SRAM. The back-to-back gaps and the strip
+# over each stack take no cells; the channels stay open for the bank logic.
+set halo $::env(MACRO_HALO)
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set gap_top [expr {[lindex $levels 1 0]}]
+set gap_bottom [expr {[lindex $levels 2 0] + $sram_height}]
+foreach x [list $west_x $east_x] {
+  set x_high [expr {$x + $sram_width + $halo}]
+  create_blockage -region [list [expr {$x - $halo}] $gap_bottom $x_high $gap_top]
+  if {$core_top - $stack_top - $sram_height > $grid} {
+    create_blockage -region [list [expr {$x - $halo}] [expr {$stack_top + $sram_height}] $x_high $core_top]
+  }
+}
+
+# Pins
+# The wide buses sit under the center column in flow order, each group in bit
+# order from west to east; the east quarter of the south edge stays free for
+# the returning bus of the second stepping.
+proc group_ports {block patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        set bit 0
+        regexp {\[(\d+)\]$} $name -> bit
+        lappend matched [list $bit $name]
+      }
+    }
+    foreach item [lsort -integer -index 0 $matched] {
+      lappend found [lindex $item 1]
+    }
+  }
+  return $found
+}
+
+set south_groups [list \
+  [group_ports $block {pix_valid pix_ready pix_data*}] \
+  [group_ports $block {dfo_valid dfo_ready dfo_data*}] \
+  [group_ports $block {clk rst_n}] \
+  [group_ports $block {dfr_valid dfr_ready dfr_data*}] \
+  [group_ports $block {def_valid def_ready def_data*}]]
+set west_groups [list \
+  [group_ports $block {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack}] \
+  [group_ports $block {scan_en test_mode scan_in* scan_out*}]]
+
+set slots [expr {[llength [concat {*}$south_groups]] + [llength $south_groups] - 1}]
+set south_low [expr {$west_x + $sram_width + $halo}]
+set south_high [expr {min($east_x - $halo, $die_width * (1.0 - $::env(SOUTH_FREE_SHARE)))}]
+set pitch [snap [expr {($south_high - $south_low) / $slots}] $::env(TRACK_PITCH_X)]
+set x [snap [expr {($south_low + $south_high - ($slots - 1) * $pitch) / 2}] $::env(TRACK_PITCH_X)]
+set pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]
+foreach group $south_groups {
+  foreach name $group {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+  set x [expr {$x + $pitch}]
+}
+
+# Register port and test pins run down the west edge below the west stack
+set slots [expr {[llength [concat {*}$west_groups]] + [llength $west_groups] - 1}]
+set west_high [expr {$stack_bottom - $halo - $row_height}]
+set west_low [expr {$margin_y + $row_height}]
+set pitch [snap [expr {($west_high - $west_low) / $slots}] $::env(TRACK_PITCH_Y)]
+set y [snap $west_high $::env(TRACK_PITCH_Y)]
+set pin_size [list $::env(PIN_DEPTH) $::env(PIN_WIDTH)]
+foreach group $west_groups {
+  foreach name $group {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_WEST) -location [list 0 $y] -pin_size $pin_size -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+  }
+  set y [expr {$y - $pitch}]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place in the pin plan"
+  }
+}
+
+# Scan flops before the grid
+source [file join [file dirname [info script]] scan_replace.tcl]
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,13 @@
+# Picture of a layout from its DEF, drawn by KLayout
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, "", True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(image, 2400, 1360)

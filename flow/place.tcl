@@ -1,0 +1,91 @@
+# Placement: first global placement, scan stitching, timing-driven placement, repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set reports $::env(REPORT_DIR)
+
+# SRAMs legal before any cell moves
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+puts "Macros: [llength $macros] fixed, inside the core, on grid and apart"
+
+# Supplies connected on every cell
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# First placement, to order the scan chains
+global_placement -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Port buffers; inputs held by case analysis get theirs by hand
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Timing-driven placement with the chains in place
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Every endpoint must be constrained
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $reports/check_setup.rpt
+set findings [open $reports/check_setup.rpt]
+set text [string trim [read $findings]]
+close $findings
+if {$text ne ""} {
+  puts $text
+  error "check_setup found unconstrained or broken timing (see $reports/check_setup.rpt)"
+}
+
+# Timing at the slow corner, hold at the fast corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/setup_summary.rpt
+report_tns -max -digits 3 >> $reports/setup_summary.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -format summary > $reports/setup_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack > $reports/setup_detail.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack -format summary > $reports/hold_paths.rpt
+report_worst_slack -min -digits 3 > $reports/hold_summary.rpt
+report_tns -min -digits 3 >> $reports/hold_summary.rpt
+report_design_area > $reports/area.rpt
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog [file rootname $::env(OUTPUT_DEF)].v
