@@ -87,6 +87,10 @@ picture: $(FLOW_DIR)/place/placed.png
 $(FLOW_DIR)/place/placed.png: $(PLACED_DEF) flow/picture.py
 	$(KLAYOUT) -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ > $(@D)/picture.log 2>&1
 
+# Small picture for the README, committed under runs/
+runs/placed.png: $(PLACED_DEF) flow/picture.py
+	$(KLAYOUT) -zz -r flow/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/place/picture_small.log 2>&1
+
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PLACED_DEF)
 	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -10,4 +10,7 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, "", True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 2400, 1360)
+# The width in pixels may be given as -rd width=N; the height follows the die
+pixels = int(globals().get("width", 2400))
+box = view.active_cellview().cell.dbbox()
+view.save_image(image, pixels, int(pixels * box.height() / box.width()))

@@ -2,7 +2,11 @@
 # Writes the testbench cases: python3 model/make_cases.py tests/cases
 
 import argparse
+import filecmp
 import os
+import shutil
+import sys
+import tempfile
 
 import numpy as np
 
@@ -170,7 +174,10 @@ def main():
     parser.add_argument("--gray-bins", type=int, default=16)
     parser.add_argument("--skew-rule", choices=("edge", "beat"), default="beat",
                         help="rule that sets the workload's skew table")
+    parser.add_argument("--check", action="store_true",
+                        help="build into a scratch folder and compare with FOLDER")
     args = parser.parse_args()
+    target = tempfile.mkdtemp() if args.check else args.folder
 
     cases = {
         "workload": workload_case(args.gray_bins, args.skew_rule),
@@ -182,12 +189,23 @@ def main():
     for name, (beats, edges, allowances, skew) in cases.items():
         if len(beats) % dm.TILE_BEATS:
             raise ValueError(f"{name}: {len(beats)} beats is not whole tiles")
-        result = write_case(os.path.join(args.folder, name), beats, edges, allowances,
+        result = write_case(os.path.join(target, name), beats, edges, allowances,
                             skew, args.gray_bins)
         flagged = sum(1 for word in result.defects for lane in range(4)
                       if word >> (8 * lane) & 3)
         print(f"{name}: {len(beats)} beats, {len(result.tables)} tiles, "
               f"{flagged} flagged pixels")
+
+    if args.check:
+        stale = [os.path.join(name, entry)
+                 for name in cases
+                 for entry in sorted(os.listdir(os.path.join(target, name)))
+                 if not filecmp.cmp(os.path.join(target, name, entry),
+                                    os.path.join(args.folder, name, entry), shallow=False)]
+        shutil.rmtree(target)
+        if stale:
+            sys.exit("cases differ from the generator: " + ", ".join(stale))
+        print("cases match the generator")
 
 
 if __name__ == "__main__":

@@ -14,9 +14,30 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
+# Open items: rows "floorplan.ITEM reason" of signoff/pending, with spaces
+# in ITEM written as underscores. A listed miss is reported but does not
+# fail, and a listed item that passes fails, so that stale rows go.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set rows [open signoff/pending]
+  foreach line [split [read $rows] \n] {
+    if {[regexp {^floorplan\.(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $rows
+}
+
 proc report {ok item text} {
-  if {$ok} {
+  set key [string map {" " _} $item]
+  set listed [dict exists $::pending $key]
+  if {$ok && !$listed} {
     puts "PASS $item: $text"
+  } elseif {$ok} {
+    puts "FAIL $item: $text; it passes, so its pending row must go"
+    incr ::failures
+  } elseif {$listed} {
+    puts "OPEN $item: $text; pending: [dict get $::pending $key]"
   } else {
     puts "FAIL $item: $text"
     incr ::failures

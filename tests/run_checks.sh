@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Checks run on every landing: the model, the bench through sign-off, the
+# flow through placement, equivalence, early sign-off and the floorplan check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/check
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $out/$name.log:"
+    tail -30 "$out/$name.log"
+  fi
+}
+
+step model python3 model/test_model.py
+step cases python3 model/make_cases.py --check tests/cases
+step function signoff run signoff/seamark_dhc.toml --only lock,design,bench --out "$out/function"
+step place make place
+step floorplan make check_floorplan
+step floorplan_bad make check_floorplan_bad
+step equivalence make equivalence
+step early make early EARLY_OUT="$out/early"
+
+echo "failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
