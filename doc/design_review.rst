@@ -6,12 +6,12 @@ reviewers who had no part in it. Each finding below comes with a case that
 fails under the original plan, and the plan was changed as the fix says. The
 specification and the interface document hold the rules that resulted.
 
-The reference model's own checks (its worked example, threshold cases,
-``late_tail`` and table swap) pass, and its throughput study is recorded in
-the run record "Bank scheduler throughput in the reference model". Nothing
-else in the last column has run yet. Testbench runs and project scripts
-marked open are not written, and the sign-off checks wait for a routed
-database.
+The reference model's own checks pass, and its throughput study is recorded
+in the run record "Bank scheduler throughput in the reference model". The
+twelve testbench runs named in the last column pass on the RTL (commit
+07c93b4), and sign-off's gate-level runs pass on the synthesized netlist.
+Items marked open wait for the clock tree, the routed database or the
+sign-off checks on it.
 
 Plan review
 -----------
@@ -37,8 +37,8 @@ Plan review
        reset.
      - ``reset_core`` run, with a reset in mid-tile and one during a pass,
        each checked over the next two tiles, and ``pix_valid`` high from the
-       first cycle after reset (open). Sign-off gate-level runs from random
-       and all-ones starts.
+       first cycle after reset. Sign-off gate-level runs from random and
+       all-ones starts (synthesized netlist; the routed one is open).
    * - DR-2
      - At 3.5 pixels a cycle a tile may lose 585 cycles. A pass that read all
        eight banks in step found no free cycle and stalled 256 cycles, and
@@ -51,8 +51,8 @@ Plan review
        while enabled.
      - Throughput model's run record, with conflict and pass-stall counts on
        the workload and the directed images. ``workload`` run's
-       ``pixels_per_kcycle`` goal and ``conflicts`` run with the programmed
-       skew (both open).
+       ``pixels_per_kcycle`` goal (3,990) and ``conflicts`` run with the
+       programmed skew (3,997).
    * - DR-3
      - The pass waited for the shadow table, which the returning stream
        freed. With ``def_ready`` low for 2,000 cycles across a returning tile
@@ -63,11 +63,11 @@ Plan review
      - The pass writes its own result buffer, which moves to the shadow copy
        when that is free. The pass holds votes only for port cycles, and a
        tile's first beat waits only for the pass that cleared its set.
-     - ``hub_latency`` run with a latency of 1,000 cycles and with a hub
-       that returns a tile on the first beat two tiles later, and
-       ``late_return`` run with ``def_ready`` low for 2,000 and 5,000 cycles
-       across a boundary, each checking the 1,500-cycle pass and every tile
-       against the model (open).
+     - ``hub_latency`` run with ``def_ready`` low for 2,000 and 5,000 cycles
+       across a returning tile boundary, a hub latency of 1,000 cycles, and a
+       hub that returns a tile on the first beat two tiles later after a
+       1,000-cycle pixel gap, each checking the pass length, the watchdog and
+       every tile against the specification.
    * - DR-4
      - A register interface reset that cleared the held address and data
        while the core still saw the request made the core write 0 to
@@ -80,7 +80,7 @@ Plan review
        reads 0. Writes never wait on a busy unit.
      - ``reg_reset`` run sweeping the reset across a write handshake, then a
        write in the first ``reg_clk`` cycle after reset and a read-back of
-       the whole map (open).
+       the whole map, and the same across a write to a locked register.
    * - DR-5
      - Four bins of one bank in each of the last five beats put the last vote
        about 20 cycles after the last acceptance, and an output stall made
@@ -92,7 +92,7 @@ Plan review
      - ``tile_drain`` run with same-bank bins at the tile end and
        ``dfo_ready`` toggling, with an assertion that the pass never reads a
        set with a vote in flight and an SRAM wrapper assertion against using
-       a read of a word written at the same edge (open).
+       a read of a word written at the same edge.
    * - DR-6
      - Three pixels at -2, 0 and +3 with an allowance of 2 gave a dark
        threshold of +3 and a bright one of -1, so a zero difference was both.
@@ -106,7 +106,7 @@ Plan review
        counts until both searches end.
      - Model cases with the three-pixel cell, a two-pixel cell, a saturated
        cell, allowances of 0 and 65,535, and crossings at bins 0 and 31 and
-       exactly at the allowance. ``thresholds`` run on the RTL (open).
+       exactly at the allowance. ``thresholds`` run on the RTL.
    * - DR-7
      - The active copy loaded while the first beat of returning tile k was
        already in the lookup stage, so that beat used tile k-1's thresholds.
@@ -114,7 +114,7 @@ Plan review
      - The active copy loads at the edge on which that beat enters the
        lookup, enabled from the stage before.
      - Model case with two tiles of very different thresholds and a probe
-       pixel at the tile boundary. ``table_swap`` run on the RTL (open).
+       pixel at the tile boundary. ``table_swap`` run on the RTL.
    * - DR-8
      - With the SRAM clock 0.5 ns early and a 0.31 ns flop clock-to-output,
        the SRAM's hold of 0.89 to 1.09 ns left -0.2 to -0.45 ns of slack at
@@ -156,7 +156,7 @@ Plan review
        workload's tiles, so the hold register is built.
      - Throughput model's run record for both schedulers, made before the
        scheduler RTL. ``workload`` run's ``pixels_per_kcycle`` goal and the
-       edge beat in the ``conflicts`` run (both open).
+       edge beat in the ``conflicts`` run.
    * - DR-12
      - The chip's TopMetal2 feed and the block's grid drop in series. A
        block grid at 2.8%, checked with a feed along each strap's whole
@@ -191,34 +191,34 @@ specification or the interface document before the RTL.
      - medium
      - The threshold rule falls back to the edge of the zero bin on a side
        that never crosses.
-     - Model case ``late_tail``. ``thresholds`` run on the RTL (open).
+     - Model case ``late_tail``. ``thresholds`` run on the RTL.
    * - F-2
      - A returning stream running late left tile k-1's thresholds in the
        result buffer while pass k finished and overwrote them.
      - high
      - A tile's last beat is accepted only once the previous tile's results
        have moved to the shadow table.
-     - ``late_return`` run (open).
+     - ``late_return`` run.
    * - F-3
      - Clearing and setting the enable could leave the returning stream
        waiting for thresholds that the restart had thrown away, so it hung.
      - high
      - Enable low discards the stream, pass, result-buffer and shadow state,
        and the hub drops the tiles it holds.
-     - ``enable_restart`` run (open).
+     - ``enable_restart`` run.
    * - F-4
      - Difference-bin edges changed between binning and the pass gave
        thresholds from edges that the votes never used.
      - medium
      - Edges, allowances and skew offsets are locked while the enable is 1.
-     - ``enable_restart`` run (open).
+     - ``enable_restart`` run.
    * - F-5
      - A core reset while a read acknowledge was crossing could clear the
        read data before the register side sampled it.
      - medium
      - Read data is held in core flops without reset, and such an
        acknowledge completes with that data.
-     - ``reg_reset`` run (open).
+     - ``reg_reset`` run.
    * - F-6
      - After scan, a core reset alone could let a scanned-in request in the
        register interface perform a write to a random address.
@@ -229,3 +229,28 @@ specification or the interface document before the RTL.
      - The rule in the interface document, and the sign-off gate-level runs
        from random starts. No directed RTL test can create scanned-in
        state, so none covers it.
+
+Known weaknesses
+----------------
+
+These were found by the model, the testbench or reasoning after the review.
+None breaks a rule of the specification, and each is left as it is.
+
+* A cell with fewer pixels on one side than its allowance falls back to the
+  zero bin's edge (case F-1), so nearly all of that side's pixels are
+  flagged. On the workload this flags 1,995 noise pixels besides 468 of the
+  557 defect pixels, mostly in the sparse cells at blurred edges.
+* A tile whose pixels all fall in one bin sends one vote a beat to one bank,
+  and the pass then holds the scheduler for 256 to 257 cycles, just over the
+  250-cycle share but inside the 585 that the throughput target allows.
+* A long output stall across a tile's end delays the pass's start, because
+  the pass waits for the tagged votes: a 2,500-cycle stall on ``dfo_ready``
+  gave ``PASS_MAX`` 2,867 and set ``FLAGS.late_pass``. The 1,500-cycle bound
+  holds only while the outputs keep up.
+* No testbench run reaches the gate that holds a tile's first beat for the
+  pass of two tiles earlier, nor the saturation of ``STALLS`` and
+  ``IN_TILES``, nor a ``FLAGS`` write that meets its own event in one cycle.
+* The equivalence proof of the placed netlist leaves registers free (mode
+  ``replace``), because the register-by-register mode left the difference
+  unit's bin counts undecided; sign-off's own ``equiv`` and ``rtl`` checks
+  compare register by register.

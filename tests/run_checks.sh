@@ -28,7 +28,7 @@ step() {
 
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check tests/cases
-step function signoff run signoff/seamark_dhc.toml --only lock,design,bench --out "$out/function"
+step function signoff run signoff/seamark_dhc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/function"
 step place make place
 step floorplan make check_floorplan
 step floorplan_bad make check_floorplan_bad
