@@ -210,6 +210,20 @@ module seamark_dhc_tb;
   bit case_active;
   int case_count;
 
+  // Timed register requests
+  real last_clk_time;
+  longint last_clk_index;
+  real clk_period_seen;
+  bit timed_request;
+  longint timed_edge;
+  bit capture_armed;
+  longint capture_edge;
+  int pulse_delay;
+  bit pulse_armed;
+  longint dfr_pulse_edge;
+  bit watch_ready_fall;
+  longint ready_fall_edge;
+
   // Register port
   logic [7:0] map_addresses [48];
   int map_size;
@@ -386,6 +400,135 @@ module seamark_dhc_tb;
     end
     for (int i = 0; i < TILE_BEATS; i++)
       for (int p = 0; p < 4; p++) source[start + i][18*p +: 18] = pixels[4*i + p];
+  endfunction
+
+  // Edge probes. With an allowance of 3, a cell with three pixels at e[i]-1
+  // and four at e[i] puts its dark threshold at edge i, and four at e[i]-1 put
+  // it one bin lower (the bright side mirrors this). Moving edge i up moves a
+  // pixel at e[i] down one bin, and moving it down moves a pixel at e[i]-1 up
+  // one bin, so one of the two cells changes its threshold whichever way the
+  // edge moves, and with it the class of its own pixels. The four pixels that
+  // decide each cell fill one beat, so a fault in any one lane shows. Each
+  // edge gets its own two cells, on the dark side for edges at or below zero
+  // and on the bright side above. The second cell also holds one pixel at 0,
+  // which only a search that ran past the zero bin into its four would flag.
+  // The probe beats open the tile, and the last cell of the tile takes the fill.
+  localparam int PROBE_ALLOWANCE = 3;
+  int probe_tiles;
+  int probe_beats [MAX_TILES];
+  int probe_cell [MAX_TILES][64];
+  logic [7:0] probe_dark [MAX_TILES][64];
+  logic [7:0] probe_bright [MAX_TILES][64];
+
+  function automatic bit cell_reaches(input int gray, input int difference);
+    int low;
+    int high;
+    low = (gray * 256 + gray_bins - 1) / gray_bins;
+    high = ((gray + 1) * 256 + gray_bins - 1) / gray_bins - 1;
+    if (low < -difference) low = -difference;
+    if (high > 255 - difference) high = 255 - difference;
+    return low <= high;
+  endfunction
+
+  function automatic void set_source_edge_probe();
+    logic [71:0] beats [$];
+    logic [17:0] loose [$];
+    logic [71:0] beat;
+    int zero_bin;
+    int edge_value;
+    int pending [$];
+    int deferred [$];
+    int order [$];
+    bit taken [64];
+    int spare;
+    int place;
+    int probe;
+    int edge_index;
+    bit pair;
+    bit dark;
+    int lane_value;
+    int extra_value;
+    zero_bin = difference_bin(0, shadow_edge);
+
+    // Dark probes from the lowest edge up, then bright ones from the highest down
+    for (int i = 0; i < zero_bin; i++) begin
+      pending.push_back(2 * i);
+      pending.push_back(2 * i + 1);
+    end
+    for (int i = 30; i >= zero_bin; i--) begin
+      pending.push_back(2 * i);
+      pending.push_back(2 * i + 1);
+    end
+
+    probe_tiles = 0;
+    source_count = 0;
+    while (pending.size() > 0 && probe_tiles < 3) begin
+      beats.delete();
+      loose.delete();
+      deferred.delete();
+      spare = 3 * 16 + gray_bins - 1;
+      for (int c = 0; c < 64; c++) begin
+        taken[c] = (c % 16 >= gray_bins) || (c == spare);
+        probe_cell[probe_tiles][c] = -1;
+      end
+      foreach (pending[k]) begin
+        probe = pending[k];
+        edge_index = probe / 2;
+        pair = (probe % 2 == 0);
+        edge_value = int'(shadow_edge[edge_index]);
+        dark = (edge_index < zero_bin);
+
+        // A pair probe adds three pixels on the far side of the edge
+        lane_value = (dark == pair) ? edge_value : edge_value - 1;
+        extra_value = dark ? edge_value - 1 : edge_value;
+
+        // Dark cells fill from the top gray bin down, bright ones from the bottom up
+        order.delete();
+        for (int g = 0; g < gray_bins; g++)
+          for (int segment = 0; segment < 4; segment++)
+            order.push_back(segment * 16 + (dark ? gray_bins - 1 - g : g));
+        place = -1;
+        foreach (order[j])
+          if (place < 0 && !taken[order[j]] && cell_reaches(order[j] % 16, edge_value - 1) && cell_reaches(order[j] % 16, edge_value))
+            place = order[j];
+        if (place < 0) begin
+          deferred.push_back(probe);
+          continue;
+        end
+        taken[place] = 1;
+        probe_cell[probe_tiles][place] = probe;
+        for (int p = 0; p < 4; p++) beat[18*p +: 18] = cell_pixel(place / 16, place % 16, lane_value);
+        beats.push_back(beat);
+        if (pair) begin
+          for (int p = 0; p < 3; p++) loose.push_back(cell_pixel(place / 16, place % 16, extra_value));
+        end else begin
+          loose.push_back(cell_pixel(place / 16, place % 16, 0));
+        end
+
+        // Thresholds that the cell must give
+        probe_dark[probe_tiles][place] = (zero_bin == 0) ? 8'h80 : shadow_edge[zero_bin - 1];
+        probe_bright[probe_tiles][place] = (zero_bin == 31) ? 8'h7f : 8'(int'(shadow_edge[zero_bin]) - 1);
+        if (dark && pair) probe_dark[probe_tiles][place] = shadow_edge[edge_index];
+        if (dark && !pair) probe_dark[probe_tiles][place] = (edge_index == 0) ? 8'h80 : shadow_edge[edge_index - 1];
+        if (!dark && pair) probe_bright[probe_tiles][place] = 8'(edge_value - 1);
+        if (!dark && !pair) probe_bright[probe_tiles][place] = (edge_index == 30) ? 8'h7f : 8'(int'(shadow_edge[edge_index + 1]) - 1);
+      end
+      pending = deferred;
+
+      // Probe beats first, then fill in the spare cell
+      while (loose.size() % 4 != 0) loose.push_back(cell_pixel(spare / 16, spare % 16, difference_in_bin(zero_bin)));
+      for (int i = 0; i < loose.size(); i += 4) beats.push_back({loose[i+3], loose[i+2], loose[i+1], loose[i]});
+      probe_beats[probe_tiles] = beats.size();
+      while (beats.size() < TILE_BEATS) begin
+        for (int p = 0; p < 4; p++) beat[18*p +: 18] = cell_pixel(spare / 16, spare % 16, difference_in_bin(zero_bin));
+        beats.push_back(beat);
+      end
+      for (int i = 0; i < TILE_BEATS; i++) source[probe_tiles * TILE_BEATS + i] = beats[i];
+      probe_tiles++;
+      source_count = probe_tiles * TILE_BEATS;
+    end
+    if (pending.size() > 0) fail($sformatf("%0d edge probes found no cell", pending.size()));
+    source_index = 0;
   endfunction
 
   function automatic void set_source_probe(input int tiles);
@@ -782,6 +925,9 @@ module seamark_dhc_tb;
     tile = ret_count / TILE_BEATS;
     if (hub_junk) begin
       dfr_valid = 1'b1;
+    end else if (now == dfr_pulse_edge && hub_queue.size() > 0) begin
+      dfr_valid = 1'b1;
+      dfr_data = hub_queue[0];
     end else if (hub_queue.size() > 0 && tile < MAX_TILES && now >= release_at[tile] && pick(hub_percent)) begin
       dfr_valid = 1'b1;
       dfr_data = hub_queue[0];
@@ -805,6 +951,10 @@ module seamark_dhc_tb;
     def_fire = rst_n && def_valid && def_ready;
 
     if (expect_full_rate && rst_n && pix_valid && !pix_ready) full_rate_misses++;
+    if (watch_ready_fall && !pix_ready) begin
+      watch_ready_fall = 0;
+      ready_fall_edge = now - 1;
+    end
 
     if (pix_fire) begin
       if (first_accept_armed) begin
@@ -843,6 +993,27 @@ module seamark_dhc_tb;
   endtask
 
   always @(negedge clk) if (engine_on) engine_step();
+
+  // Clock edge times, for requests timed to a clk edge
+  initial begin
+    last_clk_time = 0.0;
+    last_clk_index = 0;
+    clk_period_seen = 0.0;
+  end
+
+  always @(posedge clk) begin
+    if (last_clk_time > 0.0) clk_period_seen = $realtime - last_clk_time;
+    last_clk_time = $realtime;
+    last_clk_index = cycle + 1;
+  end
+
+  always @(posedge reg_clk)
+    if (capture_armed && reg_req === 1'b1) begin
+      capture_armed = 0;
+      capture_edge = cycle + 1;
+      if (capture_edge != timed_edge)
+        fail($sformatf("timed request reached the clk domain before edge %0d, predicted %0d", capture_edge, timed_edge));
+    end
 
   // A request raised while the core is in reset waits for its end
   bit ack_forbidden;
@@ -889,11 +1060,17 @@ module seamark_dhc_tb;
         return;
       end
     end
+    if (timed_request) wait_safe_phase();
     reg_req = 1'b1;
     reg_we = agent_write;
     reg_addr = agent_address;
     reg_wdata = agent_write ? agent_data : $urandom;
     reg_request_cycle = cycle;
+    if (timed_request) begin
+      timed_edge = next_clk_edge($realtime + 12.5);
+      capture_armed = 1;
+      if (pulse_armed) dfr_pulse_edge = timed_edge + pulse_delay;
+    end
     if (agent_write && agent_address == ADDR_CTRL) begin
       if (agent_data[0] && !shadow_enable) begin
         start_streams();
@@ -935,6 +1112,40 @@ module seamark_dhc_tb;
     end while (reg_ack !== 1'b0);
     agent_done = 1;
     last_progress = cycle;
+  endtask
+
+  // Index of the first clk edge after a time, from the last edge and the period
+  function automatic longint next_clk_edge(input real when);
+    return last_clk_index + 1 + longint'($floor((when - last_clk_time) / clk_period_seen));
+  endfunction
+
+  // A timed request is raised only after the port has been idle for a few
+  // cycles, so that reg_req is taken at the next reg_clk edge, and only where
+  // that edge is at least 0.5 ns away from a clk edge.
+  task automatic wait_safe_phase();
+    real phase;
+    int waited;
+    repeat (8) @(negedge reg_clk);
+    waited = 0;
+    forever begin
+      phase = $realtime + 12.5 - last_clk_time;
+      phase = phase - clk_period_seen * $floor(phase / clk_period_seen);
+      if (phase > 0.5 && phase < clk_period_seen - 0.5) break;
+      if (++waited > 2000) begin
+        fail("no safe reg_clk phase for a timed request");
+        break;
+      end
+      @(negedge reg_clk);
+    end
+  endtask
+
+  // Write whose request reaches the core's synchronizer at a known clk edge
+  task automatic timed_write(input logic [7:0] address, input logic [31:0] data, output longint edge_index);
+    timed_request = 1;
+    write_register(address, data);
+    timed_request = 0;
+    pulse_armed = 0;
+    edge_index = timed_edge;
   endtask
 
   // Callers take the port in turn, so a busy caller can't starve another
@@ -1307,6 +1518,59 @@ module seamark_dhc_tb;
     enable_run();
   endtask
 
+  // The core must act exactly two clk edges after rst_n rises, through the
+  // two-stage reset synchronizer. A reference enable, whose request reaches
+  // the core's request synchronizer at a known edge, gives the latency from
+  // that edge to the first accepted beat. The same enable request, held
+  // through a core reset, reaches that synchronizer at the third edge after
+  // rst_n rises (two edges of reset synchronizer, then the first sample), so
+  // its first beat must be accepted exactly that latency later.
+  task automatic reset_release_timing();
+    longint sample_edge;
+    longint release_edge;
+    longint expected;
+    int latency;
+
+    // Reference enable
+    if (shadow_enable) disable_run();
+    set_source_noise(64);
+    set_hub(HUB_HOLD);
+    pix_percent = 100;
+    timed_write(ADDR_CTRL, 32'h1, sample_edge);
+    while (in_count == 0) tick(1);
+    latency = int'(in_first_cycle[0] - sample_edge);
+    note($sformatf("enable request sampled at edge %0d, first beat accepted %0d edges later", sample_edge, latency));
+    disable_run();
+
+    // The same request held through a core reset
+    set_source_noise(64);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    flush_streams();
+    shadow_reset();
+    fork
+      begin
+        tick(30);
+        release_edge = cycle;
+        rst_n = 1'b1;
+      end
+      begin
+        tick(4);
+        ack_forbidden = 1;
+        write_register(ADDR_CTRL, 32'h1);
+        ack_forbidden = 0;
+      end
+    join
+    while (in_count == 0) tick(1);
+    expected = release_edge + 3 + latency;
+    note($sformatf("rst_n rose after edge %0d, first beat accepted at edge %0d", release_edge, in_first_cycle[0]));
+    if (in_first_cycle[0] != expected)
+      fail($sformatf("first beat after a core reset accepted at edge %0d, expected %0d (rst_n rose after edge %0d)",
+                     in_first_cycle[0], expected, release_edge));
+    disable_run();
+  endtask
+
   task automatic run_reset_core();
     // Phase A: enable at once after reset, then a core reset during pass 0
     set_source_noise(2 * TILE_BEATS);
@@ -1334,6 +1598,10 @@ module seamark_dhc_tb;
     core_reset_with_traffic(12, 2 * TILE_BEATS, 1);
     drain_run();
     check_counters();
+    check_map();
+
+    // Phase D: exact release of the core reset
+    reset_release_timing();
     check_map();
   endtask
 
@@ -1658,6 +1926,9 @@ module seamark_dhc_tb;
 
   task automatic run_enable_restart();
     logic [31:0] data;
+    logic [15:0] pass_before;
+    logic [15:0] pass_stopped;
+    logic [31:0] stalls_stopped;
     logic signed [7:0] edges [31];
     logic [2:0] offsets [64];
     check_late_pass = 1;
@@ -1678,6 +1949,8 @@ module seamark_dhc_tb;
     check_register(ADDR_ALLOW + 1);
 
     // Clear the enable with both streams busy and both outputs waiting
+    read_register(ADDR_PASS_MAX, data);
+    pass_before = data[15:0];
     hub_junk = 0;
     dfo_low_until = cycle + 300;
     def_low_until = cycle + 300;
@@ -1691,6 +1964,15 @@ module seamark_dhc_tb;
     read_register(ADDR_RET_TILES, data);
     if (data[15:0] != 16'(ret_tiles_at_stop)) fail($sformatf("RET_TILES reads %0d after the enable fell, expected %0d", data[15:0], ret_tiles_at_stop));
 
+    // PASS_MAX and STALLS keep their values while the enable is 0
+    read_register(ADDR_PASS_MAX, data);
+    pass_stopped = data[15:0];
+    read_register(ADDR_STALLS, stalls_stopped);
+    note($sformatf("after the enable fell: PASS_MAX %0d, STALLS conflict %0d pass %0d",
+                   pass_stopped, stalls_stopped[15:0], stalls_stopped[31:16]));
+    if (pass_stopped < pass_before || pass_stopped < 16'd256)
+      fail($sformatf("PASS_MAX reads %0d after the enable fell, %0d before it, after four passes", pass_stopped, pass_before));
+
     // New edges, skew and allowances while disabled
     random_edges(edges);
     for (int i = 0; i < 64; i++) offsets[i] = 3'($urandom);
@@ -1699,6 +1981,12 @@ module seamark_dhc_tb;
     program_allow(8, 24, 3, 40);
     write_register(ADDR_FLAGS, FLAG_LOCKED_WRITE);
     check_map();
+    read_register(ADDR_PASS_MAX, data);
+    if (data[15:0] != pass_stopped)
+      fail($sformatf("PASS_MAX reads %0d while disabled, %0d when the enable fell", data[15:0], pass_stopped));
+    read_register(ADDR_STALLS, data);
+    if (data != stalls_stopped)
+      fail($sformatf("STALLS reads %h while disabled, %h when the enable fell", data, stalls_stopped));
 
     // An enable cleared during the SRAM clear, then a clean restart from tile 0
     set_source_probe(2);
@@ -1720,6 +2008,113 @@ module seamark_dhc_tb;
     drain_run();
     check_counters();
     check_register(ADDR_FLAGS);
+
+    // Enable cleared while the input stage holds beats behind a dfo stall,
+    // then set again as soon as the port allows. The first outgoing beat of
+    // the new run must be the first beat accepted after the rise.
+    disable_run();
+    set_source_noise(800);
+    set_hub(HUB_HOLD);
+    enable_run();
+    while (in_count < 200) tick(1);
+    dfo_low_until = cycle + 100000;
+    while (pix_ready) tick(1);
+    tick(20);
+    disable_run();
+    note($sformatf("enable cleared with the input held after %0d accepted beats", source_index));
+    enable_run();
+    dfo_low_until = 0;
+    while (dfo_count < 100) tick(1);
+    disable_run();
+  endtask
+
+  // Every edge boundary under tables of consecutive edges. The first three
+  // give each bit of each edge both values. The fourth puts the zero bin at 28,
+  // where the bright search of a cell takes eight steps and passes bins 20 to
+  // 23 below the zero bin in each of its four lanes.
+  task automatic run_edge_probes();
+    logic signed [7:0] edges [31];
+    int bases [4];
+    int last_tile;
+    bases = '{-32, -11, 11, -27};
+    program_allow(PROBE_ALLOWANCE, PROBE_ALLOWANCE, PROBE_ALLOWANCE, PROBE_ALLOWANCE);
+    foreach (bases[t]) begin
+      for (int i = 0; i < 31; i++) edges[i] = 8'(bases[t] + i);
+      program_edges(edges);
+      set_source_edge_probe();
+      set_hub(HUB_AT_ONCE);
+      enable_run();
+      wait_input_done();
+
+      // The model must put each probe's threshold where the probe intends
+      for (int k = 0; k < probe_tiles; k++)
+        for (int c = 0; c < 64; c++)
+          if (probe_cell[k][c] >= 0 && (tile_dark[k][c] !== probe_dark[k][c] || tile_bright[k][c] !== probe_bright[k][c]))
+            fail($sformatf("edge probe %0d (table from %0d): model thresholds %0d and %0d, intended %0d and %0d",
+                           probe_cell[k][c], bases[t], $signed(tile_dark[k][c]), $signed(tile_bright[k][c]),
+                           $signed(probe_dark[k][c]), $signed(probe_bright[k][c])));
+
+      // Only the probe beats of the last tile need to come back
+      last_tile = probe_tiles - 1;
+      wait_returned(last_tile * TILE_BEATS + probe_beats[last_tile] + 1);
+      note($sformatf("edges %0d to %0d: %0d probe beats classified", bases[t], bases[t] + 30, def_count));
+      disable_run();
+    end
+    reset_edges(edges);
+    program_edges(edges);
+    program_allow(16, 16, 16, 16);
+    check_map();
+  endtask
+
+  // A FLAGS write of 1 against an early_return event in the same cycle. The
+  // write's cycle is found from a write of 0 to CTRL, after which pix_ready is
+  // low in the next cycle: both requests take the same path from the edge at
+  // which the core first samples them. The event is a one-cycle dfr_valid
+  // pulse of returning tile 0's first beat while tile 0 is still coming in.
+  task automatic flags_same_cycle();
+    longint sample_edge;
+    int write_delay;
+    int offsets [3];
+    logic [31:0] data;
+    bit expect_set;
+
+    // Cycle of a register write, from a write of 0 to CTRL during a steady stream
+    for (int i = 0; i < 600; i++) source[i] = conflict_free_beat();
+    source_count = 600;
+    source_index = 0;
+    set_hub(HUB_HOLD);
+    enable_run();
+    while (in_count < 300) tick(1);
+    watch_ready_fall = 1;
+    timed_write(ADDR_CTRL, 32'h0, sample_edge);
+    watch_ready_fall = 0;
+    write_delay = int'(ready_fall_edge - sample_edge);
+    note($sformatf("CTRL request sampled at edge %0d, pix_ready low from edge %0d", sample_edge, ready_fall_edge));
+    if (write_delay < 1 || write_delay > 8) fail($sformatf("CTRL write took effect %0d edges after its request was sampled", write_delay));
+
+    // Events three cycles before, in and one cycle after the clearing write
+    set_source_noise(2000);
+    enable_run();
+    while (dfo_count < 10) tick(1);
+    offsets = '{-3, 0, 1};
+    foreach (offsets[k]) begin
+      write_register(ADDR_FLAGS, FLAG_EARLY_RETURN);
+      read_register(ADDR_FLAGS, data);
+      if (data[1]) fail("FLAGS.early_return set with no returning beat offered");
+      pulse_delay = write_delay + offsets[k];
+      pulse_armed = 1;
+      timed_write(ADDR_FLAGS, FLAG_EARLY_RETURN, sample_edge);
+      read_register(ADDR_FLAGS, data);
+      expect_set = (offsets[k] >= 0);
+      note($sformatf("early_return event at edge %0d, clearing write at edge %0d: FLAGS.early_return %0d",
+                     sample_edge + pulse_delay, sample_edge + write_delay, data[1]));
+      if (data[1] != expect_set)
+        fail($sformatf("FLAGS.early_return reads %0d after its event %0d cycles from a clearing write, expected %0d",
+                       data[1], offsets[k], expect_set));
+      dfr_pulse_edge = NEVER;
+    end
+    disable_run();
+    write_register(ADDR_FLAGS, 32'hf);
   endtask
 
   task automatic run_config();
@@ -1806,6 +2201,10 @@ module seamark_dhc_tb;
     if (data[3:0] != 0) fail($sformatf("FLAGS reads %h after writing 1 to every bit", data[3:0]));
     disable_run();
     check_map();
+
+    run_edge_probes();
+    flags_same_cycle();
+    check_map();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1842,6 +2241,15 @@ module seamark_dhc_tb;
     port_next_ticket = 0;
     port_serving = 0;
     reg_timeout = 400;
+    timed_request = 0;
+    timed_edge = 0;
+    capture_armed = 0;
+    capture_edge = 0;
+    pulse_delay = 0;
+    pulse_armed = 0;
+    dfr_pulse_edge = NEVER;
+    watch_ready_fall = 0;
+    ready_fall_edge = 0;
     reg_request_cycle = 0;
     in_count = 0;
     dfo_count = 0;
@@ -1916,7 +2324,7 @@ module seamark_dhc_tb;
       "conflicts":      run_cycle_limit = 40000;
       "late_return":    run_cycle_limit = 55000;
       "enable_restart": run_cycle_limit = 90000;
-      "config":         run_cycle_limit = 55000;
+      "config":         run_cycle_limit = 85000;
       default:          run_cycle_limit = 50000;
     endcase
 
