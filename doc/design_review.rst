@@ -248,8 +248,17 @@ None breaks a rule of the specification, and each is left as it is.
   gave ``PASS_MAX`` 2,867 and set ``FLAGS.late_pass``. The 1,500-cycle bound
   holds only while the outputs keep up.
 * No testbench run reaches the gate that holds a tile's first beat for the
-  pass of two tiles earlier, nor the saturation of ``STALLS`` and
-  ``IN_TILES``, nor a ``FLAGS`` write that meets its own event in one cycle.
+  pass of two tiles earlier. A pass starts late only while the pipeline is
+  stalled, which stops the input too, and the tile between them takes at
+  least 4,096 cycles, so we believe no port stimulus can close that gate.
+  The saturation of ``STALLS`` and ``IN_TILES`` is not reached either.
+* A ``FLAGS`` write of 1 in the cycle of its own event is checked at the
+  ports, but the event reaches the flag one edge after ``dfr_valid``, so the
+  test cannot tell which of the two wins inside the register.
+* Two mutants survive the bench: bit 10 of ``IN_TILES`` stuck at 0, which
+  needs 1,024 tiles, and the input stage keeping a held beat when the enable
+  falls, which no port shows because the stages behind it clear at the same
+  edge and the enable cannot rise again within two cycles.
 * The equivalence proof of the placed netlist leaves registers free (mode
   ``replace``), because the register-by-register mode left the difference
   unit's bin counts undecided; sign-off's own ``equiv`` and ``rtl`` checks
