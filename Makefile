@@ -7,17 +7,21 @@ include tools/tools.mk
 
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAGE_DB = $(FLOW_DIR)/$(1)/$(DESIGN).odb
 PLACED_DEF := $(FLOW_DIR)/place/$(DESIGN).def
+FINAL_DIR ?= build/final
+LAYOUT_SCRIPTS := flow/setup.tcl flow/reports.tcl
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETTINGS)
 
 export DESIGN GRAY_BINS THREADS TECH_LEF CELL_LEF SRAM_LEF SRAM_NAME SLOW_LIBS FAST_LIBS RC_SETTINGS
 export SYNTH_EFFORT CLOCK_GATE_CELL SITE DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
+export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
+.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -72,15 +76,67 @@ $(call STAGE_DB,place): $(FLOW_DIR)/place/inputs.sha256
 	@cat $(@D)/setup_summary.rpt $(@D)/hold_summary.rpt
 $(PLACED_DEF): $(call STAGE_DB,place)
 
-# Clock tree and routing
+# Clock trees, with the SRAMs' early branch and repair at both corners
 cts: $(call STAGE_DB,cts)
-$(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl
-	@mkdir -p $(@D)
-	$(call run_stage,cts,INPUT_DB=$< SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/cts.tcl)
+$(FLOW_DIR)/cts/inputs.sha256: $(call STAGE_DB,place) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,place) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/cts.tcl,$(CTS_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,cts): $(FLOW_DIR)/cts/inputs.sha256
+	$(call run_stage,cts,INPUT_DB=$(call STAGE_DB,place) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/cts.tcl)
+	@cat $(@D)/sram_clock.rpt $(@D)/repair.rpt $(@D)/timing.rpt
+
+# Global route, antenna repair and detailed route
 route: $(call STAGE_DB,route)
-$(call STAGE_DB,route): $(call STAGE_DB,cts) flow/route.tcl
+$(FLOW_DIR)/route/inputs.sha256: $(call STAGE_DB,cts) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,cts) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl,$(CTS_SETTINGS) $(ROUTE_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,route): $(FLOW_DIR)/route/inputs.sha256
+	$(call run_stage,route,INPUT_DB=$(call STAGE_DB,cts) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/route.tcl)
+	@cat $(@D)/global_repair.rpt
+
+# ECO rounds on extracted parasitics while a check fails
+repair: $(call STAGE_DB,repair)
+$(FLOW_DIR)/repair/inputs.sha256: $(call STAGE_DB,route) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,route) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/route_repair.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) RCX_RULES,$(PNR_VERSION))
+$(call STAGE_DB,repair): $(FLOW_DIR)/repair/inputs.sha256
+	$(call run_stage,repair,INPUT_DB=$(call STAGE_DB,route) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/route_repair.tcl)
+	@grep -h "ECO rounds" $(@D)/repair.log; cat $(@D)/before.rpt
+
+# Fill, final reports and the hand-off files
+finish: $(call STAGE_DB,finish)
+$(FLOW_DIR)/finish/inputs.sha256: $(call STAGE_DB,repair) FORCE
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,repair) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(FINISH_SETTINGS),$(PNR_VERSION))
+$(call STAGE_DB,finish): $(FLOW_DIR)/finish/inputs.sha256
+	$(call run_stage,finish,INPUT_DB=$(call STAGE_DB,repair) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def OUTPUT_NETLIST=$(@D)/$(DESIGN).v OUTPUT_SPEF=$(@D)/$(DESIGN).spef $(PNR_COMMAND) flow/finish.tcl)
+	@cat $(@D)/utilization.rpt $(@D)/timing.rpt
+
+# Final database, DEF, netlist and parasitics as sign-off reads them
+FINAL_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN).,odb def v spef)
+final: $(FINAL_FILES)
+$(FINAL_FILES): $(FINAL_DIR)/%: $(call STAGE_DB,finish)
 	@mkdir -p $(@D)
-	$(call run_stage,route,INPUT_DB=$< SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/route.tcl)
+	cp $(FLOW_DIR)/finish/$* $@
+
+# GDS, streamed from the final DEF and merged with the cells' layouts
+gds: $(FINAL_DIR)/$(DESIGN).gds
+$(FLOW_DIR)/gds/inputs.sha256: $(FINAL_DIR)/$(DESIGN).def FORCE
+	$(call fingerprint,$(FINAL_DIR)/$(DESIGN).def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(KLAYOUT_TECH) flow/gds.py,KLAYOUT_TECH CELL_GDS,$(KLAYOUT_VERSION))
+$(FLOW_DIR)/gds/$(DESIGN).gds: $(FLOW_DIR)/gds/inputs.sha256
+	$(call run_stage,gds,$(KLAYOUT) -zz -r flow/gds.py -rd tech_file=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@)
+	@tail -2 $(@D)/gds.log
+$(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/gds/$(DESIGN).gds
+	cp $< $@
+
+# Pictures of the routed layout, fill left out
+routed_picture: $(FINAL_DIR)/routed.png runs/routed.png
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
+	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ > $(FLOW_DIR)/finish/picture.log 2>&1
+runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
+	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
+
+# Whole sign-off of the final layout, from the synthesized netlist to GDS
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place/placed.png
@@ -116,4 +172,5 @@ check:
 	tests/run_checks.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route \
+	  $(FLOW_DIR)/repair $(FLOW_DIR)/finish $(FLOW_DIR)/gds $(FINAL_DIR)

@@ -41,9 +41,10 @@ DONT_USE := sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SIGNAL_LAYERS := Metal1-Metal5
 CLOCK_LAYERS := Metal2-Metal5
 
-# Floorplan: core of 5,562 sites by 392 rows (2,669.76 x 1,481.76 um)
-CORE_SITES := 5562
-CORE_ROWS := 392
+# Floorplan: core of 5,336 sites by 376 rows (2,561.28 x 1,421.28 um, 1.80:1),
+# sized for 53% utilization from the first routed cell area of 724,163 um2
+CORE_SITES := 5336
+CORE_ROWS := 376
 # Margins of whole sites and rows keep the core on the die's placement grid
 CORE_MARGIN_X := 10.08
 CORE_MARGIN_Y := 11.34
@@ -80,11 +81,54 @@ SCAN_CHAINS_CORE := 7
 SCAN_SETTINGS := SCAN_CHAINS_CORE
 
 # Placement
-PLACE_DENSITY := 0.60
+# Density and the routability target keep global routing free of overflow;
+# cells under the TopMetal1 straps stay at STRAP_DENSITY percent
+PLACE_DENSITY := 0.50
+PLACE_ROUTABILITY_TARGET := 0.7
+STRAP_DENSITY := 50
 PORT_BUFFER := sg13g2_buf_4
-PLACE_SETTINGS := PLACE_DENSITY PORT_BUFFER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY_TARGET STRAP_DENSITY PORT_BUFFER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
 # Floorplan targets held by the check
 # Utilization counts cells without fill and the SRAMs over the core
 TARGET_UTILIZATION := 53
 UTILIZATION_TOLERANCE := 4
+
+# Clock trees
+# Leaves drive 8 clock pins at most, IHP's fanout limit. The SRAMs' own
+# branch leads the registers by SRAM_CLOCK_ADVANCE at the slow corner.
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW := 0.15
+SRAM_CLOCK_ADVANCE := 1.0
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.1
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN
+
+# Routing
+# Capacity left to global routing on each layer; Metal2 and Metal3 keep
+# room for pin access in the channels
+ROUTE_ADJUST_METAL2 := 0.65
+ROUTE_ADJUST_METAL3 := 0.5
+ROUTE_ADJUST_UPPER := 0.15
+# Setup may miss by at most this much on global routes before detailed routing
+ROUTE_SETUP_LIMIT := 0.1
+ANTENNA_DIODE := sg13g2_antennanp
+ANTENNA_MARGIN := 30
+ROUTE_SETTINGS := ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_SETUP_LIMIT \
+  ANTENNA_DIODE ANTENNA_MARGIN SIGNAL_LAYERS CLOCK_LAYERS
+
+# Repair of the routed design
+REPAIR_ROUNDS := 3
+ROUTED_SETUP_MARGIN := 0.0
+ROUTED_HOLD_MARGIN := 0.05
+REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+
+# Fill and extraction
+# Fill cells alone, no decap: IHP's decap cells break rule M1.b
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINISH_SETTINGS := FILL_CELLS RCX_RULES
+
+# GDS: the flow's KLayout technology and layer map, the cells' and SRAM's layouts
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_NAME).gds

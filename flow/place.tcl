@@ -48,6 +48,23 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Strap columns
+# Each TopMetal1 strap takes a via stack down to every Metal1 rail, which
+# leaves Metal2 to Metal5 few tracks in its column. Cells there are held to
+# a lower density, so their pins do not crowd those gcells.
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1" || [$shape getDY] < [$shape getDX]} continue
+      set x_low [expr {max([$shape xMin], [$core xMin]) / double($dbu)}]
+      set x_high [expr {min([$shape xMax], [$core xMax]) / double($dbu)}]
+      if {$x_high <= $x_low} continue
+      create_blockage -region [list $x_low [expr {[$core yMin] / double($dbu)}] $x_high [expr {[$core yMax] / double($dbu)}]] \
+        -max_density $::env(STRAP_DENSITY)
+    }
+  }
+}
+
 # First placement, to order the scan chains
 global_placement -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -59,7 +76,10 @@ foreach port {scan_en test_mode} {
 }
 
 # Timing-driven placement with the chains in place
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The routability target under 1 spreads the crowded parts of the data path
+# before global routing, which is judged against derated layer capacity.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
+  -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,5 +1,67 @@
-# Global and detailed routing
+# Global routing, repair on global routes, antenna repair and detailed routing
 
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set_propagated_clock [all_clocks]
 
-error "the routing stage has no script yet; the flow ends at placement"
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+
+# Overflow on the congestion map stops the stage, because detailed routing
+# starts only from a clean global route
+proc global_route_clean {report} {
+  file delete -force $report
+  global_route -congestion_report_file $report -verbose
+  if {[file exists $report] && [regexp -all {violation type} [read_file $report]]} {
+    error "global route overflows in [regexp -all {violation type} [read_file $report]] gcell edges (see $report)"
+  }
+}
+
+# Layer capacity
+# Metal2 and Metal3 carry most pin access in the channels, so global
+# routing leaves them the larger share of their tracks for detailed routing.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$top_layer $::env(ROUTE_ADJUST_UPPER)
+
+# Global route
+global_route_clean $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_wire_length -summary -global_route > $reports/global_wire.rpt
+timing_summary $reports/global.rpt
+path_reports $reports global
+
+# Repair on global routes
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route_clean $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+timing_summary $reports/global_repair.rpt
+set worst [expr {[sta::worst_slack -max] * 1e9}]
+if {$worst < -$::env(ROUTE_SETUP_LIMIT)} {
+  error [format "setup misses by %.3f ns on global routes; detailed routing would not close it" [expr {-$worst}]]
+}
+
+# Antennas
+# The SRAMs' views carry antenna areas, so their pins are checked with the
+# rest. The margin covers what the detailed route adds to each net.
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route_clean $reports/congestion_antenna.rpt
+check_antennas -report_file $reports/antenna_global.rpt
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
+report_wire_length -summary -detailed_route > $reports/wire.rpt
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "Antenna violations after detailed route: $antennas"
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
