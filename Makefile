@@ -135,8 +135,9 @@ runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 
 # Whole sign-off of the final layout, from the synthesized netlist to GDS
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place/placed.png

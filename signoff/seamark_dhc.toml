@@ -66,3 +66,75 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n", "u_reg_if.request", "u_reg_file.ack", "u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_reg_if.hold_we", "u_reg_file.read_data"]
 modes = ["shift"]
 reason = "in scan test the raw reset pins replace the synchronizers' outputs and reach the flops and clock gates directly, and the tester drives clk and reg_clk from one source with the same edges"
+
+# Power and static drop
+# The chip's TopMetal2 straps feed the block's TopMetal1 straps where they
+# cross, at four rows 360 um apart; the drop inside the block is judged from
+# those points alone, not along the whole length of each strap.
+[power]
+sources.VDD = [
+  ["TopMetal1", 100.08, 180.0], ["TopMetal1", 200.08, 180.0], ["TopMetal1", 300.08, 180.0], ["TopMetal1", 400.08, 180.0],
+  ["TopMetal1", 500.08, 180.0], ["TopMetal1", 600.08, 180.0], ["TopMetal1", 700.08, 180.0], ["TopMetal1", 800.08, 180.0],
+  ["TopMetal1", 900.08, 180.0], ["TopMetal1", 1000.08, 180.0], ["TopMetal1", 1100.08, 180.0], ["TopMetal1", 1200.08, 180.0],
+  ["TopMetal1", 1300.08, 180.0], ["TopMetal1", 1400.08, 180.0], ["TopMetal1", 1500.08, 180.0], ["TopMetal1", 1600.08, 180.0],
+  ["TopMetal1", 1700.08, 180.0], ["TopMetal1", 1800.08, 180.0], ["TopMetal1", 1900.08, 180.0], ["TopMetal1", 2000.08, 180.0],
+  ["TopMetal1", 2100.08, 180.0], ["TopMetal1", 2200.08, 180.0], ["TopMetal1", 2300.08, 180.0], ["TopMetal1", 2400.08, 180.0],
+  ["TopMetal1", 2500.08, 180.0], ["TopMetal1", 100.08, 540.0], ["TopMetal1", 200.08, 540.0], ["TopMetal1", 300.08, 540.0],
+  ["TopMetal1", 400.08, 540.0], ["TopMetal1", 500.08, 540.0], ["TopMetal1", 600.08, 540.0], ["TopMetal1", 700.08, 540.0],
+  ["TopMetal1", 800.08, 540.0], ["TopMetal1", 900.08, 540.0], ["TopMetal1", 1000.08, 540.0], ["TopMetal1", 1100.08, 540.0],
+  ["TopMetal1", 1200.08, 540.0], ["TopMetal1", 1300.08, 540.0], ["TopMetal1", 1400.08, 540.0], ["TopMetal1", 1500.08, 540.0],
+  ["TopMetal1", 1600.08, 540.0], ["TopMetal1", 1700.08, 540.0], ["TopMetal1", 1800.08, 540.0], ["TopMetal1", 1900.08, 540.0],
+  ["TopMetal1", 2000.08, 540.0], ["TopMetal1", 2100.08, 540.0], ["TopMetal1", 2200.08, 540.0], ["TopMetal1", 2300.08, 540.0],
+  ["TopMetal1", 2400.08, 540.0], ["TopMetal1", 2500.08, 540.0], ["TopMetal1", 100.08, 900.0], ["TopMetal1", 200.08, 900.0],
+  ["TopMetal1", 300.08, 900.0], ["TopMetal1", 400.08, 900.0], ["TopMetal1", 500.08, 900.0], ["TopMetal1", 600.08, 900.0],
+  ["TopMetal1", 700.08, 900.0], ["TopMetal1", 800.08, 900.0], ["TopMetal1", 900.08, 900.0], ["TopMetal1", 1000.08, 900.0],
+  ["TopMetal1", 1100.08, 900.0], ["TopMetal1", 1200.08, 900.0], ["TopMetal1", 1300.08, 900.0], ["TopMetal1", 1400.08, 900.0],
+  ["TopMetal1", 1500.08, 900.0], ["TopMetal1", 1600.08, 900.0], ["TopMetal1", 1700.08, 900.0], ["TopMetal1", 1800.08, 900.0],
+  ["TopMetal1", 1900.08, 900.0], ["TopMetal1", 2000.08, 900.0], ["TopMetal1", 2100.08, 900.0], ["TopMetal1", 2200.08, 900.0],
+  ["TopMetal1", 2300.08, 900.0], ["TopMetal1", 2400.08, 900.0], ["TopMetal1", 2500.08, 900.0], ["TopMetal1", 100.08, 1260.0],
+  ["TopMetal1", 200.08, 1260.0], ["TopMetal1", 300.08, 1260.0], ["TopMetal1", 400.08, 1260.0], ["TopMetal1", 500.08, 1260.0],
+  ["TopMetal1", 600.08, 1260.0], ["TopMetal1", 700.08, 1260.0], ["TopMetal1", 800.08, 1260.0], ["TopMetal1", 900.08, 1260.0],
+  ["TopMetal1", 1000.08, 1260.0], ["TopMetal1", 1100.08, 1260.0], ["TopMetal1", 1200.08, 1260.0], ["TopMetal1", 1300.08, 1260.0],
+  ["TopMetal1", 1400.08, 1260.0], ["TopMetal1", 1500.08, 1260.0], ["TopMetal1", 1600.08, 1260.0], ["TopMetal1", 1700.08, 1260.0],
+  ["TopMetal1", 1800.08, 1260.0], ["TopMetal1", 1900.08, 1260.0], ["TopMetal1", 2000.08, 1260.0], ["TopMetal1", 2100.08, 1260.0],
+  ["TopMetal1", 2200.08, 1260.0], ["TopMetal1", 2300.08, 1260.0], ["TopMetal1", 2400.08, 1260.0], ["TopMetal1", 2500.08, 1260.0],
+]
+sources.VSS = [
+  ["TopMetal1", 50.08, 180.0], ["TopMetal1", 150.08, 180.0], ["TopMetal1", 250.08, 180.0], ["TopMetal1", 350.08, 180.0],
+  ["TopMetal1", 450.08, 180.0], ["TopMetal1", 550.08, 180.0], ["TopMetal1", 650.08, 180.0], ["TopMetal1", 750.08, 180.0],
+  ["TopMetal1", 850.08, 180.0], ["TopMetal1", 950.08, 180.0], ["TopMetal1", 1050.08, 180.0], ["TopMetal1", 1150.08, 180.0],
+  ["TopMetal1", 1250.08, 180.0], ["TopMetal1", 1350.08, 180.0], ["TopMetal1", 1450.08, 180.0], ["TopMetal1", 1550.08, 180.0],
+  ["TopMetal1", 1650.08, 180.0], ["TopMetal1", 1750.08, 180.0], ["TopMetal1", 1850.08, 180.0], ["TopMetal1", 1950.08, 180.0],
+  ["TopMetal1", 2050.08, 180.0], ["TopMetal1", 2150.08, 180.0], ["TopMetal1", 2250.08, 180.0], ["TopMetal1", 2350.08, 180.0],
+  ["TopMetal1", 2450.08, 180.0], ["TopMetal1", 2550.08, 180.0], ["TopMetal1", 50.08, 540.0], ["TopMetal1", 150.08, 540.0],
+  ["TopMetal1", 250.08, 540.0], ["TopMetal1", 350.08, 540.0], ["TopMetal1", 450.08, 540.0], ["TopMetal1", 550.08, 540.0],
+  ["TopMetal1", 650.08, 540.0], ["TopMetal1", 750.08, 540.0], ["TopMetal1", 850.08, 540.0], ["TopMetal1", 950.08, 540.0],
+  ["TopMetal1", 1050.08, 540.0], ["TopMetal1", 1150.08, 540.0], ["TopMetal1", 1250.08, 540.0], ["TopMetal1", 1350.08, 540.0],
+  ["TopMetal1", 1450.08, 540.0], ["TopMetal1", 1550.08, 540.0], ["TopMetal1", 1650.08, 540.0], ["TopMetal1", 1750.08, 540.0],
+  ["TopMetal1", 1850.08, 540.0], ["TopMetal1", 1950.08, 540.0], ["TopMetal1", 2050.08, 540.0], ["TopMetal1", 2150.08, 540.0],
+  ["TopMetal1", 2250.08, 540.0], ["TopMetal1", 2350.08, 540.0], ["TopMetal1", 2450.08, 540.0], ["TopMetal1", 2550.08, 540.0],
+  ["TopMetal1", 50.08, 900.0], ["TopMetal1", 150.08, 900.0], ["TopMetal1", 250.08, 900.0], ["TopMetal1", 350.08, 900.0],
+  ["TopMetal1", 450.08, 900.0], ["TopMetal1", 550.08, 900.0], ["TopMetal1", 650.08, 900.0], ["TopMetal1", 750.08, 900.0],
+  ["TopMetal1", 850.08, 900.0], ["TopMetal1", 950.08, 900.0], ["TopMetal1", 1050.08, 900.0], ["TopMetal1", 1150.08, 900.0],
+  ["TopMetal1", 1250.08, 900.0], ["TopMetal1", 1350.08, 900.0], ["TopMetal1", 1450.08, 900.0], ["TopMetal1", 1550.08, 900.0],
+  ["TopMetal1", 1650.08, 900.0], ["TopMetal1", 1750.08, 900.0], ["TopMetal1", 1850.08, 900.0], ["TopMetal1", 1950.08, 900.0],
+  ["TopMetal1", 2050.08, 900.0], ["TopMetal1", 2150.08, 900.0], ["TopMetal1", 2250.08, 900.0], ["TopMetal1", 2350.08, 900.0],
+  ["TopMetal1", 2450.08, 900.0], ["TopMetal1", 2550.08, 900.0], ["TopMetal1", 50.08, 1260.0], ["TopMetal1", 150.08, 1260.0],
+  ["TopMetal1", 250.08, 1260.0], ["TopMetal1", 350.08, 1260.0], ["TopMetal1", 450.08, 1260.0], ["TopMetal1", 550.08, 1260.0],
+  ["TopMetal1", 650.08, 1260.0], ["TopMetal1", 750.08, 1260.0], ["TopMetal1", 850.08, 1260.0], ["TopMetal1", 950.08, 1260.0],
+  ["TopMetal1", 1050.08, 1260.0], ["TopMetal1", 1150.08, 1260.0], ["TopMetal1", 1250.08, 1260.0], ["TopMetal1", 1350.08, 1260.0],
+  ["TopMetal1", 1450.08, 1260.0], ["TopMetal1", 1550.08, 1260.0], ["TopMetal1", 1650.08, 1260.0], ["TopMetal1", 1750.08, 1260.0],
+  ["TopMetal1", 1850.08, 1260.0], ["TopMetal1", 1950.08, 1260.0], ["TopMetal1", 2050.08, 1260.0], ["TopMetal1", 2150.08, 1260.0],
+  ["TopMetal1", 2250.08, 1260.0], ["TopMetal1", 2350.08, 1260.0], ["TopMetal1", 2450.08, 1260.0], ["TopMetal1", 2550.08, 1260.0],
+]
+
+# Outline, fixed at RTL freeze from the first routed area: 53% utilization
+# at 1.8:1 gives a core of 2,561.28 x 1,421.28 um
+[[goal]]
+figure = "core_area_um2"
+max = 3640300
+
+[[goal]]
+figure = "utilisation_pct"
+min = 52.0
+max = 54.0
