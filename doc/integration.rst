@@ -2,7 +2,7 @@ Seamark-DHC integration notes
 =============================
 
 ``seamark_dhc`` is one channel of the inspection chip's defect classifier, a
-hard block of about 2,670 x 1,480 um with eight SRAMs in two stacks along its
+hard block of 2,581.44 x 1,443.96 um with eight SRAMs in two stacks along its
 north side. The chip places two of them beside the stream hub, with their
 south edges facing it. Every wide bus enters or leaves on the south edge, and
 the register port and test pins are on the west edge. The block's LEF view
@@ -124,8 +124,10 @@ That leaves 18 mV (1.5%) to the chip, from its supply to the block's
 TopMetal1 straps. The block's IR check assumes feed points where the chip's
 straps cross the block's straps, at the rows listed in the block's sign-off
 configuration, so the chip's TopMetal2 straps must cross at those rows or
-closer. The block draws an estimated 100 mW at the sustained workload,
-about 80 mA. The measured figure will come from the sign-off power check.
+closer: four rows 360 um apart, at y = 180, 540, 900 and 1,260 um from the
+die's south edge. The block draws 28.5 mW at the sustained workload (the
+sign-off power check, typical corner), about 24 mA, and its own drop from
+those points is 0.54 mV (0.045%).
 
 Planned ECO
 -----------
@@ -182,5 +184,6 @@ The kit's fast views differ in temperature. The standard cells are
 characterized at -40 C and the SRAM at -55 C, and the fast corner pairs the
 two.
 
-None of these views has been built yet, and the figures in these notes are
-the plan's until the first routed run replaces them.
+``make final`` builds the GDS, the routed netlist and one SPEF (nominal
+extraction) of the base; the SDC files are in ``constraints/``. The LEF and
+Liberty views and the per-corner SPEF are not built yet.

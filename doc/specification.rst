@@ -429,7 +429,32 @@ With 15% growth, (1.205 + 0.77 x 1.15) / 0.53 = 3.95 mm², which at 1.8:1 is
 about 2,670 x 1,480 um. With 20% it is 4.02 mm² (about 2,690 x 1,495 um). The
 synthesis figure alone would give 52.6% on 3.62 mm², and the routed design
 would then sit near 58%, so the outline is taken from the first full pass's
-routed area and then stays fixed. These areas are estimates until that pass.
+routed area and then stays fixed.
+
+The first full pass (run record "First routed pass on the planned outline") routed
+724,163 um² of cells without fill, less than the estimate because the
+synthesized logic came to 0.53 mm². With the SRAMs that is 1.929 mm², and at
+53% the core is 3.640 mm², which at 1.8:1 is 376 rows by 5,336 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 2,561.28 x 1,421.28 um (3,640,296 um²)
+   * - die
+     - 2,581.44 x 1,443.96 um
+   * - routed cells without fill
+     - 721,959 um² (34,723 cells)
+   * - SRAMs
+     - 1,205,201 um²
+   * - routed utilization
+     - 52.94%
+
+The outline was fixed at RTL freeze and is held by the sign-off goals on the
+core area and the utilization. The stacks still take 1,059 um of the
+1,421 um core height, which leaves 362 um below them.
 
 Arrangement
 ~~~~~~~~~~~
@@ -448,7 +473,7 @@ Each channel holds the logic of the two banks whose pin edges face it,
 bit-sliced, so that ``A_DOUT[i]``, the increment and ``B_DIN[i]`` of one bit
 are local. The request registers sit near the address pins in the middle of
 the edge. The channels open toward the center column, which is
-2,670 - 2 x 685.49 = 1,299 um wide.
+2,561 - 2 x 685.49 = 1,190 um wide on the final outline (1,299 um on the planned one).
 The column holds the data path in flow order:
 
 * the input stage, difference unit and outgoing stream at the south-west,
@@ -529,6 +554,12 @@ With 6 um straps of each net every 100 um that is about 1.9 mV. The straps are
 therefore sized for via stacks and routing, and the drop budget is spent
 mainly in the via stacks and in the SRAM grid. These are estimates from the
 typical view and the abstract. The IR check uses the measured workload power.
+
+The feed points are four rows 360 um apart (y = 180, 540, 900 and 1,260 um),
+at every strap of each net. With them the sign-off IR check measured 28.5 mW
+on the workload and a drop of 0.54 mV (0.045%) on the worse rail, far inside
+the block's 18 mV share. The estimate above was high because the cells draw
+about 20 mW, not 30 to 50.
 
 Clock tree
 ----------
@@ -615,5 +646,14 @@ the scanned-in state of the register interface may look like a request.
 Leaving test mode therefore needs both resets, asserted together, with
 ``rst_n`` released no earlier than ``reg_rst_n``. The core reset then starts
 the SRAM clear.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 166b7e9, after the first full pass through
+routing and sign-off showed no report, review or failing test that called for
+a change. Since then the testbench has grown and the flow has changed, but not
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, and its record names it.
 
 .. include:: workload.rst
