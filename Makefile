@@ -21,7 +21,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
+.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -136,8 +136,15 @@ runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 # Whole sign-off of the final layout, from the synthesized netlist to GDS
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture
+signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# The project's own checks of the routed design: floorplan and scan targets,
+# scan shift through every chain, and no unknown control output after reset
+own_checks: check_routed scan_check four_state_check
+
+check_routed: $(FINAL_DIR)/$(DESIGN).def
+	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place/placed.png
@@ -175,3 +182,5 @@ check:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route \
 	  $(FLOW_DIR)/repair $(FLOW_DIR)/finish $(FLOW_DIR)/gds $(FINAL_DIR)
+
+include scripts/checks.mk

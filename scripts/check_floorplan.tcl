@@ -348,7 +348,7 @@ proc next_link {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list $inst $inverted]
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
         lappend pending [[$inst findITerm X] getNet] $inverted
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]

@@ -1,0 +1,61 @@
+# Scan shift and four-state simulations of the RTL and the routed netlist
+
+include tools/sim.mk
+
+FINAL_DIR ?= build/final
+CHECKS_DIR ?= build/simchecks
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_INCLUDE := $(CHECKS_DIR)/scan/scan_chains.svh
+SCAN_CUT_CHAIN := 3
+FLOATING_PORT := dfr_ready
+
+.PHONY: scan_check scan_check_bad four_state_check four_state_check_bad
+
+# One simulation with its log and run time, and the log's result lines
+# $(1) run name, $(2) top, $(3) sources, $(4) include folders
+define simulate
+mkdir -p $(CHECKS_DIR); start=$$(date +%s%N); \
+  $(call SIM_COMMAND,$(2),$(3),$(SIM_MODELS),$(4)) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( ($$(date +%s%N) - start) / 1000000 )) ms exit $$status" > $(CHECKS_DIR)/$(1).time; \
+  grep -E "^(chain|before|checked|[a-z_]+ (known|unknown)|SCAN|FOUR|.*FAIL)" $(CHECKS_DIR)/$(1).log; \
+  cat $(CHECKS_DIR)/$(1).time; [ $$status -eq 0 ]
+endef
+
+# Chain lengths traced from the routed netlist
+$(SCAN_INCLUDE): $(FINAL_NETLIST) scripts/netlist_trace.py
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_trace.py chains $< $@ > $(@D)/chains.log; status=$$?; cat $(@D)/chains.log; exit $$status
+
+# Every chain shifts a pattern through in exactly its length
+scan_check: $(SCAN_INCLUDE) $(FINAL_NETLIST) scripts/scan_shift_tb.sv
+	@$(call simulate,scan_shift,scan_shift_tb,$(FINAL_NETLIST) scripts/scan_shift_tb.sv,$(CHECKS_DIR)/scan)
+
+# The same check must reject a copy with one chain link cut
+scan_check_bad: $(SCAN_INCLUDE) $(FINAL_NETLIST) scripts/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/netlist_trace.py cut $(FINAL_NETLIST) $(CHECKS_DIR)/bad/cut_chain.v --chain $(SCAN_CUT_CHAIN)
+	@if $(call simulate,scan_shift_bad,scan_shift_tb,$(CHECKS_DIR)/bad/cut_chain.v scripts/scan_shift_tb.sv,$(CHECKS_DIR)/scan); then \
+	  echo "scan_check passed a netlist with a cut chain"; exit 1; fi
+	@grep -q "^chain $(SCAN_CUT_CHAIN) on clk: .*FAIL" $(CHECKS_DIR)/scan_shift_bad.log && \
+	  grep -q "SCAN SHIFT FAIL: 1 of 8 chains" $(CHECKS_DIR)/scan_shift_bad.log || \
+	  { echo "scan_check failed, but not on chain $(SCAN_CUT_CHAIN) alone"; exit 1; }
+	@echo "scan_check rejected the cut chain $(SCAN_CUT_CHAIN), as it must"
+
+# No control output unknown after reset, on the RTL and on the routed netlist
+four_state_check: $(FINAL_NETLIST) $(RTL_SOURCES) scripts/four_state_tb.sv
+	@result=0; \
+	echo "RTL:"; $(call simulate,four_state_rtl,four_state_tb,$(RTL_SOURCES) scripts/four_state_tb.sv,) || result=1; \
+	echo "routed netlist:"; $(call simulate,four_state_netlist,four_state_tb,$(FINAL_NETLIST) scripts/four_state_tb.sv,) || result=1; \
+	exit $$result
+
+# The same check must reject a copy whose output flop takes its data from an undriven net
+four_state_check_bad: $(FINAL_NETLIST) scripts/four_state_tb.sv
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/netlist_trace.py float $(FINAL_NETLIST) $(CHECKS_DIR)/bad/floating.v --port $(FLOATING_PORT)
+	@if $(call simulate,four_state_bad,four_state_tb,$(CHECKS_DIR)/bad/floating.v scripts/four_state_tb.sv,); then \
+	  echo "four_state_check passed a netlist with an undriven flop input"; exit 1; fi
+	@grep -q "^$(FLOATING_PORT) unknown in .*FAIL" $(CHECKS_DIR)/four_state_bad.log || \
+	  { echo "four_state_check failed, but not on $(FLOATING_PORT)"; exit 1; }
+	@echo "four_state_check rejected the unknown $(FLOATING_PORT), as it must"
