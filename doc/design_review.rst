@@ -8,10 +8,9 @@ specification and the interface document hold the rules that resulted.
 
 The reference model's own checks pass, and its throughput study is recorded
 in the run record "Bank scheduler throughput in the reference model". The
-twelve testbench runs named in the last column pass on the RTL (commit
-07c93b4), and sign-off's gate-level runs pass on the synthesized netlist.
-Items marked open wait for the clock tree, the routed database or the
-sign-off checks on it.
+twelve testbench runs named in the last column pass on the RTL, and the
+whole sign-off run on a clean checkout of commit 8d9b6f7 passed every check,
+gate-level runs on the synthesized and the routed netlist included.
 
 Plan review
 -----------
@@ -38,7 +37,7 @@ Plan review
      - ``reset_core`` run, with a reset in mid-tile and one during a pass,
        each checked over the next two tiles, and ``pix_valid`` high from the
        first cycle after reset. Sign-off gate-level runs from random and
-       all-ones starts (synthesized netlist; the routed one is open).
+       all-ones starts, on the synthesized and the routed netlist.
    * - DR-2
      - At 3.5 pixels a cycle a tile may lose 585 cycles. A pass that read all
        eight banks in step found no free cycle and stalled 256 cycles, and
@@ -123,18 +122,18 @@ Plan review
      - The SRAM branch arrives about 1 ns early at the slow corner, and delay
        cells in the channels repair the rest at both corners, within 500
        cells.
-     - Sign-off hold slack in ``func`` at the slow and fast corners, and a
-       post-tree minimum-delay report to the SRAM pins at both corners
-       (open).
+     - Sign-off hold slack in ``func`` at the slow and fast corners (+0.294
+       and +0.061 ns), and the clock-tree stage's report of the SRAM branch's
+       lead at both corners (0.99 and 0.40 ns). No delay cell was needed on
+       the SRAM inputs (run record "Early clock branch for the SRAMs").
    * - DR-9
      - (0.70 + 1.205) / 3.62 mm² is 52.6% at synthesis, but scan flops and
        the tree and repairs put the routed design near 58%.
      - medium
-     - Utilization is measured on the routed design. The core is about
-       3.95 mm² (2,670 x 1,480 um), fixed from the first full pass's routed
-       area.
-     - Floorplan check script on the routed design, and the die-area goal
-       once the outline is fixed (both open).
+     - Utilization is measured on the routed design, and the outline is
+       fixed from the first full pass's routed area: 2,561.28 x 1,421.28 um.
+     - Floorplan check script on the routed design (52.94%), and the sign-off
+       goals on the core area and the utilization.
    * - DR-10
      - Metal5 and Metal1 both run horizontally, so a 2.2 um Metal5 strap
        over the cells covered a rail of the other net, its stacks to
@@ -142,8 +141,8 @@ Plan review
      - medium
      - Metal5 forms a macro grid over the SRAM stacks only. Rows are fed by
        stacks from Metal1 to TopMetal1.
-     - The grid script's log with no dropped via and ``check_power_grid`` on
-       both nets (open), and sign-off grid and IR checks.
+     - The grid stage's log, with no dropped via and both nets connected
+       (``check_power_grid``), and sign-off grid and IR checks.
    * - DR-11
      - A beat across an edge between gray bins 12 and 3 put difference bins
        16 and 17 both in bank 4. With 4 to 6 pixel features about 23% of
@@ -165,8 +164,8 @@ Plan review
      - The grid is designed for about half the 3% limit at the block's pins,
        fed where the chip's straps cross. The integration notes give the
        chip its share, and the locked limit stays at 3%.
-     - Sign-off IR check with those feed points, and the figure in the
-       README (open).
+     - Sign-off IR check with feed points at four rows 360 um apart: 0.54 mV
+       (0.045%) at 28.5 mW, in the README.
 
 Further cases
 -------------
