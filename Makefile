@@ -21,7 +21,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence check clean FORCE
+.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -174,6 +174,15 @@ early: $(PLACED_DEF)
 # The placed netlist against the RTL
 equivalence: $(PLACED_DEF)
 	$(EQUIVALENCE_COMMAND) $(FLOW_DIR)/place/$(DESIGN).v build/equivalence
+
+# The same proof must reject a copy of the netlist with one AND gate made an OR
+equivalence_bad: $(PLACED_DEF)
+	@mkdir -p build/equivalence_bad
+	@sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(FLOW_DIR)/place/$(DESIGN).v > build/equivalence_bad/$(DESIGN).v
+	@if $(EQUIVALENCE_COMMAND) build/equivalence_bad/$(DESIGN).v build/equivalence_bad/proof > build/equivalence_bad/proof.log 2>&1; then \
+	  echo "equivalence passed a netlist with a changed gate"; exit 1; fi
+	@grep -m1 "Verdict" build/equivalence_bad/proof.log | cut -c1-160
+	@echo "equivalence rejected the changed netlist, as it must"
 
 # Checks of every landing
 check:

@@ -26,13 +26,28 @@ step() {
   fi
 }
 
+# The cases check must reject a copy with one changed expected beat
+cases_bad() {
+  local copy=$out/cases_bad
+  rm -rf "$copy"
+  cp -r tests/cases "$copy"
+  sed -i '1s/^./f/' "$copy/workload/def.hex"
+  if python3 model/make_cases.py --check "$copy"; then
+    echo "the cases check passed a changed case"
+    return 1
+  fi
+  echo "the cases check rejected the changed case, as it must"
+}
+
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check tests/cases
+step cases_bad cases_bad
 step function signoff run signoff/seamark_dhc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/function"
 step place make place
 step floorplan make check_floorplan
 step floorplan_bad make check_floorplan_bad
 step equivalence make equivalence
+step equivalence_bad make equivalence_bad
 step early make early EARLY_OUT="$out/early"
 
 echo "failed: ${failures[*]:-none}"

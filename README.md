@@ -85,7 +85,9 @@ The test command, which CI runs on every landing, is:
 
 It runs the model's self-checks, checks the generated cases against their
 generator, runs the testbench with its mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`,
-the flow through placement, the floorplan check (and shows that it rejects a
-bad floorplan), the equivalence proof and `signoff run --early` on the placed
-design, and ends with a line that counts the passed and failed steps.
+`signoff run --only lock,design,bench,mutants,coverage`, the flow through
+placement, the floorplan check, the equivalence proof of the placed netlist
+and `signoff run --early` on the placed design. Each of the project's own
+checks is also shown to fail on a bad input (a changed case, a perturbed
+floorplan, a netlist with one gate changed). It ends with a line that counts
+the passed and failed steps, in about 7 minutes.
