@@ -141,7 +141,7 @@ signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
 
 # The project's own checks of the routed design: floorplan and scan targets,
 # scan shift through every chain, and no unknown control output after reset
-own_checks: check_routed scan_check four_state_check
+own_checks: check_routed scan_check scan_exit_check four_state_check
 
 check_routed: $(FINAL_DIR)/$(DESIGN).def
 	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

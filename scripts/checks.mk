@@ -9,9 +9,12 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
   $(KIT)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_INCLUDE := $(CHECKS_DIR)/scan/scan_chains.svh
 SCAN_CUT_CHAIN := 3
+SCAN_FLOPS_INCLUDE := $(CHECKS_DIR)/scan/scan_flops.svh
+SCAN_EXIT_FLOPS := u_reg_if u_reg_reset u_core_reset u_reg_file.u_request_sync u_reg_file.ack u_reg_file.enable
+SCAN_UNRESET := u_reg_if
 FLOATING_PORT := dfr_ready
 
-.PHONY: scan_check scan_check_bad four_state_check four_state_check_bad
+.PHONY: scan_check scan_check_bad scan_exit_check scan_exit_check_bad four_state_check four_state_check_bad
 
 # One simulation with its log and run time, and the log's result lines
 # $(1) run name, $(2) top, $(3) sources, $(4) include folders
@@ -19,7 +22,7 @@ define simulate
 mkdir -p $(CHECKS_DIR); start=$$(date +%s%N); \
   $(call SIM_COMMAND,$(2),$(3),$(SIM_MODELS),$(4)) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
   echo "$(1) $$(( ($$(date +%s%N) - start) / 1000000 )) ms exit $$status" > $(CHECKS_DIR)/$(1).time; \
-  grep -E "^(chain|before|checked|[a-z_]+ (known|unknown)|SCAN|FOUR|.*FAIL)" $(CHECKS_DIR)/$(1).log; \
+  grep -E "^(chain|before|checked|loaded|leave|reg_ack|read back|  .* (holds|reads|no acknowledge)|[a-z_]+ (known|unknown)|SCAN|FOUR|RECORD|.*FAIL)" $(CHECKS_DIR)/$(1).log; \
   cat $(CHECKS_DIR)/$(1).time; [ $$status -eq 0 ]
 endef
 
@@ -42,6 +45,33 @@ scan_check_bad: $(SCAN_INCLUDE) $(FINAL_NETLIST) scripts/scan_shift_tb.sv
 	  grep -q "SCAN SHIFT FAIL: 1 of 8 chains" $(CHECKS_DIR)/scan_shift_bad.log || \
 	  { echo "scan_check failed, but not on chain $(SCAN_CUT_CHAIN) alone"; exit 1; }
 	@echo "scan_check rejected the cut chain $(SCAN_CUT_CHAIN), as it must"
+
+# Chain positions of the register port's flops and both reset synchronizers
+$(SCAN_FLOPS_INCLUDE): $(FINAL_NETLIST) scripts/netlist_trace.py
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_trace.py flops $< $@ --select $(SCAN_EXIT_FLOPS) > $(@D)/flops.log; status=$$?; cat $(@D)/flops.log; exit $$status
+
+# A write left pending by scan must not survive leaving test mode with both
+# resets. The same exit with rst_n alone is run for the record and passes
+# whatever it shows, unless it can't run.
+SCAN_EXIT_SOURCES := scripts/scan_exit_tb.sv
+scan_exit_check: $(SCAN_INCLUDE) $(SCAN_FLOPS_INCLUDE) $(FINAL_NETLIST) $(SCAN_EXIT_SOURCES)
+	@result=0; \
+	echo "both resets:"; $(call simulate,scan_exit,scan_exit_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan) || result=1; \
+	echo "rst_n alone, for the record:"; $(call simulate,scan_exit_core_reset,scan_exit_core_reset_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan) && \
+	  grep -q "^RECORD rst_n alone: .* registers differ" $(CHECKS_DIR)/scan_exit_core_reset.log || result=1; \
+	exit $$result
+
+# The same check must reject a copy whose register interface has lost its reset
+scan_exit_check_bad: $(SCAN_INCLUDE) $(SCAN_FLOPS_INCLUDE) $(FINAL_NETLIST) $(SCAN_EXIT_SOURCES)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/netlist_trace.py unreset $(FINAL_NETLIST) $(CHECKS_DIR)/bad/unreset.v --select $(SCAN_UNRESET)
+	@if $(call simulate,scan_exit_bad,scan_exit_tb,$(CHECKS_DIR)/bad/unreset.v $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan); then \
+	  echo "scan_exit_check passed a netlist whose $(SCAN_UNRESET) has no reset"; exit 1; fi
+	@grep -q "^reg_ack: .*FAIL" $(CHECKS_DIR)/scan_exit_bad.log && \
+	  grep -q "^read back: .*FAIL" $(CHECKS_DIR)/scan_exit_bad.log || \
+	  { echo "scan_exit_check failed, but not on both the acknowledge and a changed register"; exit 1; }
+	@echo "scan_exit_check rejected $(SCAN_UNRESET) without reset, as it must"
 
 # No control output unknown after reset, on the RTL and on the routed netlist
 four_state_check: $(FINAL_NETLIST) $(RTL_SOURCES) scripts/four_state_tb.sv

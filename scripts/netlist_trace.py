@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains and output flops of a routed netlist, and faulty copies of it."""
+"""Scan chains, output flops and register positions of a routed netlist, and faulty copies of it."""
 
 import argparse
 import re
@@ -14,6 +14,16 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},]*?)\s*\)")
 
 def net_name(text):
     return text.strip()
+
+
+def register_name(instance):
+    """RTL register of a flop instance, without the escape and the mapped cell's suffix."""
+    return instance.lstrip("\\").split("$")[0]
+
+
+def reset_value(instance):
+    match = re.search(r"\$_DFFE?_[PN][PN]([01])", instance)
+    return int(match.group(1)) if match else None
 
 
 class Netlist:
@@ -99,6 +109,7 @@ class Netlist:
         result = []
         for index in range(CHAIN_PORTS):
             flops = []
+            polarity = []
             inverted = False
             faults = []
             net = f"scan_in[{index}]"
@@ -122,10 +133,11 @@ class Netlist:
                     break
                 flops.append(name)
                 inverted ^= inverts
+                polarity.append(inverted)
                 net = self.cells[name][1]["Q"]
             clocks = sorted({self.clock_root(name) for name in flops})
-            result.append({"index": index, "flops": flops, "inverted": inverted,
-                           "clocks": clocks, "faults": faults})
+            result.append({"index": index, "flops": flops, "polarity": polarity,
+                           "inverted": inverted, "clocks": clocks, "faults": faults})
         return result
 
     def output_flop(self, port):
@@ -155,6 +167,19 @@ class Netlist:
             handle.write(text)
         return old
 
+    def tie_high(self, names, pin, output):
+        """Writes a copy with one pin of each named cell tied to 1."""
+        text = self.text
+        for name in sorted(names, key=lambda name: self.spans[name][0], reverse=True):
+            start, end = self.spans[name]
+            pattern = re.compile(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(self.cells[name][1][pin])))
+            changed, count = pattern.subn(f".{pin}(1'b1)", text[start:end])
+            if count != 1:
+                raise SystemExit(f"pin {pin} of {name} not found")
+            text = text[:start] + changed + text[end:]
+        with open(output, "w") as handle:
+            handle.write(text)
+
 
 def write_include(chains, path, source):
     lengths = ", ".join(str(len(chain["flops"])) for chain in chains)
@@ -164,6 +189,75 @@ def write_include(chains, path, source):
         handle.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
         handle.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
         handle.write(f"localparam bit CHAIN_INVERTED [CHAIN_COUNT] = '{{{inverted}}};\n")
+
+
+def selected(name, prefixes):
+    return any(name == prefix or name.startswith((prefix + ".", prefix + "[")) for prefix in prefixes)
+
+
+# A register that resets to 1 on a cell that only resets to 0 is held as its
+# complement, and likewise the other way round.
+def holds_complement(netlist, instance):
+    value = reset_value(instance)
+    pins = netlist.cells[instance][1]
+    if value == 1 and "SET_B" not in pins:
+        return True
+    return value == 0 and "SET_B" in pins and "RESET_B" not in pins
+
+
+def write_flops(netlist, entries, path, source):
+    def column(key):
+        return ", ".join(str(int(entry[key])) for entry in entries)
+    names = ", ".join(f'"{entry["name"]}"' for entry in entries)
+    with open(path, "w") as handle:
+        handle.write(f"// Chain positions of the selected flops, traced from {source} by scripts/netlist_trace.py\n")
+        handle.write(f"localparam int FLOP_COUNT = {len(entries)};\n")
+        handle.write(f"localparam string FLOP_NAME [FLOP_COUNT] = '{{{names}}};\n")
+        handle.write(f"localparam int FLOP_CHAIN [FLOP_COUNT] = '{{{column('chain')}}};\n")
+        handle.write(f"localparam int FLOP_POSITION [FLOP_COUNT] = '{{{column('position')}}};\n")
+        handle.write(f"localparam bit FLOP_SHIFT_INVERTED [FLOP_COUNT] = '{{{column('shift_inverted')}}};\n")
+        handle.write(f"localparam bit FLOP_COMPLEMENT [FLOP_COUNT] = '{{{column('complement')}}};\n\n")
+        handle.write("function automatic logic flop_output(int index);\n  case (index)\n")
+        for index, entry in enumerate(entries):
+            handle.write(f"    {index}: return dut.{entry['instance']} .Q;\n")
+        handle.write("    default: return 1'bx;\n  endcase\nendfunction\n")
+
+
+def command_flops(arguments):
+    netlist = Netlist(arguments.netlist)
+    entries = []
+    for chain in netlist.chains():
+        for position, (instance, inverted) in enumerate(zip(chain["flops"], chain["polarity"])):
+            name = register_name(instance)
+            if selected(name, arguments.select):
+                entries.append({"name": name, "instance": instance, "chain": chain["index"],
+                                "position": position, "shift_inverted": inverted,
+                                "complement": holds_complement(netlist, instance)})
+    entries.sort(key=lambda entry: entry["name"])
+    missing = [prefix for prefix in arguments.select if not any(selected(entry["name"], [prefix]) for entry in entries)]
+    for prefix in arguments.select:
+        found = [entry for entry in entries if selected(entry["name"], [prefix])]
+        chains = sorted({entry["chain"] for entry in found})
+        complements = sum(entry["complement"] for entry in found)
+        print(f"{prefix}: {len(found)} flops on chain {', '.join(map(str, chains)) or 'none'}"
+              f"{f', {complements} held as complement' if complements else ''}")
+    write_flops(netlist, entries, arguments.include, arguments.netlist)
+    if missing:
+        print(f"FAIL: no flop found for {', '.join(missing)}")
+        return 1
+    return 0
+
+
+def command_unreset(arguments):
+    netlist = Netlist(arguments.netlist)
+    victims = [name for name in netlist.cells
+               if netlist.is_scan_flop(name) and reset_value(name) is not None
+               and selected(register_name(name), arguments.select)]
+    if not victims:
+        raise SystemExit(f"no flop with a reset found for {', '.join(arguments.select)}")
+    netlist.tie_high(victims, "RESET_B", arguments.output)
+    print(f"{', '.join(arguments.select)}: reset inputs of {len(victims)} flops tied to 1")
+    return 0
 
 
 def command_chains(arguments):
@@ -226,8 +320,17 @@ def main():
     floating.add_argument("netlist")
     floating.add_argument("output")
     floating.add_argument("--port", default="dfr_ready")
+    flops = commands.add_parser("flops", help="write the chain positions of the selected registers as an include")
+    flops.add_argument("netlist")
+    flops.add_argument("include")
+    flops.add_argument("--select", nargs="+", required=True, help="register names or hierarchy prefixes")
+    unreset = commands.add_parser("unreset", help="copy with the reset inputs of the selected registers tied off")
+    unreset.add_argument("netlist")
+    unreset.add_argument("output")
+    unreset.add_argument("--select", nargs="+", required=True, help="register names or hierarchy prefixes")
     arguments = parser.parse_args()
-    handlers = {"chains": command_chains, "cut": command_cut, "float": command_float}
+    handlers = {"chains": command_chains, "cut": command_cut, "float": command_float,
+                "flops": command_flops, "unreset": command_unreset}
     return handlers[arguments.command](arguments)
 
 
