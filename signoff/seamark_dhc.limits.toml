@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 48600
 
 [limits]
 ir_drop_pct = 3
@@ -70,3 +70,13 @@ max = 5
 [[goal]]
 figure = "bench_threshold_pass_cycles"
 max = 1500
+
+[[goal]]
+figure = "die_area_um2"
+max = 3730000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.7
+max = 1.9
