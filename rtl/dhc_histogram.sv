@@ -71,28 +71,31 @@ module dhc_histogram #(
   logic [7:0][13:0] fill_count;
   logic [7:0][1:0] bank_set_busy;
   logic [1:0]      set_busy;
+  logic            clear_done;
 
   // SRAM clear after reset and after each rise of the enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
-      clearing <= 1'b1;
+      clear_done <= 1'b0;
       clear_index <= '0;
     end else begin
       enable_q <= enable;
       if (enable && !enable_q) begin
-        clearing <= 1'b1;
+        clear_done <= 1'b0;
         clear_index <= '0;
       end else if (!enable && enable_q) begin
-        clearing <= 1'b0;
-      end else if (clearing) begin
+        clear_done <= 1'b1;
+      end else if (!clear_done) begin
         clear_index <= clear_index + 8'd1;
         if (clear_index == 8'hff) begin
-          clearing <= 1'b0;
+          clear_done <= 1'b1;
         end
       end
     end
   end
+
+  assign clearing = ~clear_done;
 
   assign run_start = enable & !enable_q;
   assign run = enable & enable_q & !clearing;

@@ -58,7 +58,7 @@ module dhc_reg_file #(
   logic        locked_open;
   logic        in_reset;
   logic        enable_rise;
-  logic        edges_rising;
+  logic        edges_unordered;
   logic        rdata_clk;
   logic [3:0]  flags;
   logic [3:0]  flag_events;
@@ -103,6 +103,10 @@ module dhc_reg_file #(
   end
 
   // Configuration words, each behind its own clock gate
+  // Each word is stored relative to its reset value, so that every flop
+  // resets to 0. The kit's only flop with a set pin is a scan cell, and a
+  // flop that resets to 1 would otherwise hold the complement of the RTL's
+  // register, which a register-by-register proof cannot pair.
   // The gates also open in reset. A simulation that starts with the reset
   // already low gives these flops no reset edge, and they would keep their
   // start values.
@@ -123,13 +127,13 @@ module dhc_reg_file #(
 
     always_ff @(posedge allow_clk or negedge rst_n) begin
       if (!rst_n) begin
-        allow_word <= 16'd16;
+        allow_word <= 16'd0;
       end else begin
-        allow_word <= hold_wdata[15:0];
+        allow_word <= hold_wdata[15:0] ^ 16'd16;
       end
     end
 
-    assign allow[i] = allow_word;
+    assign allow[i] = allow_word ^ 16'd16;
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_edge_word
@@ -148,13 +152,13 @@ module dhc_reg_file #(
 
         always_ff @(posedge edge_clk or negedge rst_n) begin
           if (!rst_n) begin
-            edge_byte <= EDGE_RESET[4*w+j];
+            edge_byte <= 8'd0;
           end else begin
-            edge_byte <= hold_wdata[8*j +: 8];
+            edge_byte <= hold_wdata[8*j +: 8] ^ EDGE_RESET[4*w+j];
           end
         end
 
-        assign edges[4*w+j] = edge_byte;
+        assign edges[4*w+j] = edge_byte ^ EDGE_RESET[4*w+j];
       end
     end
   end
@@ -174,13 +178,13 @@ module dhc_reg_file #(
 
       always_ff @(posedge skew_clk or negedge rst_n) begin
         if (!rst_n) begin
-          offset <= 3'(j);
+          offset <= 3'd0;
         end else begin
-          offset <= hold_wdata[4*j +: 3];
+          offset <= hold_wdata[4*j +: 3] ^ 3'(j);
         end
       end
 
-      assign skew[w/2][8*(w%2)+j] = offset;
+      assign skew[w/2][8*(w%2)+j] = offset ^ 3'(j);
     end
   end
 
@@ -191,16 +195,16 @@ module dhc_reg_file #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      edges_rising <= 1'b1;
+      edges_unordered <= 1'b0;
     end else begin
-      edges_rising <= &edge_pair_rising;
+      edges_unordered <= ~&edge_pair_rising;
     end
   end
 
   // Sticky flags; an event wins over a clearing write in the same cycle
   assign flag_events[0] = late_pass;
   assign flag_events[1] = early_return;
-  assign flag_events[2] = enable_rise & ~edges_rising;
+  assign flag_events[2] = enable_rise & edges_unordered;
   assign flag_events[3] = write & enable & locked_target;
   assign flag_clear = (write & (hold_addr == ADDR_FLAGS)) ? hold_wdata[3:0] : 4'd0;
 
