@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Proves a netlist of seamark_dhc equal to the RTL with eqcheck, with scan
-# held off. Mode replace frees the registers: register by register (paired),
-# the 31-input bin counts of the difference unit stayed undecided.
+# Proves a netlist of seamark_dhc equal to the RTL with eqcheck, register by
+# register (paired, one to one by name), with scan held off.
 # Usage: tools/equivalence.sh NETLIST WORKDIR
 set -euo pipefail
 
@@ -34,7 +33,7 @@ input_paths:
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${libs%, }]
-mode: replace
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'reg_clk']
