@@ -21,7 +21,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_bad check clean FORCE
+.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -140,8 +140,9 @@ signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the routed design: floorplan and scan targets,
-# scan shift through every chain, and no unknown control output after reset
-own_checks: check_routed scan_check scan_exit_check four_state_check
+# scan shift through every chain, leaving test mode from scanned-in state,
+# no unknown control output after reset, and the final netlist against the RTL
+own_checks: check_routed scan_check scan_exit_check four_state_check equivalence_final
 
 check_routed: $(FINAL_DIR)/$(DESIGN).def
 	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -174,6 +175,10 @@ early: $(PLACED_DEF)
 # The placed netlist against the RTL
 equivalence: $(PLACED_DEF)
 	$(EQUIVALENCE_COMMAND) $(FLOW_DIR)/place/$(DESIGN).v build/equivalence
+
+# The final netlist against the RTL
+equivalence_final: $(FINAL_DIR)/$(DESIGN).v
+	$(EQUIVALENCE_COMMAND) $< build/equivalence_final
 
 # The same proof must reject a copy of the netlist with one AND gate made an OR
 equivalence_bad: $(PLACED_DEF)
