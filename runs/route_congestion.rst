@@ -36,7 +36,7 @@ The layer adjustments stayed as planned. The fixes went into placement:
      - routability target
      - strap columns
      - overflow
-     - global wire (mm)
+     - global wire (m)
    * - 0.60
      - none
      - free
@@ -111,7 +111,7 @@ tree stage), so the chosen setting was taken where its neighbours were clean
 too. With it, all three global routes of the stage (after the tree, after
 repair and after antenna repair) had no overflow on both outlines. Setup at
 global route was 1.65 ns against 1.61 ns for the denser placement, and the
-detailed wire grew from 2.53 to 2.69 mm.
+detailed wire grew from 2.53 to 2.69 m.
 
 ``flow/route.tcl`` now stops when the congestion report of any of its global
 routes lists a gcell edge, and does not start detailed routing.

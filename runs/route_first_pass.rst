@@ -31,13 +31,13 @@ strap columns at 50%). It ran as ``make final`` with 4 threads.
      - +1.649 ns
      - +0.268 ns
      - +0.079 ns
-     - overflow 0, global wire 3.51 mm
+     - overflow 0, global wire 3.51 m
      - 40 s
    * - detailed route, extracted
      - +1.637 ns
      - +0.233 ns
      - +0.076 ns
-     - 0 router violations, 0 antenna violations, wire 2.69 mm
+     - 0 router violations, 0 antenna violations, wire 2.69 m
      - 7 s
    * - fill and final reports
      - same
@@ -53,7 +53,7 @@ extracted wires and ran no ECO round.
 
 A sign-off run of ``slack``, ``electrical``, ``clocks``, ``routing`` and
 ``antenna`` on this layout passed all five groups (setup slack 1.329 ns, hold
-slack 0.079 ns, wire 2.68 mm by its own count).
+slack 0.079 ns, wire 2.68 m by its own count).
 
 The first version of the final stage reported a hold miss of 0.049 ns at the
 fast corner after extraction. The timer had not been given the extracted
@@ -72,3 +72,18 @@ rows of 3.78 um and sites of 0.48 um that is 376 rows by 5,336 sites,
 (1,071.9 um tall), the 90.72 um channels and the pin plan are unchanged. The
 center column narrows from 1,298.8 to 1,190.3 um. ``flow/config.mk`` now holds
 that outline; the second pass is in the outline record.
+
+Unit of the wire lengths
+------------------------
+
+The wire lengths in this record and in the congestion and outline records
+were first written in millimetres. The router reports them in micrometres,
+so the figures are metres: the global route of the same database gives
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 3488958 um
+   Total wire length = 2655845 um.
+
+which is 3.49 m of global wire and 2.66 m of detailed wire for about 35,000
+placed cells. The records now say metres.

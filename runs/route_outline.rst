@@ -40,14 +40,14 @@ build with ``make signoff`` (8 threads). Nothing else changed.
      - 0, 0, 0
      - 0, 0, 0
    * - global wire
-     - 3.51 mm
-     - 3.49 mm
+     - 3.51 m
+     - 3.49 m
    * - router violations, antenna violations
      - 0, 0
      - 0, 0
    * - detailed wire
-     - 2.69 mm
-     - 2.67 mm
+     - 2.69 m
+     - 2.67 m
    * - setup WNS slow, extracted
      - +1.637 ns
      - +1.551 ns
@@ -83,7 +83,7 @@ checks, among them slack, clocks, electrical, routing, antenna, grid, ir, drc
 That is the project's record of sign-off figures, which does not exist yet.
 Its main figures for the row would be: setup slack 1.598 ns, hold slack
 0.061 ns, clock skew 0.198 ns, port skew 0.106 ns, clock slew 68.6 ps,
-utilization 52.94%, wire 2.66 mm, power 28.5 mW.
+utilization 52.94%, wire 2.66 m, power 28.5 mW.
 
 Not checked here: the kit's density rules (``[decks] density`` is off), the
 stricter antenna deck that sign-off's closing notes give for nets at IHP SRAM
