@@ -225,9 +225,11 @@ specification or the interface document before the RTL.
      - Both resets are asserted on leaving test mode, with ``rst_n``
        released no earlier than ``reg_rst_n``, as the interface document
        requires. The RTL cannot tell scanned-in state from a real request.
-     - The rule in the interface document, and the sign-off gate-level runs
-       from random starts. No directed RTL test can create scanned-in
-       state, so none covers it.
+     - ``scan_exit_check`` on the routed netlist: a pending write to
+       ``ALLOW0`` is shifted into the register port's flops, test mode is
+       left with both resets, no register changes and ``reg_ack`` stays
+       low. With ``rst_n`` alone (which the interface forbids) the write
+       lands and ``reg_ack`` pulses once; that run is kept as a record.
 
 Known weaknesses
 ----------------
@@ -258,7 +260,7 @@ None breaks a rule of the specification, and each is left as it is.
   needs 1,024 tiles, and the input stage keeping a held beat when the enable
   falls, which no port shows because the stages behind it clear at the same
   edge and the enable cannot rise again within two cycles.
-* The equivalence proof of the placed netlist leaves registers free (mode
-  ``replace``), because the register-by-register mode left the difference
-  unit's bin counts undecided; sign-off's own ``equiv`` and ``rtl`` checks
-  compare register by register.
+* The project's equivalence proof pairs registers one to one only since
+  every flop resets to 0 (run record "Register-by-register equivalence").
+  It assumes no glitch on clocks and resets (the control rule is off,
+  because the design has two clocks).

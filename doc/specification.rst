@@ -652,8 +652,22 @@ RTL freeze
 
 The RTL was frozen at commit 166b7e9, after the first full pass through
 routing and sign-off showed no report, review or failing test that called for
-a change. Since then the testbench has grown and the flow has changed, but not
-``rtl/``. A later RTL change needs a reason from a report, a review or a
+a change. A later RTL change needs a reason from a report, a review or a
 failing test, and its record names it.
+
+One change followed, at commit 6f216d3. The equivalence proof that pairs the
+netlist's registers one to one with the RTL's failed at the SRAM address pins
+and left the bin counts undecided, and sign-off's ``rtl`` check left the same
+bin counts to random runs. The cause was the library: its only flip-flop with
+a set pin is a scan cell, so synthesis stored every register that resets to 1
+as its complement (232 bits: the default edges, allowances and skews, the SRAM
+clear flag, the edge-order flag and the acknowledge synchronizer), and such a
+register does not pair with its RTL namesake. Configuration words are now
+stored relative to their reset values, the clear flag became ``clear_done``
+and the edge-order flag ``edges_unordered``, and the synchronizer holds its
+input relative to its reset value, so every flop resets to 0. Nothing changed
+at the ports or in the registers' read values; the testbench passes with the
+same figures, and the paired proof passes (run record "Register-by-register
+equivalence").
 
 .. include:: workload.rst
