@@ -530,6 +530,12 @@ band and join the TopMetal1 straps above. ``VDDARRAY!`` joins ``VDD``. Its
 bands start 53.4 um from the pin edge, so the straps that reach them must lie
 over the array part of the macro.
 
+The straps lie every 50 um, alternating ``VSS`` and ``VDD`` from x = 64.08 um,
+so that none falls in the vertical routing corridors along the stacks' inner
+edges. Each strap reaches the rails through via stacks of at most four cut
+columns, which leave Metal2 and Metal4 tracks free in the strap's column
+(run record "Strap columns at global route").
+
 Metal5 is not used over the cells. Like Metal1 it runs horizontally, so a
 strap of one net lies along a rail of the other net, covers that rail's via
 stacks and cuts its rows off the grid. Over the SRAMs, Metal1 to Metal4 are

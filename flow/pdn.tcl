@@ -17,7 +17,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
   -spacing $strap_spacing -offset $::env(STRAP_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Narrow via stacks leave Metal2 and Metal4 tracks free beside them in each
+# strap's column, where full-width stacks closed the column to vertical wires
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(STRAP_VIA_COLUMNS)
 
 # SRAMs
 # Metal5 runs parallel to the rails, so it stays over the SRAMs, where it

@@ -10,12 +10,58 @@ set reports $::env(REPORT_DIR)
 set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 
 # Overflow on the congestion map stops the stage, because detailed routing
-# starts only from a clean global route
+# starts only from a clean global route. A few edges left over after the
+# router's extra iterations (one track each at a stack corner, for example)
+# are relieved by spreading the cells around them, at most twice.
+proc overflow_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read_file $report]] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+
+proc spread_cells {boxes} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach $::env(SPREAD_REACH)
+  set spread {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst isPad]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 - $reach && $x < $x2 + $reach && $y > $y1 - $reach && $y < $y2 + $reach} {
+        lappend spread $inst
+        break
+      }
+    }
+  }
+  foreach inst $spread {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $spread {
+    dpl::set_padding_inst $inst 0 0
+  }
+  check_placement -verbose
+  puts "Spread [llength $spread] cells around [llength $boxes] overflowing gcell edges"
+}
+
 proc global_route_clean {report} {
-  file delete -force $report
-  global_route -congestion_report_file $report -verbose
-  if {[file exists $report] && [regexp -all {violation type} [read_file $report]]} {
-    error "global route overflows in [regexp -all {violation type} [read_file $report]] gcell edges (see $report)"
+  for {set attempt 0} {1} {incr attempt} {
+    file delete -force $report
+    global_route -congestion_report_file $report -verbose
+    set boxes [overflow_boxes $report]
+    if {![llength $boxes]} return
+    if {$attempt == 2 || [llength $boxes] > $::env(SPREAD_LIMIT)} {
+      error "global route overflows in [llength $boxes] gcell edges (see $report)"
+    }
+    spread_cells $boxes
   }
 }
 

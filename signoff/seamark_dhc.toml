@@ -73,59 +73,59 @@ reason = "in scan test the raw reset pins replace the synchronizers' outputs and
 # those points alone, not along the whole length of each strap.
 [power]
 sources.VDD = [
-  ["TopMetal1", 100.08, 180.0], ["TopMetal1", 200.08, 180.0], ["TopMetal1", 300.08, 180.0], ["TopMetal1", 400.08, 180.0],
-  ["TopMetal1", 500.08, 180.0], ["TopMetal1", 600.08, 180.0], ["TopMetal1", 700.08, 180.0], ["TopMetal1", 800.08, 180.0],
-  ["TopMetal1", 900.08, 180.0], ["TopMetal1", 1000.08, 180.0], ["TopMetal1", 1100.08, 180.0], ["TopMetal1", 1200.08, 180.0],
-  ["TopMetal1", 1300.08, 180.0], ["TopMetal1", 1400.08, 180.0], ["TopMetal1", 1500.08, 180.0], ["TopMetal1", 1600.08, 180.0],
-  ["TopMetal1", 1700.08, 180.0], ["TopMetal1", 1800.08, 180.0], ["TopMetal1", 1900.08, 180.0], ["TopMetal1", 2000.08, 180.0],
-  ["TopMetal1", 2100.08, 180.0], ["TopMetal1", 2200.08, 180.0], ["TopMetal1", 2300.08, 180.0], ["TopMetal1", 2400.08, 180.0],
-  ["TopMetal1", 2500.08, 180.0], ["TopMetal1", 100.08, 540.0], ["TopMetal1", 200.08, 540.0], ["TopMetal1", 300.08, 540.0],
-  ["TopMetal1", 400.08, 540.0], ["TopMetal1", 500.08, 540.0], ["TopMetal1", 600.08, 540.0], ["TopMetal1", 700.08, 540.0],
-  ["TopMetal1", 800.08, 540.0], ["TopMetal1", 900.08, 540.0], ["TopMetal1", 1000.08, 540.0], ["TopMetal1", 1100.08, 540.0],
-  ["TopMetal1", 1200.08, 540.0], ["TopMetal1", 1300.08, 540.0], ["TopMetal1", 1400.08, 540.0], ["TopMetal1", 1500.08, 540.0],
-  ["TopMetal1", 1600.08, 540.0], ["TopMetal1", 1700.08, 540.0], ["TopMetal1", 1800.08, 540.0], ["TopMetal1", 1900.08, 540.0],
-  ["TopMetal1", 2000.08, 540.0], ["TopMetal1", 2100.08, 540.0], ["TopMetal1", 2200.08, 540.0], ["TopMetal1", 2300.08, 540.0],
-  ["TopMetal1", 2400.08, 540.0], ["TopMetal1", 2500.08, 540.0], ["TopMetal1", 100.08, 900.0], ["TopMetal1", 200.08, 900.0],
-  ["TopMetal1", 300.08, 900.0], ["TopMetal1", 400.08, 900.0], ["TopMetal1", 500.08, 900.0], ["TopMetal1", 600.08, 900.0],
-  ["TopMetal1", 700.08, 900.0], ["TopMetal1", 800.08, 900.0], ["TopMetal1", 900.08, 900.0], ["TopMetal1", 1000.08, 900.0],
-  ["TopMetal1", 1100.08, 900.0], ["TopMetal1", 1200.08, 900.0], ["TopMetal1", 1300.08, 900.0], ["TopMetal1", 1400.08, 900.0],
-  ["TopMetal1", 1500.08, 900.0], ["TopMetal1", 1600.08, 900.0], ["TopMetal1", 1700.08, 900.0], ["TopMetal1", 1800.08, 900.0],
-  ["TopMetal1", 1900.08, 900.0], ["TopMetal1", 2000.08, 900.0], ["TopMetal1", 2100.08, 900.0], ["TopMetal1", 2200.08, 900.0],
-  ["TopMetal1", 2300.08, 900.0], ["TopMetal1", 2400.08, 900.0], ["TopMetal1", 2500.08, 900.0], ["TopMetal1", 100.08, 1260.0],
-  ["TopMetal1", 200.08, 1260.0], ["TopMetal1", 300.08, 1260.0], ["TopMetal1", 400.08, 1260.0], ["TopMetal1", 500.08, 1260.0],
-  ["TopMetal1", 600.08, 1260.0], ["TopMetal1", 700.08, 1260.0], ["TopMetal1", 800.08, 1260.0], ["TopMetal1", 900.08, 1260.0],
-  ["TopMetal1", 1000.08, 1260.0], ["TopMetal1", 1100.08, 1260.0], ["TopMetal1", 1200.08, 1260.0], ["TopMetal1", 1300.08, 1260.0],
-  ["TopMetal1", 1400.08, 1260.0], ["TopMetal1", 1500.08, 1260.0], ["TopMetal1", 1600.08, 1260.0], ["TopMetal1", 1700.08, 1260.0],
-  ["TopMetal1", 1800.08, 1260.0], ["TopMetal1", 1900.08, 1260.0], ["TopMetal1", 2000.08, 1260.0], ["TopMetal1", 2100.08, 1260.0],
-  ["TopMetal1", 2200.08, 1260.0], ["TopMetal1", 2300.08, 1260.0], ["TopMetal1", 2400.08, 1260.0], ["TopMetal1", 2500.08, 1260.0],
+  ["TopMetal1", 114.08, 180.0], ["TopMetal1", 214.08, 180.0], ["TopMetal1", 314.08, 180.0], ["TopMetal1", 414.08, 180.0],
+  ["TopMetal1", 514.08, 180.0], ["TopMetal1", 614.08, 180.0], ["TopMetal1", 714.08, 180.0], ["TopMetal1", 814.08, 180.0],
+  ["TopMetal1", 914.08, 180.0], ["TopMetal1", 1014.08, 180.0], ["TopMetal1", 1114.08, 180.0], ["TopMetal1", 1214.08, 180.0],
+  ["TopMetal1", 1314.08, 180.0], ["TopMetal1", 1414.08, 180.0], ["TopMetal1", 1514.08, 180.0], ["TopMetal1", 1614.08, 180.0],
+  ["TopMetal1", 1714.08, 180.0], ["TopMetal1", 1814.08, 180.0], ["TopMetal1", 1914.08, 180.0], ["TopMetal1", 2014.08, 180.0],
+  ["TopMetal1", 2114.08, 180.0], ["TopMetal1", 2214.08, 180.0], ["TopMetal1", 2314.08, 180.0], ["TopMetal1", 2414.08, 180.0],
+  ["TopMetal1", 2514.08, 180.0], ["TopMetal1", 114.08, 540.0], ["TopMetal1", 214.08, 540.0], ["TopMetal1", 314.08, 540.0],
+  ["TopMetal1", 414.08, 540.0], ["TopMetal1", 514.08, 540.0], ["TopMetal1", 614.08, 540.0], ["TopMetal1", 714.08, 540.0],
+  ["TopMetal1", 814.08, 540.0], ["TopMetal1", 914.08, 540.0], ["TopMetal1", 1014.08, 540.0], ["TopMetal1", 1114.08, 540.0],
+  ["TopMetal1", 1214.08, 540.0], ["TopMetal1", 1314.08, 540.0], ["TopMetal1", 1414.08, 540.0], ["TopMetal1", 1514.08, 540.0],
+  ["TopMetal1", 1614.08, 540.0], ["TopMetal1", 1714.08, 540.0], ["TopMetal1", 1814.08, 540.0], ["TopMetal1", 1914.08, 540.0],
+  ["TopMetal1", 2014.08, 540.0], ["TopMetal1", 2114.08, 540.0], ["TopMetal1", 2214.08, 540.0], ["TopMetal1", 2314.08, 540.0],
+  ["TopMetal1", 2414.08, 540.0], ["TopMetal1", 2514.08, 540.0], ["TopMetal1", 114.08, 900.0], ["TopMetal1", 214.08, 900.0],
+  ["TopMetal1", 314.08, 900.0], ["TopMetal1", 414.08, 900.0], ["TopMetal1", 514.08, 900.0], ["TopMetal1", 614.08, 900.0],
+  ["TopMetal1", 714.08, 900.0], ["TopMetal1", 814.08, 900.0], ["TopMetal1", 914.08, 900.0], ["TopMetal1", 1014.08, 900.0],
+  ["TopMetal1", 1114.08, 900.0], ["TopMetal1", 1214.08, 900.0], ["TopMetal1", 1314.08, 900.0], ["TopMetal1", 1414.08, 900.0],
+  ["TopMetal1", 1514.08, 900.0], ["TopMetal1", 1614.08, 900.0], ["TopMetal1", 1714.08, 900.0], ["TopMetal1", 1814.08, 900.0],
+  ["TopMetal1", 1914.08, 900.0], ["TopMetal1", 2014.08, 900.0], ["TopMetal1", 2114.08, 900.0], ["TopMetal1", 2214.08, 900.0],
+  ["TopMetal1", 2314.08, 900.0], ["TopMetal1", 2414.08, 900.0], ["TopMetal1", 2514.08, 900.0], ["TopMetal1", 114.08, 1260.0],
+  ["TopMetal1", 214.08, 1260.0], ["TopMetal1", 314.08, 1260.0], ["TopMetal1", 414.08, 1260.0], ["TopMetal1", 514.08, 1260.0],
+  ["TopMetal1", 614.08, 1260.0], ["TopMetal1", 714.08, 1260.0], ["TopMetal1", 814.08, 1260.0], ["TopMetal1", 914.08, 1260.0],
+  ["TopMetal1", 1014.08, 1260.0], ["TopMetal1", 1114.08, 1260.0], ["TopMetal1", 1214.08, 1260.0], ["TopMetal1", 1314.08, 1260.0],
+  ["TopMetal1", 1414.08, 1260.0], ["TopMetal1", 1514.08, 1260.0], ["TopMetal1", 1614.08, 1260.0], ["TopMetal1", 1714.08, 1260.0],
+  ["TopMetal1", 1814.08, 1260.0], ["TopMetal1", 1914.08, 1260.0], ["TopMetal1", 2014.08, 1260.0], ["TopMetal1", 2114.08, 1260.0],
+  ["TopMetal1", 2214.08, 1260.0], ["TopMetal1", 2314.08, 1260.0], ["TopMetal1", 2414.08, 1260.0], ["TopMetal1", 2514.08, 1260.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 50.08, 180.0], ["TopMetal1", 150.08, 180.0], ["TopMetal1", 250.08, 180.0], ["TopMetal1", 350.08, 180.0],
-  ["TopMetal1", 450.08, 180.0], ["TopMetal1", 550.08, 180.0], ["TopMetal1", 650.08, 180.0], ["TopMetal1", 750.08, 180.0],
-  ["TopMetal1", 850.08, 180.0], ["TopMetal1", 950.08, 180.0], ["TopMetal1", 1050.08, 180.0], ["TopMetal1", 1150.08, 180.0],
-  ["TopMetal1", 1250.08, 180.0], ["TopMetal1", 1350.08, 180.0], ["TopMetal1", 1450.08, 180.0], ["TopMetal1", 1550.08, 180.0],
-  ["TopMetal1", 1650.08, 180.0], ["TopMetal1", 1750.08, 180.0], ["TopMetal1", 1850.08, 180.0], ["TopMetal1", 1950.08, 180.0],
-  ["TopMetal1", 2050.08, 180.0], ["TopMetal1", 2150.08, 180.0], ["TopMetal1", 2250.08, 180.0], ["TopMetal1", 2350.08, 180.0],
-  ["TopMetal1", 2450.08, 180.0], ["TopMetal1", 2550.08, 180.0], ["TopMetal1", 50.08, 540.0], ["TopMetal1", 150.08, 540.0],
-  ["TopMetal1", 250.08, 540.0], ["TopMetal1", 350.08, 540.0], ["TopMetal1", 450.08, 540.0], ["TopMetal1", 550.08, 540.0],
-  ["TopMetal1", 650.08, 540.0], ["TopMetal1", 750.08, 540.0], ["TopMetal1", 850.08, 540.0], ["TopMetal1", 950.08, 540.0],
-  ["TopMetal1", 1050.08, 540.0], ["TopMetal1", 1150.08, 540.0], ["TopMetal1", 1250.08, 540.0], ["TopMetal1", 1350.08, 540.0],
-  ["TopMetal1", 1450.08, 540.0], ["TopMetal1", 1550.08, 540.0], ["TopMetal1", 1650.08, 540.0], ["TopMetal1", 1750.08, 540.0],
-  ["TopMetal1", 1850.08, 540.0], ["TopMetal1", 1950.08, 540.0], ["TopMetal1", 2050.08, 540.0], ["TopMetal1", 2150.08, 540.0],
-  ["TopMetal1", 2250.08, 540.0], ["TopMetal1", 2350.08, 540.0], ["TopMetal1", 2450.08, 540.0], ["TopMetal1", 2550.08, 540.0],
-  ["TopMetal1", 50.08, 900.0], ["TopMetal1", 150.08, 900.0], ["TopMetal1", 250.08, 900.0], ["TopMetal1", 350.08, 900.0],
-  ["TopMetal1", 450.08, 900.0], ["TopMetal1", 550.08, 900.0], ["TopMetal1", 650.08, 900.0], ["TopMetal1", 750.08, 900.0],
-  ["TopMetal1", 850.08, 900.0], ["TopMetal1", 950.08, 900.0], ["TopMetal1", 1050.08, 900.0], ["TopMetal1", 1150.08, 900.0],
-  ["TopMetal1", 1250.08, 900.0], ["TopMetal1", 1350.08, 900.0], ["TopMetal1", 1450.08, 900.0], ["TopMetal1", 1550.08, 900.0],
-  ["TopMetal1", 1650.08, 900.0], ["TopMetal1", 1750.08, 900.0], ["TopMetal1", 1850.08, 900.0], ["TopMetal1", 1950.08, 900.0],
-  ["TopMetal1", 2050.08, 900.0], ["TopMetal1", 2150.08, 900.0], ["TopMetal1", 2250.08, 900.0], ["TopMetal1", 2350.08, 900.0],
-  ["TopMetal1", 2450.08, 900.0], ["TopMetal1", 2550.08, 900.0], ["TopMetal1", 50.08, 1260.0], ["TopMetal1", 150.08, 1260.0],
-  ["TopMetal1", 250.08, 1260.0], ["TopMetal1", 350.08, 1260.0], ["TopMetal1", 450.08, 1260.0], ["TopMetal1", 550.08, 1260.0],
-  ["TopMetal1", 650.08, 1260.0], ["TopMetal1", 750.08, 1260.0], ["TopMetal1", 850.08, 1260.0], ["TopMetal1", 950.08, 1260.0],
-  ["TopMetal1", 1050.08, 1260.0], ["TopMetal1", 1150.08, 1260.0], ["TopMetal1", 1250.08, 1260.0], ["TopMetal1", 1350.08, 1260.0],
-  ["TopMetal1", 1450.08, 1260.0], ["TopMetal1", 1550.08, 1260.0], ["TopMetal1", 1650.08, 1260.0], ["TopMetal1", 1750.08, 1260.0],
-  ["TopMetal1", 1850.08, 1260.0], ["TopMetal1", 1950.08, 1260.0], ["TopMetal1", 2050.08, 1260.0], ["TopMetal1", 2150.08, 1260.0],
-  ["TopMetal1", 2250.08, 1260.0], ["TopMetal1", 2350.08, 1260.0], ["TopMetal1", 2450.08, 1260.0], ["TopMetal1", 2550.08, 1260.0],
+  ["TopMetal1", 64.08, 180.0], ["TopMetal1", 164.08, 180.0], ["TopMetal1", 264.08, 180.0], ["TopMetal1", 364.08, 180.0],
+  ["TopMetal1", 464.08, 180.0], ["TopMetal1", 564.08, 180.0], ["TopMetal1", 664.08, 180.0], ["TopMetal1", 764.08, 180.0],
+  ["TopMetal1", 864.08, 180.0], ["TopMetal1", 964.08, 180.0], ["TopMetal1", 1064.08, 180.0], ["TopMetal1", 1164.08, 180.0],
+  ["TopMetal1", 1264.08, 180.0], ["TopMetal1", 1364.08, 180.0], ["TopMetal1", 1464.08, 180.0], ["TopMetal1", 1564.08, 180.0],
+  ["TopMetal1", 1664.08, 180.0], ["TopMetal1", 1764.08, 180.0], ["TopMetal1", 1864.08, 180.0], ["TopMetal1", 1964.08, 180.0],
+  ["TopMetal1", 2064.08, 180.0], ["TopMetal1", 2164.08, 180.0], ["TopMetal1", 2264.08, 180.0], ["TopMetal1", 2364.08, 180.0],
+  ["TopMetal1", 2464.08, 180.0], ["TopMetal1", 2564.08, 180.0], ["TopMetal1", 64.08, 540.0], ["TopMetal1", 164.08, 540.0],
+  ["TopMetal1", 264.08, 540.0], ["TopMetal1", 364.08, 540.0], ["TopMetal1", 464.08, 540.0], ["TopMetal1", 564.08, 540.0],
+  ["TopMetal1", 664.08, 540.0], ["TopMetal1", 764.08, 540.0], ["TopMetal1", 864.08, 540.0], ["TopMetal1", 964.08, 540.0],
+  ["TopMetal1", 1064.08, 540.0], ["TopMetal1", 1164.08, 540.0], ["TopMetal1", 1264.08, 540.0], ["TopMetal1", 1364.08, 540.0],
+  ["TopMetal1", 1464.08, 540.0], ["TopMetal1", 1564.08, 540.0], ["TopMetal1", 1664.08, 540.0], ["TopMetal1", 1764.08, 540.0],
+  ["TopMetal1", 1864.08, 540.0], ["TopMetal1", 1964.08, 540.0], ["TopMetal1", 2064.08, 540.0], ["TopMetal1", 2164.08, 540.0],
+  ["TopMetal1", 2264.08, 540.0], ["TopMetal1", 2364.08, 540.0], ["TopMetal1", 2464.08, 540.0], ["TopMetal1", 2564.08, 540.0],
+  ["TopMetal1", 64.08, 900.0], ["TopMetal1", 164.08, 900.0], ["TopMetal1", 264.08, 900.0], ["TopMetal1", 364.08, 900.0],
+  ["TopMetal1", 464.08, 900.0], ["TopMetal1", 564.08, 900.0], ["TopMetal1", 664.08, 900.0], ["TopMetal1", 764.08, 900.0],
+  ["TopMetal1", 864.08, 900.0], ["TopMetal1", 964.08, 900.0], ["TopMetal1", 1064.08, 900.0], ["TopMetal1", 1164.08, 900.0],
+  ["TopMetal1", 1264.08, 900.0], ["TopMetal1", 1364.08, 900.0], ["TopMetal1", 1464.08, 900.0], ["TopMetal1", 1564.08, 900.0],
+  ["TopMetal1", 1664.08, 900.0], ["TopMetal1", 1764.08, 900.0], ["TopMetal1", 1864.08, 900.0], ["TopMetal1", 1964.08, 900.0],
+  ["TopMetal1", 2064.08, 900.0], ["TopMetal1", 2164.08, 900.0], ["TopMetal1", 2264.08, 900.0], ["TopMetal1", 2364.08, 900.0],
+  ["TopMetal1", 2464.08, 900.0], ["TopMetal1", 2564.08, 900.0], ["TopMetal1", 64.08, 1260.0], ["TopMetal1", 164.08, 1260.0],
+  ["TopMetal1", 264.08, 1260.0], ["TopMetal1", 364.08, 1260.0], ["TopMetal1", 464.08, 1260.0], ["TopMetal1", 564.08, 1260.0],
+  ["TopMetal1", 664.08, 1260.0], ["TopMetal1", 764.08, 1260.0], ["TopMetal1", 864.08, 1260.0], ["TopMetal1", 964.08, 1260.0],
+  ["TopMetal1", 1064.08, 1260.0], ["TopMetal1", 1164.08, 1260.0], ["TopMetal1", 1264.08, 1260.0], ["TopMetal1", 1364.08, 1260.0],
+  ["TopMetal1", 1464.08, 1260.0], ["TopMetal1", 1564.08, 1260.0], ["TopMetal1", 1664.08, 1260.0], ["TopMetal1", 1764.08, 1260.0],
+  ["TopMetal1", 1864.08, 1260.0], ["TopMetal1", 1964.08, 1260.0], ["TopMetal1", 2064.08, 1260.0], ["TopMetal1", 2164.08, 1260.0],
+  ["TopMetal1", 2264.08, 1260.0], ["TopMetal1", 2364.08, 1260.0], ["TopMetal1", 2464.08, 1260.0], ["TopMetal1", 2564.08, 1260.0],
 ]
 
 # Outline, fixed at RTL freeze from the first routed area: 53% utilization
