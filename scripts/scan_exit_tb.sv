@@ -157,11 +157,13 @@ module scan_exit_tb #(
   // Both reset synchronizers are loaded released, so that test_mode low hands
   // the flops to the pins and not to a scanned-in reset. The core side is
   // loaded as if it had just seen the request, so it writes at its next edge.
+  // The acknowledge synchronizer holds its input relative to its reset value
+  // of 1, so an acknowledge seen low is loaded as ones.
   function automatic void load_pending_write();
     set_register("u_reg_if.request", 1, 1);
     set_register("u_reg_if.reg_ack", 1, 0);
-    set_register("u_reg_if.u_ack_sync.stage1", 1, 0);
-    set_register("u_reg_if.u_ack_sync.q", 1, 0);
+    set_register("u_reg_if.u_ack_sync.stage1", 1, 1);
+    set_register("u_reg_if.u_ack_sync.stage2", 1, 1);
     set_register("u_reg_if.hold_we", 1, 1);
     set_register("u_reg_if.hold_addr", 8, PENDING_ADDRESS);
     set_register("u_reg_if.hold_wdata", 32, PENDING_DATA);
@@ -170,7 +172,7 @@ module scan_exit_tb #(
     set_register("u_core_reset.stage1", 1, 1);
     set_register("u_core_reset.stage2", 1, 1);
     set_register("u_reg_file.u_request_sync.stage1", 1, 1);
-    set_register("u_reg_file.u_request_sync.q", 1, 1);
+    set_register("u_reg_file.u_request_sync.stage2", 1, 1);
     set_register("u_reg_file.ack", 1, 0);
     set_register("u_reg_file.enable", 1, 0);
   endfunction
