@@ -404,6 +404,45 @@ about 5% of the period (0.42 ns).
 Floorplan
 ---------
 
+Size
+~~~~
+
+The requirements estimate about 31,000 standard cells as placed. The design
+is planned at about 24,300 logic cells from synthesis at ``GRAY_BINS`` = 16,
+counted without buffers, tie cells and the SRAMs; the run of commit 6f216d3
+gave 24,414, of which 7,223 are flip-flops and 305 clock gates. Layout adds
+port, repair and clock buffers, hold delay cells, one tie cell for each flop
+without a reset and antenna diodes. As placed and routed, without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - logic gates
+     - 19,311
+   * - scan flip-flops
+     - 7,223
+   * - clock gates
+     - 305
+   * - buffers (ports, repair, clock tree)
+     - 5,438
+   * - tie cells
+     - 2,186
+   * - hold delay cells
+     - 141
+   * - antenna diodes
+     - 6
+   * - total
+     - 34,610
+
+That is 12% over the estimate of 31,000, with every unit and all eight SRAMs
+at full size; 12 gray bins would take about 800 logic cells off. The figures
+are from the flow of commit 6d63689 (the targets table in the README names
+the sign-off run). The sign-off limits plan 48,600 cells, twice the synthesized
+estimate, as a ceiling, and sign-off holds the synthesized netlist to 1.5
+times that plan.
+
 Core area
 ~~~~~~~~~
 
