@@ -21,7 +21,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -133,10 +133,18 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the final layout, from the synthesized netlist to GDS
+# Whole sign-off of both revisions, from the synthesized netlist to GDS: the
+# base, then the second stepping's ECO on the base's routed database. Both
+# run even if the first fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_base || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	exit $$status
+
+signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the routed design: floorplan and scan targets,
@@ -198,3 +206,4 @@ clean:
 	  $(FLOW_DIR)/repair $(FLOW_DIR)/finish $(FLOW_DIR)/gds $(FINAL_DIR)
 
 include scripts/checks.mk
+include eco/eco.mk

@@ -158,8 +158,20 @@ set west_bottom 0
 if {[llength $west]} {
   set west_bottom [tcl::mathfunc::min {*}[lmap entry $west { [[lindex $entry 1] getBBox] yMin }]]
 }
-set south_groups {{pix_valid pix_ready pix_data*} {dfo_valid dfo_ready dfo_data*} {clk rst_n}
-  {dfr_valid dfr_ready dfr_data*} {def_valid def_ready def_data*}}
+# The second stepping's plan moves the returning bus to the east quarter,
+# mirrored, behind the defect bus
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "base"}]
+if {$pin_plan eq "eco"} {
+  set south_groups {{pix_valid pix_ready pix_data*} {dfo_valid dfo_ready dfo_data*} {clk rst_n}
+    {def_valid def_ready def_data*} {dfr_valid dfr_ready dfr_data*}}
+  set east_group {dfr_valid dfr_ready dfr_data*}
+  set south_order "pix, dfo, clk and rst_n, def, then dfr mirrored in the east quarter"
+} else {
+  set south_groups {{pix_valid pix_ready pix_data*} {dfo_valid dfo_ready dfo_data*} {clk rst_n}
+    {dfr_valid dfr_ready dfr_data*} {def_valid def_ready def_data*}}
+  set east_group {}
+  set south_order "pix, dfo, clk and rst_n, dfr, def"
+}
 set west_groups {{reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack}
   {scan_en test_mode scan_in* scan_out*}}
 
@@ -192,14 +204,21 @@ set previous_end ""
 set south_problems {}
 foreach group $south_groups {
   set previous ""
-  foreach bterm [group_members $block $group] {
+  set members [group_members $block $group]
+  if {$group eq $east_group} {
+    set members [lreverse $members]
+  }
+  foreach bterm $members {
     lappend grouped [$bterm getName]
     lassign [pin_place $bterm] x0 y0 x1 y1
     if {$y0 != [$die yMin]} {
       lappend south_problems "[$bterm getName] off the south edge"
     }
-    if {$x1 > $free_from} {
+    if {$group ne $east_group && $x1 > $free_from} {
       lappend south_problems "[$bterm getName] in the east quarter"
+    }
+    if {$group eq $east_group && $x0 < $free_from} {
+      lappend south_problems "[$bterm getName] not in the east quarter"
     }
     if {$previous ne "" && $x0 <= $previous} {
       lappend south_problems "[$bterm getName] out of order"
@@ -212,7 +231,7 @@ foreach group $south_groups {
   set previous_end $previous
 }
 report [expr {![llength $south_problems]}] "south pins" \
-  "[llength $grouped] pins in the order pix, dfo, clk and rst_n, dfr, def [lrange $south_problems 0 4]"
+  "[llength $grouped] pins in the order $south_order [lrange $south_problems 0 4]"
 
 set west_problems {}
 set west_count 0
