@@ -207,3 +207,4 @@ clean:
 
 include scripts/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
