@@ -994,6 +994,58 @@ module seamark_dhc_tb;
 
   always @(negedge clk) if (engine_on) engine_step();
 
+  //--------------------------------------------------------------------------
+  // Long count driver: a periodic stream at full rate with a hub that returns
+  // each beat as soon as it has left. The stream engine keeps its source and
+  // thresholds for at most 32 tiles, so it is off while this driver runs.
+
+  bit count_on;
+  logic [71:0] count_pix [8];
+  logic [55:0] count_dfo [8];
+  logic [31:0] count_def [8];
+  int count_target;
+  int count_in;
+  int count_out;
+  int count_ret;
+  int count_defects;
+  longint count_progress;
+
+  task automatic count_step();
+    longint now;
+    now = cycle + 1;
+    pix_valid = (count_in < count_target);
+    pix_data = count_pix[count_in % 8];
+    dfr_valid = (count_ret < count_out);
+    dfr_data = count_dfo[count_ret % 8];
+    dfo_ready = 1'b1;
+    def_ready = 1'b1;
+
+    if (pix_valid && pix_ready) count_in++;
+    if (dfo_valid) begin
+      if (dfo_data !== count_dfo[count_out % 8])
+        fail($sformatf("outgoing beat %0d is %h, expected %h", count_out, dfo_data, count_dfo[count_out % 8]));
+      count_out++;
+    end
+    if (dfr_valid && dfr_ready) count_ret++;
+    if (def_valid) begin
+      if (def_data !== count_def[count_defects % 8])
+        fail($sformatf("defect beat %0d is %h, expected %h", count_defects, def_data, count_def[count_defects % 8]));
+      count_defects++;
+      count_progress = now;
+    end
+
+    if (now > run_cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", run_cycle_limit));
+      finish_run();
+    end
+    if (now - count_progress > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: no defect beat for %0d cycles", PROGRESS_LIMIT));
+      finish_run();
+    end
+  endtask
+
+  always @(negedge clk) if (count_on) count_step();
+
   // Clock edge times, for requests timed to a clk edge
   initial begin
     last_clk_time = 0.0;
@@ -2207,6 +2259,78 @@ module seamark_dhc_tb;
     check_map();
   endtask
 
+  // IN_TILES and RET_TILES past bit 10, which needs 1,024 tiles. Eight
+  // beats repeat, each of four equal pixels in one bin of cell (1, 8), and
+  // the bins 8 to 15 fall in banks 0 to 7, so the pass seldom holds the
+  // scheduler and the input runs at one beat a cycle. The allowance of 3,000
+  // puts the dark threshold above bin 8, so one beat in eight is a defect.
+  task automatic run_tile_count();
+    int tiles;
+    int bin;
+    int counts [32];
+    logic [7:0] dark;
+    logic [7:0] bright;
+    logic [17:0] pixel;
+    logic [13:0] outgoing;
+    logic [31:0] data;
+    int pass_max;
+    check_late_pass = 1;
+    release_resets();
+    read_gray_bins();
+    if (!$value$plusargs("count_tiles=%d", tiles)) tiles = 1024;
+    run_cycle_limit = cycle + longint'(tiles) * TILE_BEATS * 11 / 10 + 20000;
+    program_allow(16, 3000, 16, 16);
+
+    for (int b = 0; b < 32; b++) counts[b] = 0;
+    for (int k = 0; k < 8; k++) begin
+      pixel = cell_pixel(1, 8, difference_in_bin(8 + k));
+      if (pixel_bank(pixel) != k) fail($sformatf("count pattern beat %0d falls in bank %0d", k, pixel_bank(pixel)));
+      count_pix[k] = {4{pixel}};
+      count_dfo[k] = outgoing_beat(count_pix[k], gray_bins);
+      bin = pixel_bin(pixel);
+      counts[bin] += 4 * TILE_BEATS / 8;
+    end
+    find_thresholds(counts, int'(shadow_allow[1]), shadow_edge, dark, bright);
+    for (int k = 0; k < 8; k++) begin
+      outgoing = count_dfo[k][13:0];
+      count_def[k] = {4{defect_pixel(outgoing, gray_bins, dark, bright)}};
+    end
+    note($sformatf("count pattern: dark %0d bright %0d, defect beats %h %h", $signed(dark), $signed(bright),
+                   count_def[0], count_def[7]));
+    if (count_def[0][1:0] != 2'd1 || count_def[7] != 0) fail("count pattern does not give one dark beat in eight");
+
+    // Full rate until the last tile has returned
+    count_target = tiles * TILE_BEATS;
+    count_in = 0;
+    count_out = 0;
+    count_ret = 0;
+    count_defects = 0;
+    count_progress = cycle;
+    engine_on = 0;
+    count_on = 1;
+    enable_run();
+    while (count_defects < count_target) tick(1);
+    tick(20);
+    note($sformatf("%0d tiles in and back after %0d cycles", tiles, cycle - enable_request_cycle));
+    if (count_out != count_target || count_ret != count_target)
+      fail($sformatf("%0d outgoing and %0d returning beats for %0d input beats", count_out, count_ret, count_target));
+
+    read_register(ADDR_IN_TILES, data);
+    if (data[15:0] != 16'(tiles)) fail($sformatf("IN_TILES reads %0d, expected %0d", data[15:0], tiles));
+    read_register(ADDR_RET_TILES, data);
+    if (data[15:0] != 16'(tiles)) fail($sformatf("RET_TILES reads %0d, expected %0d", data[15:0], tiles));
+    read_register(ADDR_STALLS, data);
+    note($sformatf("STALLS conflict %0d pass %0d", data[15:0], data[31:16]));
+    if (data[15:0] != 0) fail($sformatf("STALLS counts %0d conflict cycles with one vote a beat", data[15:0]));
+    read_register(ADDR_PASS_MAX, data);
+    pass_max = int'(data[15:0]);
+    note($sformatf("PASS_MAX %0d cycles", pass_max));
+    if (pass_max < 256 || pass_max > 1500) fail($sformatf("PASS_MAX reads %0d", pass_max));
+    check_register(ADDR_FLAGS);
+    in_count = count_in;
+    ret_count = count_ret;
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
 
@@ -2214,6 +2338,7 @@ module seamark_dhc_tb;
     error_count = 0;
     finishing = 0;
     engine_on = 0;
+    count_on = 0;
     checks_live = 0;
     run_cycle_limit = 200000;
     last_progress = 0;
@@ -2341,6 +2466,7 @@ module seamark_dhc_tb;
       "late_return":    run_late_return();
       "enable_restart": run_enable_restart();
       "config":         run_config();
+      "tile_count":     run_tile_count();
       default:          fail({"unknown test ", test_name});
     endcase
     finish_run();
