@@ -144,7 +144,7 @@ signoff:
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
-signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks
+signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the routed design: floorplan and scan targets,

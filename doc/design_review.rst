@@ -256,10 +256,23 @@ None breaks a rule of the specification, and each is left as it is.
 * A ``FLAGS`` write of 1 in the cycle of its own event is checked at the
   ports, but the event reaches the flag one edge after ``dfr_valid``, so the
   test cannot tell which of the two wins inside the register.
-* Two mutants survive the bench: bit 10 of ``IN_TILES`` stuck at 0, which
-  needs 1,024 tiles, and the input stage keeping a held beat when the enable
-  falls, which no port shows because the stages behind it clear at the same
-  edge and the enable cannot rise again within two cycles.
+* Two control mutants survive the sign-off bench. Bit 10 of ``IN_TILES``
+  stuck at 0 needs 1,024 tiles. The ``tile_count`` run, which
+  ``make signoff`` runs outside the bench list, reads 0 instead of 1,024
+  with it, but the mutants check does not count that run.
+* The other removes the clear of the input stage's held beats when the
+  enable falls (``dhc_input_stage.sv``, the ``!enable`` branch of the valid
+  flops). No port can show it. At the first edge with the enable low the
+  difference unit clears its stage valids, and from then on its ``advance``
+  is 1 while ``pix_ready`` is already low. Without the clear, the input
+  stage moves its skid beat into the main register at the second edge and
+  hands the main beat to the first stage at the third, and that stage keeps
+  its valid at 0 and reloads its data whenever its valid rises. A new run
+  needs a second ``CTRL`` write, whose synchronized request must fall and
+  rise again, so the enable rises at the sixth edge at the earliest, for any
+  register clock (18 edges in ``enable_restart``). The clear keeps the
+  discard inside the input stage, independent of the difference unit's
+  clear and of the register port's round trip.
 * The project's equivalence proof pairs registers one to one only since
   every flop resets to 0 (run record "Register-by-register equivalence").
   It assumes no glitch on clocks and resets (the control rule is off,

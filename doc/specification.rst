@@ -692,6 +692,78 @@ Leaving test mode therefore needs both resets, asserted together, with
 ``rst_n`` released no earlier than ``reg_rst_n``. The core reset then starts
 the SRAM clear.
 
+Verification runs
+-----------------
+
+The testbench (``tb/seamark_dhc_tb.sv``, with the scoreboard in
+``tb/dhc_reference.sv``) is self-checking: every outgoing, defect and
+register beat is compared with the reference model's values, and each run
+ends in ``BENCH PASS`` or fails. Sign-off runs the bench list of
+``design.json`` on the RTL, on both netlists and under its mutants, so those
+runs must finish in 40 s together. The long run is kept out of that list and
+runs in ``make signoff`` alone (``make long_bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - what it drives and checks
+     - where
+   * - ``workload``
+     - the sustained workload; gives the throughput, defect latency and pass
+       length figures
+     - bench list
+   * - ``stream``
+     - one beat a cycle across tile 0 and pass 0, stalls only where the
+       block reports a pass stall
+     - bench list
+   * - ``reset_core``
+     - core resets in mid-tile and during a pass, each checked over the next
+       two tiles, and the latency through the reset synchronizer
+     - bench list
+   * - ``hub_latency``
+     - ``def_ready`` low for 2,000 and 5,000 cycles across a returning tile
+       boundary, a late hub and a hub that returns a tile two tiles later
+     - bench list
+   * - ``reg_reset``
+     - register interface resets swept across a write, writes and reads
+       right after reset, a core reset while a read acknowledge crosses
+     - bench list
+   * - ``tile_drain``
+     - same-bank bins at a tile's end with ``dfo_ready`` toggling
+     - bench list
+   * - ``thresholds``
+     - threshold rule cases, including the fallback at the zero bin
+     - bench list
+   * - ``table_swap``
+     - a table change at the tile boundary
+     - bench list
+   * - ``conflicts``
+     - bank conflicts with the programmed skew, and the edge beat
+     - bench list
+   * - ``late_return``
+     - a late returning stream against the last-beat gate
+     - bench list
+   * - ``enable_restart``
+     - enable cleared and set again with beats held, locked configuration
+       writes
+     - bench list
+   * - ``config``
+     - every edge boundary, register map, flags against their events
+     - bench list
+   * - ``tile_count``
+     - 1,024 tiles at one beat a cycle, every outgoing and defect beat
+       compared; ``IN_TILES`` and ``RET_TILES`` must read 1,024, ``STALLS``
+       0, ``PASS_MAX`` 256 to 1,500 and ``FLAGS`` clear; about 4.2 million
+       cycles
+     - ``make signoff`` only
+
+``tile_count`` is the only run that reaches bit 10 of the tile counters. A
+tile is 4,096 beats and the input takes one beat a cycle, so no shorter run
+can, and the mutants check, which runs the bench list alone, does not count
+it.
+
 RTL freeze
 ----------
 

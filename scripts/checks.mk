@@ -14,7 +14,7 @@ SCAN_EXIT_FLOPS := u_reg_if u_reg_reset u_core_reset u_reg_file.u_request_sync u
 SCAN_UNRESET := u_reg_if
 FLOATING_PORT := dfr_ready
 
-.PHONY: scan_check scan_check_bad scan_exit_check scan_exit_check_bad four_state_check four_state_check_bad
+.PHONY: scan_check scan_check_bad scan_exit_check scan_exit_check_bad four_state_check four_state_check_bad long_bench
 
 # One simulation with its log and run time, and the log's result lines
 # $(1) run name, $(2) top, $(3) sources, $(4) include folders
@@ -89,3 +89,16 @@ four_state_check_bad: $(FINAL_NETLIST) scripts/four_state_tb.sv
 	@grep -q "^$(FLOATING_PORT) unknown in .*FAIL" $(CHECKS_DIR)/four_state_bad.log || \
 	  { echo "four_state_check failed, but not on $(FLOATING_PORT)"; exit 1; }
 	@echo "four_state_check rejected the unknown $(FLOATING_PORT), as it must"
+
+# Long testbench run, in make signoff only: 1,024 tiles reach bit 10 of the
+# tile counters, about 4.2 million cycles, far over the bench list's time
+LONG_BENCH_DIR ?= build/long_bench
+LONG_BENCH_SOURCES := tb/dhc_reference.sv tb/seamark_dhc_tb.sv
+long_bench: $(RTL_SOURCES) $(LONG_BENCH_SOURCES)
+	@mkdir -p $(LONG_BENCH_DIR)
+	@start=$$(date +%s); \
+	  $(call SIM_COMMAND,seamark_dhc_tb,$(RTL_SOURCES) $(LONG_BENCH_SOURCES) +test=tile_count,$(SIM_MODELS),tb rtl) \
+	  > $(LONG_BENCH_DIR)/tile_count.log 2>&1; status=$$?; \
+	  echo "tile_count $$(( $$(date +%s) - start )) s exit $$status"; \
+	  grep -E "tiles in and back|IN_TILES|RET_TILES|PASS_MAX|BENCH" $(LONG_BENCH_DIR)/tile_count.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(LONG_BENCH_DIR)/tile_count.log
