@@ -273,6 +273,16 @@ None breaks a rule of the specification, and each is left as it is.
   register clock (18 edges in ``enable_restart``). The clear keeps the
   discard inside the input stage, independent of the difference unit's
   clear and of the register port's round trip.
+* One mutant of the general draw survives since every flop resets to 0:
+  ``clear_done`` stuck at 1 where the SRAM wrapper forms the read enable
+  of port A (``a_en & ~a_we``). During the 256-cycle clear port A then
+  writes and reads at one edge, which the SRAM's datasheet
+  (RM_IHPSG13_2P_512x32_c2_bm_bist, "Operation Tables") defines as a
+  write-through, and its read data is never used, because the bank takes
+  ``read_data`` only behind a vote or a pass read, and neither runs during
+  a clear. So no port shows it. A checker of the SRAM pins bound into the
+  testbench caught it, but sign-off's ``design`` check refuses a bench that
+  reaches inside the design, so the checker was not kept.
 * The project's equivalence proof pairs registers one to one only since
   every flop resets to 0 (run record "Register-by-register equivalence").
   It assumes no glitch on clocks and resets (the control rule is off,

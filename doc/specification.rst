@@ -601,8 +601,9 @@ mainly in the via stacks and in the SRAM grid. These are estimates from the
 typical view and the abstract. The IR check uses the measured workload power.
 
 The feed points are four rows 360 um apart (y = 180, 540, 900 and 1,260 um),
-at every strap of each net. With them the sign-off IR check measured 28.5 mW
-on the workload and a drop of 0.54 mV (0.045%) on the worse rail, far inside
+at every strap of each net. With them the sign-off IR check measured 28.4 mW
+on the workload and a drop of 0.95 mV (0.079%) on the worse rail (0.54 mV
+before the via stacks were narrowed to four cut columns), far inside
 the block's 18 mV share. The estimate above was high because the cells draw
 about 20 mW, not 30 to 50.
 
