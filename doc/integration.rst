@@ -12,7 +12,7 @@ the behaviour at every port.
 Pins
 ----
 
-South edge, west to east:
+South edge, west to east, in the base revision:
 
 .. list-table::
    :header-rows: 1
@@ -38,50 +38,82 @@ South edge, west to east:
      - ``def_valid``, ``def_ready``, ``def_data[31:0]``
 
 The 226 pins are on Metal2, under the middle of the block between the two
-SRAM stacks, at a pitch of about 5.3 um. Each bus starts with its valid and
-ready pins at its west end, followed by its data in bit order from bit 0.
-The east end of the south edge, about 670 um, has no pin in this revision
-(see Planned ECO).
+SRAM stacks, from x = 740.64 to 1,839.84 um, at a pitch of 4.80 um within a
+group and 9.60 um between groups. Each bus starts with its valid and ready
+pins at its west end, followed by its data in bit order from bit 0. The
+south edge east of the defect bus, 742 um, has no pin in the base.
 
-West edge, below the west stack: the register port (``reg_clk``,
-``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,
+In the second stepping the returning difference bus moves to the east end
+of the south edge, mirrored: from x = 2,292.96 um, ``dfr_data[55]`` down to
+``dfr_data[0]``, then ``dfr_ready`` and ``dfr_valid`` at x = 2,566.56 um,
+with the same layer, size and pitch. Every other pin stays where it is, so
+the defect bus now ends the middle group and a gap of 274 um is left where
+the returning bus was.
+
+West edge, below the west stack, in both revisions: the register port
+(``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,
 ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``) and the test pins
 (``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``), 95 pins
-on Metal3 over about 410 um, from the north in that order.
+on Metal3 from y = 352.80 um down to 33.60 um, from the north in that order.
+
+The tables ``runs/pins_seamark_dhc.rst`` and ``runs/pins_seamark_dhc_eco.rst``
+give every pin of each revision with its edge, order, position and layer.
+They are generated from the routed DEF by ``scripts/pin_table.py``.
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean arrival of the clock at the block's port
-registers, not from the ``clk`` pin, and the block's Liberty view relates
-them to the pin. The chip's own paths to and from the pins must fit in the delays below. Every
-port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load, and every
-data port has a flop directly behind it.
+Budgets count from the mean arrival of the clock at the block's registers,
+not from the ``clk`` pin. The chip's own paths to and from the pins must fit
+in the delays below. Every port is timed with an ``sg13g2_buf_4`` driver
+and a 20 fF load, and every data port has a flop directly behind it.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output delay (max)
-     - left inside the block
+     - input and output delay (max), base
+     - second stepping
    * - ``pix_*``, ``dfo_*``, ``dfr_*``, ``def_*``
      - ``clk``, 8.333 ns
-     - 3.3 ns
-     - 8.333 - 3.3 - 0.25 = 4.78 ns
+     - 3.3 ns, leaving 4.78 ns inside the block
+     - 4.2 ns, leaving 3.88 ns
    * - register port
      - ``reg_clk``, 25 ns
-     - 11 ns
-     - 25 - 11 - 0.25 = 13.75 ns
+     - 11 ns, leaving 13.75 ns
+     - unchanged
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk`` or ``reg_clk`` in ``shift``, 40 ns
-     - 10 ns
-     - 29.75 ns
+     - 10 ns, leaving 29.75 ns
+     - unchanged
 
 Minimum input and output delays are 0 ns. An input must therefore not change
-before the clock reaches the block's port registers, and the chip may need no
-hold time on an output beyond that same edge. The 0.25 ns is the setup
-uncertainty, which the block carries on every clock.
+before the clock reaches the block's registers, and the chip may need no
+hold time on an output beyond that same edge. The 0.25 ns left out above is
+the setup uncertainty, which the block carries on every clock.
+
+The mean arrival L at the registers, from the ``clk`` pin, is 1.88, 1.19 and
+0.79 ns at the slow, typical and fast corners, and that of ``reg_clk`` 0.80,
+0.51 and 0.34 ns (sign-off of the base; the second stepping keeps the clock
+tree, so its L is the same). At the pins the budgets therefore move by L: an
+input may arrive 3.3 ns (4.2 ns in the second stepping) plus L after the
+edge at ``clk`` and must hold until L after it, and an output is due 3.3 ns
+(4.2 ns) minus L before the next edge at the pin.
+
+The Liberty view relates this to the pins. Every arc starts at a pin and
+includes the block's clock tree, so the chip's timer propagates its own
+clock to the block's ``clk`` pin and adds no latency for the block. The
+chip's tree should treat ``clk`` as a sink with about L of insertion delay,
+so that the registers that face the block are clocked with the block's
+registers. The model's clock-tree paths give the range of the block's clock
+arrivals, 0.75 to 1.88 ns at the slow corner. The model's setup and hold
+arcs already carry the block's 5% derates and its clock-to-output arcs do
+not, so the chip derates cell delays as usual but not the block's check
+arcs, and applies its own uncertainty. ``rst_n`` and ``reg_rst_n`` have no
+arc for their assertion, which is asynchronous and bounded inside the
+block. The inputs load up to 0.053 pF, and ``scan_in`` up to 0.15 pF (slow
+model of the base).
 
 Clocks and resets
 -----------------
@@ -125,65 +157,120 @@ TopMetal1 straps. The block's IR check assumes feed points where the chip's
 straps cross the block's straps, at the rows listed in the block's sign-off
 configuration, so the chip's TopMetal2 straps must cross at those rows or
 closer: four rows 360 um apart, at y = 180, 540, 900 and 1,260 um from the
-die's south edge. The block draws 28.5 mW at the sustained workload (the
+die's south edge. The block draws 28.4 mW at the sustained workload (the
 sign-off power check, typical corner), about 24 mA, and its own drop from
-those points is 0.54 mV (0.045%).
+those points is 0.95 mV (0.079%) in the base and 1.93 mV (0.16%) in the
+second stepping, at 28.7 mW. The ECO's worst point is the bottom row of the
+south-east corner, where the returning bus's port buffers now sit, 165 um
+below the nearest feed row. The TopMetal1 straps lie
+every 50 um, alternating, from ``VSS`` at x = 64.08 um, the same in both
+revisions; the pin tables list them.
 
-Planned ECO
------------
+Metal fill and density
+----------------------
 
-The hub's new floorplan for the second stepping, which still needs its
-owner's approval, moves the returning difference bus. The block will take
-that as a pin ECO on the routed database:
+The block carries no metal or active fill. Its GDS holds the cells, the
+SRAMs and the routing, and the filler cells in the rows only close the
+wells and rails. The kit's density rules are minimum and maximum shares of
+each layer over windows of the whole chip, so they are met by the chip's
+fill step, which runs over the finished chip inside its seal ring, not by a
+block. The block's own figures show what the chip's fill must add over the
+block's area (the kit's density deck, ``--density_only``, on the base's GDS;
+run record "Density of the block without fill"):
 
-* The ``dfr_valid``, ``dfr_ready`` and ``dfr_data`` pins move to the east end of the
-  south edge, past the defect bus, in reversed bit order (bit 0 in the east).
-* Every wide bus's input and output delay rises to 4.2 ns, leaving
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block without fill
+     - rule
+   * - Activ
+     - 31.4%
+     - 35 to 55%
+   * - GatPoly
+     - 21.9%
+     - at least 15%
+   * - Metal1
+     - 25.8%
+     - 35 to 60%
+   * - Metal2 to Metal5
+     - 13.2 to 20.5%
+     - 35 to 60%
+   * - TopMetal1
+     - 11.9%
+     - 25 to 70%
+   * - TopMetal2
+     - 0% (the chip's layer)
+     - 25 to 70%
+
+The chip must therefore run its active, poly and metal fill over the whole
+block, Metal1 to TopMetal2, with no keep-out, and then the density rules on
+the chip. Fill shapes over the block's area must keep the usual spacing to
+the block's wires, which the kit's fill script does. The fill adds
+capacitance to the block's nets that its sign-off did not include. We expect
+a few percent more wire capacitance to stay inside the block's setup margin
+of about 1 ns, but this was not checked, so the chip's final timing should
+extract the filled layout.
+
+Second stepping
+---------------
+
+The hub's new floorplan for the second stepping moves the returning
+difference bus. The block took it as a pin ECO on the routed base database
+(``make eco``, sign-off configuration ``seamark_dhc_eco``):
+
+* The ``dfr_valid``, ``dfr_ready`` and ``dfr_data`` pins moved to the east
+  end of the south edge, past the defect bus, mirrored (bit 0 next to the
+  ready and valid pins at the east end).
+* Every wide bus's input and output delay rose to 4.2 ns, leaving
   8.333 - 4.2 - 0.25 = 3.88 ns inside the block.
-* The clock tree, the SRAMs and every other pin stay as they are, and at
-  most 1,500 standard cells are added, resized or moved.
+* The clock tree, the SRAMs, the outline and every other pin are unchanged,
+  as sign-off's ``frozen`` check confirms against the base's routed DEF.
 
-The base revision already leaves room for this. The east quarter of the
-south edge (about 670 um, under the east stack) carries no pin, and the
-band of about 685 x 410 um under the east stack holds only spare room, for
-the buffers that bring the bus back to the classifier at the south-east of
-the center column. At three to five buffers for each of its 58 nets the
-move needs about 170 to 290 cells, an estimate well inside the limit. The
-ECO delivers its own LEF and timing views with the new pin order.
+The bus's port buffers moved beside the new pins, and ``sg13g2_buf_8``
+repeaters about every 1,000 um carry it back to the classifier in the
+center column. Sign-off counts 140 changed cells against the limit of
+1,500: 82 repeaters added and the 58 port buffers moved, with 199 nets
+routed again. The other buses met the 4.2 ns budgets without
+any change. The ECO netlist is proved equal to the RTL register by
+register, as the base's is. Its views carry the new pin order and budgets.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database, for the base and,
-separately, for the ECO.
+``make handoff`` builds the views of both revisions from their routed
+databases into ``build/handoff/seamark_dhc/`` and
+``build/handoff/seamark_dhc_eco/``. Both describe a cell named
+``seamark_dhc``, so the chip takes either revision by its files alone.
+``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
+what that showed and what it left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - full layout, merged with the kit's standard cells and SRAM layouts
-   * - LEF
-     - outline, pins with their layers, obstructions from Metal1 to
-       TopMetal1, and the supply straps as pins
-   * - Liberty
-     - the block's timing at the slow (1.08 V, 125 C) and fast (1.32 V)
-       corners, with port constraints against the mean port-register clock
-   * - netlist
-     - routed Verilog with the SRAMs as instances, for gate-level simulation
-       and equivalence
-   * - SPEF
-     - parasitics of the routed block, maximum RC for the slow corner and
-       minimum RC for the fast one
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+   * - ``REV.gds``, ``REV.v``
+     - layout as signed off, merged with the kit's cells and SRAM; routed
+       netlist with the SRAMs as instances
+   * - ``REV.lef``
+     - outline, the 321 signal pins with layer and shape, ``VDD`` and
+       ``VSS`` as TopMetal1 straps, obstructions over the whole outline on
+       Metal1 to TopMetal1
+   * - ``REV_slow.lib``, ``REV_typ.lib``, ``REV_fast.lib``
+     - timing model of functional mode at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells, -55 C for the
+       SRAM) corners, each written in a session of its own
+   * - ``REV_slow.spef``, ``REV_typ.spef``, ``REV_fast.spef``
+     - the kit's extraction rules hold one nominal model, so the slow and
+       fast files are the nominal extraction with its capacitance times
+       1.12 and 0.88; resistance is nominal
+   * - ``REV.sdc``
+     - functional constraints that source nothing, with the budgets' clock
+       reference written out as a register of that revision's netlist, so
+       it holds only with that netlist and its SPEF
 
-The kit's fast views differ in temperature. The standard cells are
-characterized at -40 C and the SRAM at -55 C, and the fast corner pairs the
-two.
-
-``make final`` builds the GDS, the routed netlist and one SPEF (nominal
-extraction) of the base; the SDC files are in ``constraints/``. The LEF and
-Liberty views and the per-corner SPEF are not built yet.
+The model agrees with flat timing within 0.03 ns at the ports. For the
+chip's final timing, the netlist and SPEF read with ``read_spef -path`` are
+exact. Scan shift has no timing view.

@@ -113,3 +113,43 @@ antenna violation. Sign-off passed ``frozen``, ``goals``, ``placement``,
 
 Not run here: equivalence, DRC, LVS, IR drop and power, which the whole
 sign-off covers.
+
+On the final base
+-----------------
+
+The base was rebuilt after every flop was made to reset to 0 and the strap
+columns were cleared (commits 6f216d3 and 6d63689), and the same scripts ran
+on it unchanged. Sign-off of that ECO (a trial run, before its figures were
+recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup, ``func``, slow
+     - +1.410 ns
+     - +0.921 ns
+   * - setup, ``shift``, slow
+     - +1.332 ns
+     - +1.332 ns
+   * - hold, fast
+     - +0.074 ns
+     - +0.075 ns
+   * - cells added, removed, resized, moved
+     -
+     - 82, 0, 0, 58 (140 of 1,500)
+   * - nets routed again
+     -
+     - 199
+   * - static drop on ``VDD``
+     - 0.95 mV
+     - 1.93 mV, in the bottom row of the south-east corner
+   * - utilization
+     - 52.98%
+     - 53.03%
+
+The ECO's flow counts 141 changes, one more than sign-off, because it counts
+the antenna diode that moved with ``dfr_valid``'s port buffer. All checks of
+the trial passed but ``record``, which had no row for the ECO yet.

@@ -7,7 +7,11 @@ database, DEF, netlist, SPEF and GDS in ``build/final/``, and
 each into ``build/handoff/<revision>/``. ``make handoff_check_base`` (and
 ``_eco``) reads every view back, and ``make handoff_check_bad`` shows that the
 checks reject broken views. Both revisions were built and checked with 4
-threads on the routed databases of 20 December (the ECO as it then stood).
+threads, the base on the layout that the flow built at commit 6d63689 (RTL of
+commit 6f216d3) and the ECO by the scripts of commit 92aaeac on that layout.
+The run times add up the steps in each revision's ``runtime.txt``.
+``handoff_check_bad`` writes no run time, so its time is taken from the times
+of its files.
 
 .. list-table::
    :header-rows: 1
@@ -16,23 +20,23 @@ threads on the routed databases of 20 December (the ECO as it then stood).
      - run time
      - result
    * - ``handoff_base``
-     - 33 s
-     - 11 views (LEF 1 s, each SPEF 5 s, SDC 8 s, each Liberty 4 s)
+     - 30 s
+     - 11 views (LEF 1 s, each SPEF 3 to 5 s, SDC 8 s, each Liberty 3 s)
    * - ``handoff_check_base``
-     - 113 s
-     - passed (views 1 s, flat timing 13 to 17 s a corner, model 1 s, project SDC 19 to 24 s)
+     - 110 s
+     - passed (views 2 s, flat timing 14 to 15 s a corner, model 1 s at most, project SDC 19 to 23 s)
    * - ``handoff_check_bad``
-     - 13 s
+     - 12 s
      - all three broken views rejected
    * - ``pin_table_base``
-     - 1 s
+     - not timed in this run
      - ``runs/pins_seamark_dhc.rst``
    * - ``handoff_eco``
      - 28 s
      - 11 views
    * - ``handoff_check_eco``
-     - 106 s
-     - passed
+     - 122 s
+     - passed (flat timing 15 to 17 s a corner, project SDC 23 to 25 s)
 
 Parasitics
 ----------
@@ -44,9 +48,15 @@ index but 0 is empty here and a corner extraction would repeat the nominal
 one. Each corner's SPEF is therefore the revision's nominal extraction with
 every capacitance scaled, as sign-off scales it: 1.12 at slow, 1.0 at typical
 and 0.88 at fast. Resistance is nominal at all three. ``flow/handoff_spef.py``
-refuses rules that hold more than one model. The router's extraction gives
-382.0 pF in all, 2.4% above the 373.1 pF of sign-off's own extraction of the
-same layout.
+refuses rules that hold more than one model.
+
+We add up the total capacitance of every ``*D_NET`` in the router's SPEF and
+in sign-off's typical one, both in units of 1 pF. The router's extraction of
+the base (``build/final/seamark_dhc.spef``) gives 397.8 pF in all, 2.1% above
+the 389.8 pF of sign-off's own typical extraction of the same layout, which is
+also the wire capacitance in sign-off's report. The ECO gives 403.9 pF against
+sign-off's 395.7 pF, again 2.1% above. Sign-off's slow and fast SPEF files
+hold the typical values with a capacitance unit of 1.12 and 0.88 pF.
 
 Constraints
 -----------
@@ -65,32 +75,38 @@ written beside the budgets:
      - fast
      - reference register
    * - ``clk``
-     - 1.862 ns
-     - 1.169 ns
-     - 0.786 ns
-     - ``u_table.g_segment[3].g_gray[1].result_bright[3]``
+     - 1.848 ns
+     - 1.147 ns
+     - 0.752 ns
+     - ``u_histogram.u_scheduler.g_held[2].count[2]``
    * - ``reg_clk``
-     - 0.792 ns
-     - 0.498 ns
-     - 0.330 ns
-     - ``u_reg_if.hold_wdata[15]``
+     - 0.802 ns
+     - 0.504 ns
+     - 0.334 ns
+     - ``u_reg_if.reg_rdata[10]``
+
+The ECO picks the same registers and the same arrivals, except 1.849 ns for
+``clk`` at slow.
 
 With the netlist and each corner's SPEF, the hand-off SDC gives the same worst
-slack as the project's own SDC within 5 ps (hold at fast 0.017 against
-0.013 ns, setup at slow 1.485 ns for both). ``check_setup`` is clean, and the
-two resets are the only inputs without an input delay, bounded by their
-``set_max_delay``.
+slack as the project's own SDC within 3 ps for the base (hold at fast 0.049
+against 0.052 ns, setup at slow 1.339 ns for both) and within 4 ps for the ECO
+(setup at slow 0.784 against 0.787 ns, output hold at fast without the derates
+0.180 against 0.176 ns). ``check_setup`` is clean, and the two resets are the
+only inputs without an input delay, bounded by their ``set_max_delay``.
 
 Liberty models
 --------------
 
 Each model is written in its own session with one corner loaded, from the
 hand-off SDC without ``set_driving_cell``. The router puts the SDC's 5%
-derates into the setup and hold arcs but not into the clock-to-output arcs: at
-slow, ``pix_valid`` has a setup arc of 0.964 ns with the derates and 0.767 ns
-without (the value that OpenSTA's own model also gives), while
-``clk`` to ``def_data[0]`` is 2.370 ns either way. The clock pins carry the
-internal latency as clock-tree paths:
+derates into the setup and hold arcs but not into the clock-to-output arcs,
+which is why the read-back below compares the outputs without derates. In the
+base's slow model the setup arc of ``pix_valid`` starts at 1.080 ns and
+``clk`` to ``def_data[0]`` at 2.208 ns (first entry of each rise table). No
+model without the derates was written on this layout, so the same arcs
+without them are not given here. The clock pins carry the internal latency as
+clock-tree paths:
 
 .. list-table::
    :header-rows: 1
@@ -100,16 +116,16 @@ internal latency as clock-tree paths:
      - typ
      - fast
    * - ``clk``, earliest and latest sink
-     - 0.747 to 1.925 ns
-     - 0.469 to 1.213 ns
-     - 0.317 to 0.822 ns
+     - 0.749 to 1.879 ns
+     - 0.471 to 1.169 ns
+     - 0.318 to 0.772 ns
    * - ``reg_clk``
-     - 0.653 to 0.688 ns
-     - 0.418 to 0.444 ns
-     - 0.284 to 0.302 ns
+     - 0.666 to 0.707 ns
+     - 0.425 to 0.451 ns
+     - 0.287 to 0.307 ns
 
 The earliest ``clk`` sinks are the SRAMs, whose branch leads the registers by
-design.
+design. The ECO's models give the same ranges within 3 ps.
 
 Read-back
 ---------
@@ -120,7 +136,8 @@ DEF's layer and box (226 on Metal2, 95 on Metal3). The outline is
 2,581.44 x 1,443.96 um and the obstructions cover Metal1 to TopMetal1. Each
 model has the same 321 pins, 184 setup and 182 hold arc sets and 266
 clock-to-output arcs, with a check arc on every data input and a
-clock-to-output arc on every output.
+clock-to-output arc on every output. The ECO's views give exactly these
+counts. Its LEF macro and Liberty cell keep the name ``seamark_dhc``.
 
 A top level with one instance of the block is then timed with each model, its
 budgets moved from the reference register to the ``clk`` pin by the mean
@@ -137,32 +154,62 @@ check arcs carry them). Base revision, worst port slack in ns:
      - output setup (nominal)
      - output hold (nominal)
    * - slow
-     - 1.830 / 1.809
-     - 0.251 / 0.224
-     - 3.039 / 3.063
-     - 0.542 / 0.566
+     - 1.713 / 1.691
+     - 0.311 / 0.288
+     - 3.148 / 3.173
+     - 0.471 / 0.491
    * - typ
-     - 2.964 / 2.947
-     - 0.114 / 0.094
-     - 3.744 / 3.765
-     - 0.315 / 0.332
+     - 2.871 / 2.856
+     - 0.155 / 0.134
+     - 3.792 / 3.809
+     - 0.274 / 0.291
    * - fast
-     - 3.584 / 3.570
-     - 0.032 / 0.017
-     - 4.148 / 4.164
-     - 0.190 / 0.203
+     - 3.509 / 3.501
+     - 0.066 / 0.049
+     - 4.160 / 4.171
+     - 0.164 / 0.180
 
-The model reads up to 27 ps better than the flat netlist at the inputs and up
-to 25 ps worse at the outputs, at both revisions. At the top level the resets
-show as unconstrained endpoints: the model has only a release check for them
-and no arc for the asynchronous assertion, which is bounded inside the block.
+Second stepping (``seamark_dhc_eco``), worst port slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup, model / flat
+     - input hold
+     - output setup (nominal)
+     - output hold (nominal)
+   * - slow
+     - 0.810 / 0.784
+     - 0.312 / 0.288
+     - 2.821 / 2.846
+     - 0.477 / 0.497
+   * - typ
+     - 1.967 / 1.948
+     - 0.155 / 0.134
+     - 3.229 / 3.247
+     - 0.277 / 0.295
+   * - fast
+     - 2.599 / 2.588
+     - 0.066 / 0.049
+     - 3.462 / 3.473
+     - 0.164 / 0.180
+
+The ECO's inputs have about 0.9 ns less setup slack than the base's because
+its own constraints give the four wide buses 4.2 ns instead of 3.3 ns. The
+model reads better than the flat netlist at the inputs, by up to 23 ps at the
+base and 26 ps at the ECO, and up to 25 ps worse at the outputs at both
+revisions. At the top level the resets show as unconstrained endpoints: the
+model has only a release check for them and no arc for the asynchronous
+assertion, which is bounded inside the block.
 
 ``handoff_check_bad`` gives the checks a LEF and a slow Liberty model cut in
 half and an SDC with one extra line for a port that does not exist:
 
 ::
 
-   Error: ERROR (LEFPARS-1): Lef parser has encountered an error in file build/handoff/seamark_dhc/work/bad/seamark_dhc.lef at line 2418, on token ;.
+   [WARNING ODB-0219] Error: ERROR (LEFPARS-1): Lef parser has encountered an error in file build/handoff/seamark_dhc/work/bad/seamark_dhc.lef at line 2465, on token ;.
+   Error: handoff_check_views.tcl, 42 ODB-0292
    the views check rejected the truncated lef file, as it must
    Error: handoff_check_views.tcl, 172 STA-0164
    the views check rejected the truncated liberty file, as it must
@@ -170,18 +217,20 @@ half and an SDC with one extra line for a port that does not exist:
    FAIL warnings while reading build/handoff/seamark_dhc/work/bad/seamark_dhc.sdc
    the SDC check rejected the SDC that names a missing port, as it must
 
-By hand, a LEF with the ``clk`` pin moved by 4.8 um also failed the views
-check, and an SDC that the timer read only in part failed the flat check on
-133 outputs without an output delay.
+On the earlier layout, a LEF with the ``clk`` pin moved by 4.8 um also failed
+the views check when tried by hand, and an SDC that the timer read only in
+part failed the flat check on 133 outputs without an output delay. Neither
+case was repeated on this layout.
 
 Not checked
 -----------
 
-The GDS is a copy of the one that sign-off's DRC and LVS passed and is not
-read back here. The LEF's antenna figures and the shape of its obstructions
-are not compared with anything, and the abstract has not been used by a
-router at a top level. The models' pulse-width, period, slew and capacitance
-limits are not compared with the flat netlist, and they hold no power data.
+Each revision's GDS is a copy of the one that sign-off's DRC and LVS passed
+(the same SHA-256 as in sign-off's report) and is not read back here. The
+LEF's antenna figures and the shape of its obstructions are not compared with
+anything, and the abstract has not been used by a router at a top level. The
+models' pulse-width, period, slew and capacitance limits are not compared with
+the flat netlist, and they hold no power data.
 The views are of functional mode only: scan shift has no hand-off SDC or
 model. The corner SPEFs are scaled, not extracted, so they hold no corner
 differences between layers.
