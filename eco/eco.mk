@@ -103,7 +103,8 @@ eco_equivalence: $(ECO_FINAL_DIR)/$(ECO_NAME).v
 
 # Whole sign-off of the ECO
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
-eco_signoff: eco_final eco_gds runs/routed_eco.png eco_own_checks
+# The frozen check compares the ECO with the base's final DEF
+eco_signoff: eco_final eco_gds runs/routed_eco.png eco_own_checks $(FINAL_DIR)/$(DESIGN).def
 	signoff run signoff/$(ECO_NAME).toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 eco_clean:
