@@ -108,9 +108,93 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      -
      -
      - ``sim_checks.rst``
+   * - paired equivalence, every flop reset to 0
+     - 6f216d3
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``equivalence_paired.rst``
+   * - new netlist at global route, strap columns
+     - 6d63689
+     - routed, filled
+     - +1.523
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 723,360
+     - ``route_strap_columns.rst``
+   * - whole sign-off of the new base (trial)
+     - 6d63689
+     - sign-off, all but record passed
+     - +1.332
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 723,360
+     - ``route_strap_columns.rst``
+   * - pin ECO on the previous base
+     - 92aaeac
+     - sign-off groups
+     - +1.050
+     - 0
+     - +0.061
+     - 0
+     - 0
+     -
+     - ``eco_pin_move.rst``
+   * - pin ECO on the new base (trial)
+     - 92aaeac
+     - sign-off, all but record passed
+     - +0.921
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 725,294
+     - ``eco_pin_move.rst``
+   * - hand-off views, both revisions
+     - 6903751
+     - views read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
+   * - density of the block without fill
+     - 6d63689
+     - density deck
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``density.rst``
+   * - release 1.0, both revisions
+     - 9d0756a
+     - sign-off
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - 723,360
+     - ``signoff_release.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
-``signoff_first.txt`` holds the verdict lines of the first whole sign-off
-run, and ``signoff.csv`` the figures that the sign-off's record check holds
-later runs to (written by ``make signoff SIGNOFF_FLAGS=--record``).
+``routed_eco.png`` is the second stepping's routed layout, drawn the same
+way by ``make runs/routed_eco.png``. ``signoff_first.txt`` holds the verdict
+lines of the first whole sign-off run, ``signoff_release.txt`` those of the
+runs of release 1.0, and ``signoff.csv`` the figures of both revisions that
+the sign-off's record check holds later runs to (written by
+``make signoff SIGNOFF_FLAGS=--record``). ``pins_seamark_dhc.rst`` and
+``pins_seamark_dhc_eco.rst`` are generated pin tables (``make pin_tables``).

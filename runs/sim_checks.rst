@@ -179,4 +179,30 @@ input of the four-state check is therefore an undriven data input, not a
 missing reset. The runs used the netlist in ``build/final`` without
 rebuilding it (``make -o build/final/seamark_dhc.v``), because the flow
 folder holds no finish stage and make would otherwise have rerun the flow
-from synthesis. Neither check is yet part of ``make signoff``.
+from synthesis. Both checks have since become part of ``make signoff``
+(``own_checks``).
+
+Scan exit and the long run
+--------------------------
+
+``make signoff`` on commit 9d0756a also ran the scan exit check and the long
+testbench run on the final base:
+
+.. code-block:: text
+
+   SCAN EXIT PASS: both resets, no register written and no acknowledge
+   RECORD rst_n alone: reg_ack rose 1 times with no access asked for, first 110.4 ns after rst_n rose, high in 1 reg_clk cycles
+   RECORD rst_n alone: 1 of 27 registers differ from their reset values, 0 reads unacknowledged
+   tile_count 241 s exit 0
+
+The scan exit check shifts a pending write of 0x00001234 to ``ALLOW0`` into
+the register port's flops (85 traced flops, the rest a fixed pattern),
+leaves test mode with both resets (``reg_rst_n`` released after 8
+``reg_clk`` cycles and ``rst_n`` 4 later), and reads 27 registers back
+through the port. With ``rst_n`` alone, which the interface forbids, the
+write lands in ``ALLOW0`` and ``reg_ack`` pulses once; that run is kept as a
+record and does not fail the check. A copy whose register interface has
+lost its reset (36 flops tied) fails it on both the acknowledge and the
+changed register. The check starts each run from the scanned-in state, so
+it says nothing about other release orders than the one it drives, or about
+simultaneous release.
