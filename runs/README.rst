@@ -181,9 +181,9 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
    * - release 1.0, both revisions
      - 9d0756a
      - sign-off
-     - RELEASE_WNS
+     - +1.332 (base), +0.921 (ECO)
      - 0
-     - RELEASE_HOLD
+     - +0.074, +0.075
      - 0
      - 0
      - 723,360
