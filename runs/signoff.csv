@@ -2,16 +2,35 @@ name,figure,value
 seamark_dhc,bench_defect_latency_cycles,4
 seamark_dhc,bench_pixels_per_kcycle,3990
 seamark_dhc,bench_threshold_pass_cycles,732
-seamark_dhc,cell_area_um2,721959
+seamark_dhc,cell_area_um2,723360
 seamark_dhc,core_area_um2,3.6403e+06
 seamark_dhc,die_area_um2,3.7275e+06
+seamark_dhc,die_aspect_ratio,1.78775
 seamark_dhc,excepted_endpoints,11729
 seamark_dhc,exceptions,11
-seamark_dhc,hold_slack_ns,0.06068
+seamark_dhc,hold_slack_ns,0.074403
 seamark_dhc,max_delays_ns,8
 seamark_dhc,period_ns,8.333
-seamark_dhc,power_mw,28.5395
-seamark_dhc,setup_slack_ns,1.59785
-seamark_dhc,synth_cells,26292
+seamark_dhc,power_mw,28.3926
+seamark_dhc,setup_slack_ns,1.33217
+seamark_dhc,synth_cells,26419
 seamark_dhc,timed_endpoints,39967
-seamark_dhc,wire_length_um,2.65585e+06
+seamark_dhc,wire_length_um,2.74471e+06
+seamark_dhc_eco,bench_defect_latency_cycles,4
+seamark_dhc_eco,bench_pixels_per_kcycle,3990
+seamark_dhc_eco,bench_threshold_pass_cycles,732
+seamark_dhc_eco,cell_area_um2,725294
+seamark_dhc_eco,core_area_um2,3.6403e+06
+seamark_dhc_eco,die_area_um2,3.7275e+06
+seamark_dhc_eco,die_aspect_ratio,1.78775
+seamark_dhc_eco,eco_changed_cells,140
+seamark_dhc_eco,excepted_endpoints,11729
+seamark_dhc_eco,exceptions,11
+seamark_dhc_eco,hold_slack_ns,0.07458
+seamark_dhc_eco,max_delays_ns,8
+seamark_dhc_eco,period_ns,8.333
+seamark_dhc_eco,power_mw,28.7312
+seamark_dhc_eco,setup_slack_ns,0.921113
+seamark_dhc_eco,synth_cells,26419
+seamark_dhc_eco,timed_endpoints,39967
+seamark_dhc_eco,wire_length_um,2.79545e+06
