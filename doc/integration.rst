@@ -132,6 +132,9 @@ bind the chip:
 * After scan test, both resets must be asserted together and ``rst_n``
   released no earlier than ``reg_rst_n``. Otherwise a request shifted into
   the register interface can be performed as a write to a random address.
+  The block's scan exit check shows both sides on the routed netlist: with
+  both resets a shifted-in write to ``ALLOW0`` is dropped, and with
+  ``rst_n`` alone it lands and ``reg_ack`` pulses once.
 * While ``test_mode`` is 1 the raw reset pins drive the flops directly, so
   the tester controls them during shift and capture.
 
@@ -139,6 +142,9 @@ After ``rst_n`` is released the block clears its SRAMs (256 ``clk`` cycles)
 and keeps ``pix_ready`` low until software sets ``CTRL.enable``. The hub must
 return each tile exactly as it left on ``dfo`` and must drop the tiles it
 holds when the enable falls.
+
+Clocks and resets are the same in both revisions: the second stepping keeps
+the clock tree and every pin but the returning bus.
 
 Power
 -----
