@@ -206,3 +206,20 @@ lost its reset (36 flops tied) fails it on both the acknowledge and the
 changed register. The check starts each run from the scanned-in state, so
 it says nothing about other release orders than the one it drives, or about
 simultaneous release.
+
+Each check on a bad input
+-------------------------
+
+The long run fails on sign-off's mutated bench with the ``IN_TILES`` bit-10
+mutant (``ERROR IN_TILES reads 0, expected 1024``, then ``BENCH FAIL``). The
+floorplan check with the second stepping's pin plan fails on the base's DEF,
+and with the base's plan on the ECO's DEF, each on the south pins:
+
+.. code-block:: text
+
+   FAIL south pins: 226 pins in the order pix, dfo, clk and rst_n, dfr, def {dfr_valid in the east quarter} ...
+   FAIL south pins: 226 pins in the order pix, dfo, clk and rst_n, def, then dfr mirrored in the east quarter {dfr_data[55] not in the east quarter} ...
+
+The equivalence proof that ``make signoff`` runs on the final netlists of
+both revisions is the same script as CI's, whose rejection of a netlist with
+one gate changed runs on every landing (``make equivalence_bad``).
