@@ -7,77 +7,122 @@ segment and gray bin over a tile of 4,096 beats in eight 512x32 two-port
 SRAMs, turns each finished histogram into dark and bright thresholds, and
 classifies the difference image against them when the hub returns it two
 tiles later. It is built flat as one level, `seamark_dhc`, on IHP SG13G2 at
-120 MHz.
+120 MHz, in two revisions: the base, and the second stepping's pin ECO
+(`seamark_dhc_eco`), which moves the returning difference bus to the east end
+of the south edge and takes 4.2 ns budgets on the wide buses.
 
 ![Routed layout](runs/routed.png)
 
-*Routed layout without fill (commit 8d9b6f7, `make signoff`): the two SRAM
-stacks with their channels at the west and east ends, the logic in the center
+*Routed base without fill (release 1.0, commit 708de2e): the two SRAM stacks
+with their channels at the west and east ends, the logic in the center
 column, the wide buses on the south edge and the register and test pins on
-the west edge.*
+the west edge. The ECO's picture is [runs/routed_eco.png](runs/routed_eco.png).*
 
-## Targets and results
+## Release 1.0
 
-The base design is signed off: a whole run of `signoff` on a clean checkout
-of commit 8d9b6f7 (`make signoff`) ended in **SIGNOFF PASS**, with 29 checks
-passed and none open ([verdict lines](runs/signoff_release.txt)). The
-project's own checks (`make own_checks`) pass on the same build. The DRC
-density rules were not run (the sign-off leaves them out unless asked), and
-the second stepping's ECO is not started.
+Release 1.0 is commit 708de2e. Two clean checkouts of it were each built from
+the RTL to GDS and signed off side by side with the release bars (no open
+item allowed): `make signoff_base SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS** for `seamark_dhc` (30 checks) and
+`make eco_signoff SIGNOFF_FLAGS=--release` **SIGNOFF PASS** for
+`seamark_dhc_eco` (31 checks), each after the project's own checks of its
+revision ([verdict lines](runs/signoff_release.txt)). `make signoff` runs both
+in one go. The release runs' record check holds their figures to those of
+the recording runs (`--record`) on commits 9d0756a (base) and 6a8095b (ECO),
+which 708de2e committed to [runs/signoff.csv](runs/signoff.csv)
+([verdict lines](runs/signoff_record.txt)). The release bars leave out the
+kit's extra DRC rules for a design of over 10,000 cells; the recording runs
+ran them, and they passed. The commits after 708de2e change only records and
+documents, and `signoff/pending` is empty.
 
-| target | required | measured | commit and run |
-|---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.333 ns (120 MHz) | setup slack +1.598 ns (func), +2.172 ns (shift) | 8d9b6f7, `make signoff` |
-| hold, slow and fast corners | met | +0.061 ns at the fast corner, +0.294 ns at the slow one | 8d9b6f7, `make signoff` |
-| register port, wide-bus ports | 11 ns and 3.3 ns budgets | met in both modes (sign-off `slack`, `sdc`) | 8d9b6f7, `make signoff` |
-| throughput, sustained workload | at least 3,500 pixels per 1,000 cycles | 3,990 | 8d9b6f7, bench `+test=workload` |
-| defect latency | at most 5 cycles | 4 | 8d9b6f7, bench `+test=workload` |
-| threshold pass | at most 1,500 cycles | 732 | 8d9b6f7, bench `+test=workload` |
-| size | about 31,000 cells | 24,278 logic cells at `GRAY_BINS` = 16 (no buffers, ties or SRAMs); 34,723 placed after scan, tree and repair | 8d9b6f7 ([record](runs/synthesis_size.rst)) |
-| outline | about 1.8:1 | core 2,561.28 x 1,421.28 um (1.80:1), die 2,581.44 x 1,443.96 um | 8d9b6f7, `make signoff` ([record](runs/route_outline.rst)) |
-| utilization | 53% on the routed design | 52.94% (cells without fill and SRAMs over the core) | build of 8d9b6f7, `make check_routed` at 6cc0a2c |
-| pins | wide buses south in bus order, register and test pins west | as required, east quarter of the south edge free | build of 8d9b6f7, `make check_routed` at 6cc0a2c |
-| scan | full scan, 8 chains | 7 chains of 1,020 or 1,021 flops on `clk`, 1 of 79 on `reg_clk`; every chain shifts | build of 8d9b6f7, `make scan_check` at 6cc0a2c ([record](runs/sim_checks.rst)) |
-| clock tree | SRAMs about 1 ns early at the slow corner; port registers near the mean arrival | SRAMs lead by 0.99 ns (slow) and 0.40 ns (fast); mean insertion 1.90 ns, skew 0.198 ns, port skew 0.106 ns, clock slew 69 ps; no hold cell on SRAM inputs | 8d9b6f7 ([record](runs/cts_sram_branch.rst)) |
-| static IR drop | 3% per rail (block designed for 1.5%) | 0.54 mV (0.045%) from the chip's feed rows, at 28.5 mW | 8d9b6f7, `make signoff` |
-| routing | Metal1 to Metal5 | no overflow, 0 router, DRC and antenna violations; LVS clean | 8d9b6f7, `make signoff` |
-| mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | 100% / 90% of mutants, 100% lines, 99.3% branches | 8d9b6f7, `make signoff` |
-| second stepping's pin ECO | sign-off at 4.2 ns with the moved pins | not started | |
+## Targets and results, base
 
-`GRAY_BINS` stays at 16: it is the top of the allowed 12 to 16, and fewer bins
-only make the design smaller. The RTL is frozen at commit 166b7e9 (see the
-specification's "RTL freeze"). Open items are listed in `signoff/pending`: the
-locked cell plan of 62,000 states twice the requirements' 31,000, so the
-sign-off's size bar is looser than the requirements imply.
+Every figure below is from the release run of commit 708de2e unless the row
+names another.
+
+| target | required | measured |
+|---|---|---|
+| core clock, slow corner with 5% OCV | 8.333 ns (120 MHz) | setup slack +1.410 ns (func), +1.332 ns (shift) |
+| hold, every corner | met | +0.074 ns at the fast corner, +0.284 ns at the slow one ([record](runs/hold_fast.rst)) |
+| register port, wide-bus ports | 11 ns and 3.3 ns budgets | met in both modes (sign-off `slack`, `sdc`) |
+| throughput, sustained workload | at least 3,500 pixels per 1,000 cycles | 3,990 |
+| defect latency | at most 5 cycles | 4 |
+| threshold pass | at most 1,500 cycles | 732 |
+| size | about 31,000 cells as placed; limits plan 48,600 | 34,610 placed without fill; 24,414 logic cells from synthesis ([specification, Size](doc/specification.rst)) |
+| outline | die at most 3,730,000 um², aspect 1.7 to 1.9 | die 2,581.44 x 1,443.96 um (3,727,496 um², 1.79:1), core 2,561.28 x 1,421.28 um |
+| utilization | 53% on the routed design | 52.98% (cells without fill and SRAMs over the core) |
+| pins | wide buses south in bus order, register and test pins west | as required, east quarter of the south edge free (`make check_routed`) |
+| scan | full scan, 8 chains | 7 chains of 1,020 or 1,021 flops on `clk`, 1 of 79 on `reg_clk`; every chain shifts; a scanned-in write does not survive leaving test mode with both resets (`make scan_check scan_exit_check`) |
+| clock tree | SRAMs about 1 ns early at the slow corner | SRAMs lead by 0.99 ns (slow) and 0.38 ns (fast) by the flow's clock report; latency 1.88 ns, skew 0.207 ns, port skew 0.113 ns, clock slew 71 ps |
+| static IR drop | 3% per rail (block designed for 1.5%) | 0.95 mV (0.079%) from the chip's feed rows, at 28.4 mW |
+| routing | Metal1 to Metal5 | no overflow, 0 router, DRC and antenna violations; LVS clean |
+| equivalence | the final netlist equals the RTL register by register | paired proof passes on the placed netlist (CI) and the final netlist ([record](runs/equivalence_paired.rst)) |
+| mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | 97% / 90% of mutants, 100% lines, 99.3% branches |
+
+## Targets and results, second stepping (`seamark_dhc_eco`)
+
+| target | required | measured |
+|---|---|---|
+| wide-bus budgets | 4.2 ns in and out | setup slack +0.921 ns (func), +1.332 ns (shift), slow corner |
+| hold, every corner | met | +0.075 ns at the fast corner |
+| moved pins | `dfr_*` at the east end of the south edge, reversed | from x = 2,292.96 um, `dfr_data[55]` to `dfr_data[0]`, then `dfr_ready`, `dfr_valid` ([pin table](runs/pins_seamark_dhc_eco.rst)) |
+| frozen | clock tree, SRAMs, outline and every other pin unchanged | sign-off `frozen` passes against the base's routed DEF |
+| changed cells | at most 1,500 added, removed, resized or moved | 140 (82 added, 0 removed, 0 resized, 58 moved) |
+| equivalence | register by register with the frozen RTL, no retiming or merging | paired proof of the ECO's final netlist passes |
+| static IR drop | 3% per rail | 1.93 mV at 28.7 mW |
+| routing | Metal1 to Metal5 | 0 router, DRC and antenna violations; LVS clean |
+
+## Not done, and what to know
+
+- Sign-off's own `rtl` check still rests 26 of its 24,290 compare points
+  (the bin counts) on 20,000 random cycles, as it says in a note; the
+  project's paired proof decides them.
+- The density rules are not part of the block's sign-off. The block carries
+  no metal or active fill: the chip's fill step runs over the finished chip
+  and must cover the block, and the chip then runs the density rules. On the
+  block alone they fail by design, every layer but GatPoly under its minimum
+  ([record](runs/density.rst), integration notes "Metal fill and density").
+- The mutants check counts two control mutants as survivors: `IN_TILES`
+  bit 10, which only the long `tile_count` run reaches (it kills it, in
+  `make signoff`), and the input stage's discard on the enable's fall,
+  which no port can show, and one mutant of the general draw, which turns
+  the SRAM clear into a write-through that no port shows (arguments in
+  `doc/design_review.rst`). The scores pass their bars (97% and 90%).
+- The hand-off SPEFs of the slow and fast corners are scaled from the
+  nominal extraction, because the kit's rules hold one model.
+- Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking and the sustained workload), interface, design review, integration notes |
+| `doc/` | specification (with floorplan, clocking, the sustained workload and the verification runs), interface, design review, integration notes for both revisions |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking top-level testbench and its reference scoreboard |
 | `model/` | the bit-exact reference model, the scheduler throughput model, the workload generator and the case generator |
 | `tests/` | generated cases (`tests/cases/`, rebuilt by `model/make_cases.py`) and the checks run on every landing |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | the layout scripts by stage, and `config.mk` with the sizes and settings |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift through every chain, four-state simulation after reset |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
-| `runs/` | records of the runs that decided something |
+| `flow/` | the layout scripts by stage, `config.mk` with the sizes and settings, and the hand-off views |
+| `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift and scan exit, four-state simulation, pin tables |
+| `signoff/` | sign-off configurations of both revisions, the locked limits, the ECO's limits and the open items |
+| `runs/` | records of the runs that decided something, pin tables, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
 
 The flow needs the tools listed in `tools/README.rst` and the sign-off
 command `signoff`, which judges the design; only `SIGNOFF PASS` counts as
-signed off. `make signoff` builds the design from a clean checkout to GDS,
+signed off. `make signoff` builds the base from a clean checkout to GDS,
 stage by stage (synthesis, floorplan, grid, placement, clock trees, routing,
-repair, fill, GDS), with a database under `build/` after each stage; a stage
-reruns only when the content of its inputs changes. It then runs the
-project's own checks (`make own_checks`) and the sign-off command, which takes
-about 35 minutes on 8 cores. `make equivalence` proves the placed netlist
-equal to the RTL. Flat timing across a hierarchy does not apply, because the
-block is one flat level.
+repair, fill, GDS), with a database under `build/` after each stage, then the
+ECO on the base's routed database (pin move and repeaters, routing, repair,
+fill, GDS). A stage reruns only when the content of its inputs changes. It
+runs the project's own checks on each revision and the long testbench run,
+then the sign-off command on `seamark_dhc` and on `seamark_dhc_eco`, which
+takes about 60 to 80 minutes on 8 cores. `make handoff handoff_check`
+builds and reads back the hand-off views of both revisions (GDS, LEF, Liberty
+and SPEF at three corners, netlist, SDC) under `build/handoff/`.
 
 The test command, which CI runs on every landing, is:
 
@@ -86,8 +131,7 @@ The test command, which CI runs on every landing, is:
 It runs the model's self-checks, checks the generated cases against their
 generator, runs the testbench with its mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the flow through
-placement, the floorplan check, the equivalence proof of the placed netlist
-and `signoff run --early` on the placed design. Each of the project's own
-checks is also shown to fail on a bad input (a changed case, a perturbed
-floorplan, a netlist with one gate changed). It ends with a line that counts
-the passed and failed steps, in about 7 minutes.
+placement, the floorplan check, the register-by-register equivalence proof of
+the placed netlist and `signoff run --early` on the placed design. Each of the
+project's own checks is also shown to fail on a bad input. It ends with a
+line that counts the passed and failed steps, in about 7 minutes.
