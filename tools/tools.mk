@@ -11,6 +11,11 @@ SYNTH_COMMAND = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" RTL_SOURCES="$(RTL_SOURCES)" \
   $(SYNTH_TOOL) tools/synth.tcl
 
+# An ECO's functional patch, synthesized alone with the block's cells
+PATCH_SYNTH_COMMAND = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(CELL_LEF)" \
+  PATCH_TOP=$(PATCH_TOP) PATCH_SOURCES="$(PATCH_SOURCES)" PATCH_SDC=$(PATCH_SDC) PATCH_REPORTS=$(@D) \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" PATCH_NETLIST=$@ $(SYNTH_TOOL) tools/synth_patch.tcl
+
 # A layout stage is one flow script in batch mode
 PNR_COMMAND = $(PNR_TOOL) -exit
 
