@@ -316,6 +316,12 @@ domain and is reset by ``rst_n``.
      - RW, locked
      - 16
      - ``[15:0]`` tail allowance of segment 0 to 3, in pixels
+   * - 0x0C to 0x0F
+     - ``FLOOR0`` to ``FLOOR3``
+     - RW, locked
+     - 0
+     - third revision only: ``[6:0]`` threshold floor ``F[s]`` of segment 0
+       to 3, unsigned; ``[31:7]`` read 0
    * - 0x10 to 0x17
      - ``EDGE0`` to ``EDGE7``
      - RW, locked
@@ -331,7 +337,11 @@ domain and is reset by ``rst_n``.
        ``4j+3`` reads 0
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
-and ignored.
+and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
+too. The third revision (``seamark_dhc_floor``) differs from the second
+stepping only in the ``FLOOR`` registers and their effect on the thresholds,
+which the specification gives under "Threshold floor". A write to ``FLOOR``
+stores bits ``[6:0]`` and ignores the rest.
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and

@@ -91,6 +91,60 @@ Dark is tested first, so a table that does not rise still gives one class. A
 gray bin at or above ``GRAY_BINS`` gives class 0. The difference is taken as
 it arrives, -128 included.
 
+Threshold floor (third revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third revision, ``seamark_dhc_floor``, adds a floor under the thresholds
+of each segment. The base and the second stepping have no floor, and their
+thresholds are exactly those of the rules above. A cell with no more pixels
+on one side than its allowance falls back to the zero bin's edge, which flags
+noise pixels just outside the zero bin. The floor keeps such pixels
+unflagged without touching cells whose tails are wide.
+
+Let ``F[s]`` be the value of ``FLOOR`` register ``s`` (0 to 127), and ``D``
+and ``B`` the dark and bright thresholds that the rules above give for
+segment ``s`` and gray bin ``g``. With ``F[s] > 0`` the stored thresholds are
+
+* ``D' = min(D, -F[s])``, and
+* ``B' = max(B, F[s])``,
+
+compared as signed 8-bit values. The clamp works on the stored 8-bit values,
+so a bright threshold stored as +127 for ``e[kb] - 1 = -129`` stays +127.
+With ``F[s] = 0`` the thresholds are ``D`` and ``B`` unchanged, for any edge
+table, rising or not. Classification and excess then use ``D'`` and ``B'``
+exactly as they use ``D`` and ``B``, so with ``F[s] > 0`` no pixel of segment
+``s`` whose difference lies in ``-F[s]`` to ``+F[s]`` is flagged.
+
+The clamp sits in the search's last stage, ahead of its result register, so
+the value that the pass writes into the result buffer is already ``D'`` or
+``B'``. The shadow and active copies, the lookup and the excess are those of
+the base, and the pass keeps its length and the cycle of each write. Because
+``FLOOR`` is locked while the enable is 1, every pass of one run uses the
+floors held when the enable rose. A floor never lowers ``B`` or raises
+``D``. With rising edges it only takes flags away. With a table that does not
+rise it can turn a dark pixel bright: with ``D = +5``, ``B = -51`` and
+``F = 3``, a pixel at +4 is dark with excess 1 without the floor and bright
+with excess 1 with it.
+
+The ``FLOOR`` flops have no clock gate of their own. They sit on ``clk``
+with a load enable and reset to 0 asynchronously with ``rst_n``, because the
+revision adds them by ECO to a clock tree that must not change. The locked
+range of the register decode widens from 0x08-0x0B to 0x08-0x0F.
+
+Worked example, continuing the one under "Thresholds" (reset edges,
+``A = 2``, pixels at -2, 0 and +3, so ``D = -1`` and ``B = 1``). With
+``F = 3`` the pass stores ``D' = min(-1, -3) = -3`` and
+``B' = max(1, 3) = 3``. Now neither the pixel at -2 nor the one at +3 is
+flagged, and a pixel at -5 would be dark with excess 2. With ``A = 0`` the
+searches give ``D = -3`` and ``B = 3``, and ``F = 2`` leaves both as they
+are. For a table that does not rise, a dark threshold of +5 with ``F = 3``
+becomes -3, and a bright threshold of -7 becomes +3. At ``F = 127`` the
+stored pair is ``D'`` = -128 or -127 and ``B'`` = 127, so only a returning
+difference of -128 can still be flagged (dark, where ``D`` was -127 or more).
+
+The workload figures with and without a floor, and the floor chosen for it,
+are in the document "Sustained workload", section "Threshold floor".
+
 Throughput
 ~~~~~~~~~~
 

@@ -184,3 +184,63 @@ rule, for comparison.
 On the directed images of the throughput study both rules put the two cells
 4 apart (which cell moves differs), and the hold register loses at most one
 cycle a tile to conflicts with either.
+
+Threshold floor
+~~~~~~~~~~~~~~~
+
+Without a floor the workload's sparse cells flag noise. A cell of a few
+hundred pixels a tile, such as a transition gray at a blurred edge, rarely
+puts more than its allowance beyond the zero bin, so both thresholds fall
+back to -1 and +1 and every pixel with a difference of 2 or more is flagged.
+The reference model counts 1,995 such noise pixels over the eight tiles,
+three quarters of them in cells with fewer than 500 pixels a tile.
+
+The third revision's floor is set from the noise alone. The difference has a
+standard deviation of about 2.1 gray levels (2.16 with the rounding of both
+images), so four standard deviations are 8.7 gray levels, and we program the
+smallest floor above that, 9, on all four segments. A noise pixel is then
+flagged only at a difference of 10 or more, 4.4 standard deviations out,
+which a normal distribution reaches about once in 90,000 pixels, or about
+1.5 times over the image. The weakest defect, at 25 gray levels, stays 16
+levels (7.4 standard deviations) above the floor, so on this image the
+floor hides only defect pixels that clipping has already cut down. We take
+the lowest floor that reaches four standard deviations, because a floor
+applies to every cell, including the well-filled ones whose own thresholds
+would flag a weaker defect.
+
+The table gives the model's counts for no floor, the chosen floor, and one
+floor on each side of it. A noise pixel is one that no defect covers
+(130,515 pixels), and a defect pixel one inside a defect's rectangle (557
+pixels), counted as such even where clipping to 0 to 255 has cut its
+amplitude. No defect loses its whole effect to clipping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floor
+     - noise pixels flagged
+     - defect pixels flagged, of 557
+   * - 0
+     - 1,995
+     - 468
+   * - 6
+     - 197
+     - 466
+   * - 9
+     - 1
+     - 457
+   * - 12
+     - 0
+     - 456
+
+At a floor of 6 (about three standard deviations) the noise still gives 25
+flags a tile. At 9 one noise pixel is left, at the image's largest noise
+difference of -10. The 11 defect pixels that the floor of 9 loses are all
+bright defects on the brightest pad gray (248), clipped to 255 with a
+difference of only 6 to 8. A floor of 12 removes the last noise pixel and
+loses one more clipped defect pixel. The 89 defect pixels left unflagged
+without a floor lie in cells whose own thresholds are beyond them, and no
+floor changes those cells. The counts for each segment, and the command that
+produces them, are in the run record "Threshold floor on the sustained
+workload" (``runs/floor_workload.rst``). The testbench case
+``workload_floor`` runs the workload at a floor of 9 on every segment.
