@@ -133,16 +133,16 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of both revisions, from the synthesized netlist to GDS: the
-# base, then the second stepping's ECO on the base's routed database. Both
-# run even if the first fails.
+# Whole sign-off of the three revisions, from the synthesized netlist to GDS:
+# the base, the second stepping's ECO on the base's routed database, and the
+# third revision's ECO on the second stepping's. Each revision's sign-off
+# starts once its own files are built, beside the next revision's build and
+# the other sign-offs, and all three run even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 3
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_base || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
@@ -207,4 +207,5 @@ clean:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/floor/floor.mk
 include flow/handoff.mk

@@ -27,10 +27,12 @@ SPEF_FACTOR_fast := 0.88
 # level and the flat netlist, in ns
 MODEL_TOLERANCE := 0.05
 
-# The second stepping, as eco/eco.mk names it
+# The second stepping and the third revision, as their make files name them
 ECO_NAME ?= $(DESIGN)_eco
 ECO_FINAL_DIR ?= build/eco/final
 ECO_FUNC_SDC ?= eco/func.sdc
+FLOOR_NAME ?= $(DESIGN)_floor
+FLOOR_FINAL_DIR ?= build/floor/final
 
 # Runs one step with its log and prints its run time, or the log's end on failure
 define handoff_step
@@ -115,13 +117,14 @@ endef
 
 $(eval $(call handoff_revision,base,$(DESIGN),$(FINAL_DIR),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)))
 $(eval $(call handoff_revision,eco,$(ECO_NAME),$(ECO_FINAL_DIR),$(ECO_FUNC_SDC),$(HANDOFF_DIR)/$(ECO_NAME)))
+$(eval $(call handoff_revision,floor,$(FLOOR_NAME),$(FLOOR_FINAL_DIR),$(ECO_FUNC_SDC),$(HANDOFF_DIR)/$(FLOOR_NAME)))
 
-# Both revisions once the second stepping's database is built
-HANDOFF_REVISIONS := base $(if $(wildcard $(ECO_FINAL_DIR)/$(ECO_NAME).odb),eco)
+# Every revision, each built first where it is not
+HANDOFF_REVISIONS := base eco floor
 .PHONY: handoff handoff_check handoff_check_bad pin_tables
 handoff: $(addprefix handoff_,$(HANDOFF_REVISIONS))
 handoff_check: $(addprefix handoff_check_,$(HANDOFF_REVISIONS))
-pin_tables: pin_table_base $(if $(wildcard $(ECO_FINAL_DIR)/$(ECO_NAME).def),pin_table_eco)
+pin_tables: $(addprefix pin_table_,$(HANDOFF_REVISIONS))
 
 # The read-back checks must reject a truncated LEF, a truncated Liberty
 # model and an SDC that names a missing port

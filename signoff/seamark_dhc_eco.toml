@@ -18,6 +18,16 @@ sdc = ["eco/func.sdc"]
 name = "shift"
 sdc = ["eco/shift.sdc"]
 
+# Against the base's routed layout
+# Every pin shape but the returning bus's is held, which holds their edge
+# and order too. pin_order is left out, because it would count def_valid,
+# whose pin stays but whose west neighbour is now rst_n.
+[frozen]
+start = "build/final/seamark_dhc.def"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+except = ["dfr_valid", "dfr_ready", "dfr_data*"]
+reason = "the hub's new floorplan moves the returning difference bus to the east end of the south edge in reversed bit order; every other pin, the clock tree and the outline stay"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
