@@ -20,7 +20,7 @@ FLOOR_SCRIPTS := $(LAYOUT_SCRIPTS) eco/changes.tcl
 FLOOR_STAGE = THREADS=$(FLOOR_THREADS) SDC=$(ECO_FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND)
 
 .PHONY: floor_sources floor_synth floor_patch floor floor_place floor_route floor_final floor_timing floor_routed_timing floor_gds \
-  floor_own_checks floor_check_routed floor_simulation_checks floor_equivalence floor_signoff floor_function floor_clean
+  floor_own_checks floor_check_routed floor_simulation_checks floor_equivalence floor_equivalence_bad floor_signoff floor_function floor_clean
 
 # Patched copy of the RTL, bench and model, with the revision's cases
 floor_sources: $(FLOOR_SRC)/sources.done
@@ -157,3 +157,15 @@ floor_signoff: floor_final floor_gds runs/routed_floor.png floor_own_checks $(FL
 floor_clean:
 	rm -rf $(FLOOR_DIR)/place $(FLOOR_DIR)/route $(FLOOR_DIR)/repair $(FLOOR_DIR)/finish $(FLOOR_DIR)/timing_func \
 	  $(FLOOR_DIR)/timing_shift $(FLOOR_DIR)/gds $(FLOOR_FINAL_DIR)
+
+# The same proof must reject a copy of the netlist with one patch gate, a
+# NAND, made a NOR
+floor_equivalence_bad: $(FLOOR_FINAL_DIR)/$(FLOOR_NAME).v $(FLOOR_SYNTH)
+	@mkdir -p $(FLOOR_DIR)/equivalence_bad
+	@sed '0,/sg13g2_nand2_1 \\u_floor\./s//sg13g2_nor2_1 \\u_floor./' $< > $(FLOOR_DIR)/equivalence_bad/$(FLOOR_NAME).v
+	@! cmp -s $< $(FLOOR_DIR)/equivalence_bad/$(FLOOR_NAME).v || { echo "no patch NAND gate to change"; exit 1; }
+	@if RTL_SOURCES="$(FLOOR_RTL)" SYNTH_DIR=$(FLOOR_SYNTH_DIR) $(EQUIVALENCE_COMMAND) $(FLOOR_DIR)/equivalence_bad/$(FLOOR_NAME).v \
+	  $(FLOOR_DIR)/equivalence_bad/proof > $(FLOOR_DIR)/equivalence_bad/proof.log 2>&1; then \
+	  echo "equivalence passed a netlist with a changed patch gate"; exit 1; fi
+	@grep -m1 "Verdict" $(FLOOR_DIR)/equivalence_bad/proof.log | cut -c1-200
+	@echo "equivalence rejected the changed patch gate, as it must"

@@ -355,17 +355,32 @@ foreach flop $new_flops {
 }
 
 # First positions of the other new cells
-# Each goes to the mean of what it connects to, with the existing cells and
-# the new flops fixed, until the positions settle.
+# Each goes to the weighted mean of what it connects to, with the existing
+# cells and the new flops fixed, until the positions settle. The next-state
+# nets arrive late in the cycle and the floors early, so the nets taken off
+# the registers' D pins and the nets that now drive those pins count eight
+# times, which keeps the late side of each patched path short.
+set late_weight 8
+set late_nets [dict create]
+dict for {name net} $taps {
+  if {[string match *_next* $name] || [string match found_* $name]} {
+    dict set late_nets $net 1
+  }
+}
+foreach name [dict keys $redirected] {
+  dict set late_nets [patch_net $name] 1
+}
 set anchors [dict create]
 foreach inst $new_insts {
   dict set anchors $inst {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getMTerm] getName] eq "CLK"} continue
-    foreach other [[$iterm getNet] getITerms] {
+    set net [$iterm getNet]
+    set weight [expr {[dict exists $late_nets $net] ? $late_weight : 1}]
+    foreach other [$net getITerms] {
       if {[$other getInst] ne $inst} {
-        dict lappend anchors $inst [$other getInst]
+        dict lappend anchors $inst [list [$other getInst] $weight]
       }
     }
   }
@@ -382,14 +397,15 @@ for {set round 0} {$round < 50} {incr round} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach other [dict get $anchors $inst] {
+    foreach entry [dict get $anchors $inst] {
+      lassign $entry other weight
       if {![dict exists $position $other]} {
         dict set position $other [inst_center $other]
       }
       lassign [dict get $position $other] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr count $weight
     }
     if {$count} {
       dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
