@@ -141,11 +141,12 @@ runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the routed design: floorplan and scan targets,
 # scan shift through every chain, leaving test mode from scanned-in state,

@@ -105,7 +105,7 @@ eco_equivalence: $(ECO_FINAL_DIR)/$(ECO_NAME).v
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
 # The frozen check compares the ECO with the base's final DEF
 eco_signoff: eco_final eco_gds runs/routed_eco.png eco_own_checks $(FINAL_DIR)/$(DESIGN).def
-	signoff run signoff/$(ECO_NAME).toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ECO_NAME).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 eco_clean:
 	rm -rf $(ECO_DIR)/place $(ECO_DIR)/route $(ECO_DIR)/repair $(ECO_DIR)/finish $(ECO_DIR)/timing_func \

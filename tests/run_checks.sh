@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks run on every landing: the model, the bench through sign-off, the
-# flow through placement, equivalence, early sign-off and the floorplan check.
+# Checks run on every landing: the model, the bench through sign-off for the
+# base and the third revision, the flow through placement, equivalence,
+# early sign-off and the floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,6 +44,12 @@ step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check tests/cases
 step cases_bad cases_bad
 step function signoff run signoff/seamark_dhc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/function"
+
+# Third revision: its patched copy, its model and its bench
+step floor_sources make floor_sources
+step floor_model python3 build/floor/src/model/test_model.py
+step floor_base_cases python3 build/floor/src/model/make_cases.py --revision base --check tests/cases
+step floor_function make floor_function FLOOR_FUNCTION_OUT="$out/floor_function"
 step place make place
 step floorplan make check_floorplan
 step floorplan_bad make check_floorplan_bad
