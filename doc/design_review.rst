@@ -231,16 +231,106 @@ specification or the interface document before the RTL.
        low. With ``rst_n`` alone (which the interface forbids) the write
        lands and ``reg_ack`` pulses once; that run is kept as a record.
 
+Third revision: threshold floor
+-------------------------------
+
+The threshold floor changes the architecture, so the changed plan (the
+specification's "Threshold floor" section and the ``FLOOR`` registers of the
+interface document) was reviewed the same way, by a reviewer with no part in
+the change who had the requirements and the changed plan. The findings and
+the cases that the plan left open are below. The runs named in the last
+column are entries of the third revision's bench list and pass on the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The plan did not say how the 28 ``FLOOR`` flops are clocked. Written
+       like ``ALLOW``, each word gets a clock gate, which the frozen clock
+       tree forbids; an ECO without the gates would no longer match the RTL
+       register for register.
+     - medium
+     - The specification states that the ``FLOOR`` flops have no clock gate,
+       sit on ``clk`` with a load enable and reset asynchronously, and that
+       the locked range widens to 0x08 to 0x0F. The patched RTL is written
+       that way.
+     - ``floor_lock``; sign-off ``frozen`` (no clock cell changed) and the
+       paired proof of the routed netlist
+   * - FR-2
+     - "No pixel whose difference lies in -F to +F is flagged" was false at
+       ``F`` = 0 with a table that does not rise: edges 5, -100, then -50
+       29 times, ``A`` = 1, pixels -60, -60 and 0 give ``D`` = +5 and
+       ``B`` = -51, so a returning 0 is dark with excess 5.
+     - low
+     - The sentence now holds for ``F > 0`` only.
+     - ``floor_nonrising`` (dark with excess 5 at ``F`` = 0, class 0 at
+       ``F`` = 3)
+   * - FR-3
+     - The specification pointed to a workload section with the chosen floor
+       that did not exist yet.
+     - low
+     - "Sustained workload", section "Threshold floor", gives the floor of 9
+       and its figures.
+     - ``workload_floor``; run record "Threshold floor on the sustained
+       workload"
+   * - FR-4
+     - A bright threshold stored modulo 256 (``e[kb] - 1`` = -129 stored as
+       +127) could be clamped as -129 or as +127; two implementers would
+       differ.
+     - low
+     - The clamp works on the stored 8-bit values, so +127 stays +127.
+     - ``floor_nonrising`` (``B`` stays +127 at ``F`` = 0, 1 and 3)
+   * - FR-5
+     - With a table that does not rise the floor can move a pixel from dark
+       to bright (``D`` = +5, ``B`` = -51, ``F`` = 3: +4 goes from dark to
+       bright, excess 1), which a bench asserting "a floor only removes
+       flags" would call a fault.
+     - low
+     - The specification states it with this example.
+     - ``floor_nonrising``
+   * - FR-6
+     - An edge at 0 gives ``D`` = 0; an unsigned compare would keep it at 0
+       with ``F`` = 3.
+     - low
+     - None needed: the rule is signed. A directed case was added.
+     - ``floor_extremes`` (``D'`` = -3 at ``F`` = 3, -1 at ``F`` = 1)
+   * - FR-7
+     - A write of 0x80 stores 0, which turns the floor off.
+     - low
+     - As specified; a directed case was added.
+     - ``floor_registers``
+
+Checked and found sound by the same review: the worked examples, ``F`` = 127,
+-127 against a stored -128, excess saturation, the pass's cycles and
+latency, the enable falling during a pass, a core reset alone and a register
+port reset alone, read-back of reserved bits, and the clamp's timing room.
+The review also noted that software can tell the third revision from the
+second stepping only by writing a ``FLOOR`` register and reading it back,
+because the block has no revision register; that is listed below.
+
 Known weaknesses
 ----------------
 
 These were found by the model, the testbench or reasoning after the review.
 None breaks a rule of the specification, and each is left as it is.
 
-* A cell with fewer pixels on one side than its allowance falls back to the
-  zero bin's edge (case F-1), so nearly all of that side's pixels are
+* A cell with no more pixels on one side than its allowance falls back to
+  the zero bin's edge (case F-1), so nearly all of that side's pixels are
   flagged. On the workload this flags 1,995 noise pixels besides 468 of the
-  557 defect pixels, mostly in the sparse cells at blurred edges.
+  557 defect pixels, mostly in the sparse cells at blurred edges. The third
+  revision's floor of 9 leaves 1 noise pixel and 457 defect pixels flagged
+  by the reference model; the base and the second stepping keep the
+  weakness.
+* The block has no revision register. Software tells the third revision
+  from the second stepping only by writing a ``FLOOR`` register with the
+  enable at 0 and reading it back.
 * A tile whose pixels all fall in one bin sends one vote a beat to one bank,
   and the pass then holds the scheduler for 256 to 257 cycles, just over the
   250-cycle share but inside the 585 that the throughput target allows.
@@ -283,6 +373,14 @@ None breaks a rule of the specification, and each is left as it is.
   a clear. So no port shows it. A checker of the SRAM pins bound into the
   testbench caught it, but sign-off's ``design`` check refuses a bench that
   reaches inside the design, so the checker was not kept.
+* The third revision's mutants check draws the same survivors and no
+  mutant in the floor logic (29 of 30 general and 18 of 20 control mutants
+  caught). Four hand-made faults of the floor logic (the clamp always on,
+  ``FLOOR`` loaded while enabled, segment 0's floor used for every segment,
+  the old locked decode) each failed the floor run meant for them.
+* The floor runs check the ``FLOOR`` flops' missing clock gate only by their
+  behaviour at the ports; sign-off's ``frozen`` check and the paired proof
+  of the routed netlist cover the structure.
 * The project's equivalence proof pairs registers one to one only since
   every flop resets to 0 (run record "Register-by-register equivalence").
   It assumes no glitch on clocks and resets (the control rule is off,

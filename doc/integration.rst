@@ -50,14 +50,15 @@ with the same layer, size and pitch. Every other pin stays where it is, so
 the defect bus now ends the middle group and a gap of 274 um is left where
 the returning bus was.
 
-West edge, below the west stack, in both revisions: the register port
+West edge, below the west stack, in every revision: the register port
 (``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,
 ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``) and the test pins
 (``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``), 95 pins
 on Metal3 from y = 352.80 um down to 33.60 um, from the north in that order.
 
-The tables ``runs/pins_seamark_dhc.rst`` and ``runs/pins_seamark_dhc_eco.rst``
-give every pin of each revision with its edge, order, position and layer.
+The tables ``runs/pins_seamark_dhc.rst``, ``runs/pins_seamark_dhc_eco.rst``
+and ``runs/pins_seamark_dhc_floor.rst`` give every pin of each revision with
+its edge, order, position and layer.
 They are generated from the routed DEF by ``scripts/pin_table.py``.
 
 Timing at the boundary
@@ -143,8 +144,9 @@ and keeps ``pix_ready`` low until software sets ``CTRL.enable``. The hub must
 return each tile exactly as it left on ``dfo`` and must drop the tiles it
 holds when the enable falls.
 
-Clocks and resets are the same in both revisions: the second stepping keeps
-the clock tree and every pin but the returning bus.
+Clocks and resets are the same in every revision: the second stepping keeps
+the clock tree and every pin but the returning bus, and the third revision
+keeps the second stepping's clock tree and pins.
 
 Power
 -----
@@ -241,13 +243,37 @@ routed again. The other buses met the 4.2 ns budgets without
 any change. The ECO netlist is proved equal to the RTL register by
 register, as the base's is. Its views carry the new pin order and budgets.
 
+Third revision
+--------------
+
+The third revision (``make floor``, sign-off configuration
+``seamark_dhc_floor``) adds a programmable floor under the thresholds of each
+segment, the ``FLOOR0`` to ``FLOOR3`` registers at 0x0C to 0x0F. Software
+that writes 0 to them, or never writes them, sees exactly the second
+stepping. The interface document gives the registers, and the
+specification's "Threshold floor" section the rule. For the sustained
+workload a floor of 9 on every segment is recommended ("Sustained workload",
+section "Threshold floor"). Software can tell this revision from the second
+stepping only by writing a ``FLOOR`` register with the enable at 0 and
+reading it back, because the block has no revision register.
+
+It is a functional ECO on the second stepping's routed database. Pins, port
+budgets, the clock tree, the SRAMs and the outline are those of the second
+stepping, as sign-off's ``frozen`` check confirms against its routed DEF,
+so the chip takes the third revision by its files alone: LEF, pin table
+(``runs/pins_seamark_dhc_floor.rst``) and SDC are unchanged but for the
+names. The 28 new flops hang one each on 28 existing clock leaves, and the
+design changes by 243 added cells out of a limit of 1,500. Its throughput,
+latency and pass length are the second stepping's.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from their routed
-databases into ``build/handoff/seamark_dhc/`` and
-``build/handoff/seamark_dhc_eco/``. Both describe a cell named
-``seamark_dhc``, so the chip takes either revision by its files alone.
+``make handoff`` builds the views of the three revisions from their routed
+databases into ``build/handoff/seamark_dhc/``,
+``build/handoff/seamark_dhc_eco/`` and ``build/handoff/seamark_dhc_floor/``.
+All three describe a cell named ``seamark_dhc``, so the chip takes any
+revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.
 

@@ -819,6 +819,48 @@ tile is 4,096 beats and the input takes one beat a cycle, so no shorter run
 can, and the mutants check, which runs the bench list alone, does not count
 it.
 
+The third revision's bench is the base's with ``eco/floor/tb.patch``
+applied, and its list in ``eco/floor/design.json``. Sign-off takes at most 12
+entries, so each floor run follows a base run in one entry, after both
+resets: ``reg_reset,floor_resets``, ``thresholds,floor_segments,floor_extremes,floor_nonrising``,
+``late_return,floor_cases,workload_floor``, ``enable_restart,floor_lock`` and
+``config,floor_registers``. The base runs read the base's cases with every
+floor at its reset value of 0, so they hold the revision to the base's
+expected results. A case folder may hold ``floor.hex``, which the bench
+writes to the ``FLOOR`` registers before the enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it drives and checks
+   * - ``floor_registers``
+     - reset value 0, write and read back of 0, 1, 127, 0x80 (stores 0),
+       0xFFFFFFFF (127) on each ``FLOOR`` register, bits 31 to 7 read 0,
+       0x0B and 0x10 unaffected
+   * - ``floor_lock``
+     - ``FLOOR`` written while a tile streams: acknowledged, unchanged,
+       ``FLAGS.locked_write`` set, the tile classified with the floors held
+       at the enable's rise; written again after the enable falls: stored
+   * - ``floor_resets``
+     - a register port reset alone keeps the floors, a core reset alone
+       clears them, a cut write lands once or not at all
+   * - ``floor_segments``
+     - one segment's floor at a time (6, 11, 53, 96), every pixel against
+       the scoreboard
+   * - ``floor_extremes``
+     - floors of 127, 1, 3 and 0 with an edge at 0
+   * - ``floor_nonrising``
+     - the design review's tables that do not rise: a zero difference dark
+       at ``F`` = 0, a dark pixel turned bright, a bright threshold stored
+       as +127
+   * - ``floor_cases``
+     - the model's cases ``floor_segment0`` to ``floor_segment3`` and
+       ``floor_unordered``
+   * - ``workload_floor``
+     - the sustained workload at a floor of 9 on every segment
+
 RTL freeze
 ----------
 
