@@ -146,7 +146,9 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "sign-off of $(DESIGN): running, log in $(SIGNOFF_OUT).log"
+	@signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; status=$$?; cat $(SIGNOFF_OUT).log; exit $$status
 
 # The project's own checks of the routed design: floorplan and scan targets,
 # scan shift through every chain, leaving test mode from scanned-in state,

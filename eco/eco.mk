@@ -105,7 +105,9 @@ eco_equivalence: $(ECO_FINAL_DIR)/$(ECO_NAME).v
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
 # The frozen check compares the ECO with the base's final DEF
 eco_signoff: eco_final eco_gds runs/routed_eco.png eco_own_checks $(FINAL_DIR)/$(DESIGN).def
-	signoff run signoff/$(ECO_NAME).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	@echo "sign-off of $(ECO_NAME): running, log in $(ECO_SIGNOFF_OUT).log"
+	@signoff run signoff/$(ECO_NAME).toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; cat $(ECO_SIGNOFF_OUT).log; exit $$status
 
 eco_clean:
 	rm -rf $(ECO_DIR)/place $(ECO_DIR)/route $(ECO_DIR)/repair $(ECO_DIR)/finish $(ECO_DIR)/timing_func \

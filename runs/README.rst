@@ -188,13 +188,76 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 723,360
      - ``signoff_release.txt``
+   * - threshold floor model on the workload
+     - 32be7e4
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``floor_workload.rst``
+   * - floor ECO, clamp behind the result registers
+     - before 810120f, not committed
+     - placement
+     - -3.010
+     - -748.053
+     - +0.307
+     - not routed
+     - not routed
+     -
+     - ``floor_eco.rst``
+   * - floor ECO, up to 7 new flops a clock leaf
+     - 810120f
+     - sign-off groups, ``clocks`` failed
+     - +0.676 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0
+     -
+     - ``floor_eco.rst``
+   * - floor ECO, one new flop a leaf, mean placement
+     - after 810120f, not committed
+     - sign-off ``slack``
+     - +0.023
+     - 0
+     - +0.075
+     - 0
+     - 0
+     -
+     - ``floor_eco.rst``
+   * - floor ECO, late nets weighted, patch for its arrivals
+     - eddc8f3
+     - sign-off ``slack``
+     - +0.543
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 729,010
+     - ``floor_eco.rst``
+   * - recording run, three revisions
+     - 0a3e91c
+     - sign-off
+     - +1.332, +0.921, +0.543
+     - 0
+     - +0.074, +0.075, +0.075
+     - 0
+     - 0
+     - 729,010 (third revision)
+     - ``signoff_record.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
-``routed_eco.png`` is the second stepping's routed layout, drawn the same
-way by ``make runs/routed_eco.png``. ``signoff_first.txt`` holds the verdict
-lines of the first whole sign-off run, ``signoff_release.txt`` those of the
-runs of release 1.0, and ``signoff.csv`` the figures of both revisions that
-the sign-off's record check holds later runs to (written by
-``make signoff SIGNOFF_FLAGS=--record``). ``pins_seamark_dhc.rst`` and
-``pins_seamark_dhc_eco.rst`` are generated pin tables (``make pin_tables``).
+``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
+third revision's routed layouts, drawn the same way by
+``make runs/routed_eco.png runs/routed_floor.png``. ``signoff_first.txt``
+holds the verdict lines of the first whole sign-off run,
+``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
+those of the release runs, and ``signoff.csv`` the figures of the three
+revisions that the sign-off's record check holds later runs to (written by
+``make signoff SIGNOFF_FLAGS=--record``). ``pins_seamark_dhc.rst``,
+``pins_seamark_dhc_eco.rst`` and ``pins_seamark_dhc_floor.rst`` are generated
+pin tables (``make pin_tables``).

@@ -34,3 +34,21 @@ seamark_dhc_eco,setup_slack_ns,0.921113
 seamark_dhc_eco,synth_cells,26419
 seamark_dhc_eco,timed_endpoints,39967
 seamark_dhc_eco,wire_length_um,2.79545e+06
+seamark_dhc_floor,bench_defect_latency_cycles,4
+seamark_dhc_floor,bench_pixels_per_kcycle,3990
+seamark_dhc_floor,bench_threshold_pass_cycles,732
+seamark_dhc_floor,cell_area_um2,729010
+seamark_dhc_floor,core_area_um2,3.6403e+06
+seamark_dhc_floor,die_area_um2,3.7275e+06
+seamark_dhc_floor,die_aspect_ratio,1.78775
+seamark_dhc_floor,eco_changed_cells,243
+seamark_dhc_floor,excepted_endpoints,11897
+seamark_dhc_floor,exceptions,11
+seamark_dhc_floor,hold_slack_ns,0.07472
+seamark_dhc_floor,max_delays_ns,8
+seamark_dhc_floor,period_ns,8.333
+seamark_dhc_floor,power_mw,28.8852
+seamark_dhc_floor,setup_slack_ns,0.543431
+seamark_dhc_floor,synth_cells,26579
+seamark_dhc_floor,timed_endpoints,40163
+seamark_dhc_floor,wire_length_um,2.85136e+06

@@ -152,7 +152,9 @@ floor_function: $(FLOOR_SRC)/sources.done
 # Whole sign-off of the revision
 FLOOR_SIGNOFF_OUT ?= build/signoff/$(FLOOR_NAME)
 floor_signoff: floor_final floor_gds runs/routed_floor.png floor_own_checks $(FLOOR_SRC)/sources.done $(FLOOR_SYNTH) $(ECO_FINAL_DIR)/$(ECO_NAME).def
-	signoff run signoff/$(FLOOR_NAME).toml --out $(FLOOR_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(FLOOR_SIGNOFF_OUT))
+	@echo "sign-off of $(FLOOR_NAME): running, log in $(FLOOR_SIGNOFF_OUT).log"
+	@signoff run signoff/$(FLOOR_NAME).toml --out $(FLOOR_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FLOOR_SIGNOFF_OUT).log 2>&1; status=$$?; cat $(FLOOR_SIGNOFF_OUT).log; exit $$status
 
 floor_clean:
 	rm -rf $(FLOOR_DIR)/place $(FLOOR_DIR)/route $(FLOOR_DIR)/repair $(FLOOR_DIR)/finish $(FLOOR_DIR)/timing_func \
