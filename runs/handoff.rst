@@ -234,3 +234,20 @@ the flat netlist, and they hold no power data.
 The views are of functional mode only: scan shift has no hand-off SDC or
 model. The corner SPEFs are scaled, not extracted, so they hold no corner
 differences between layers.
+
+Third revision
+--------------
+
+``make handoff handoff_check`` on the clean checkout of release 1.1
+(commit 6d828f4) built and read back the views of all three revisions in
+674 s after ``make signoff``, 4 threads a step. The third revision's views
+(``build/handoff/seamark_dhc_floor/``) took 1 s for the LEF, 5 to 7 s for
+each SPEF, 10 s for the SDC and 4 s for each Liberty model. The read-back
+found the LEF and Liberty in agreement with the DEF (323 pins, outline
+2,581.44 x 1,443.96 um, the cell again named ``seamark_dhc``), and the
+Liberty model within 0.026 ns of flat timing at every port slack, at all
+three corners. Flat timing of the netlist with the hand-off SDC and the
+scaled SPEF gave, with derates, setup +0.445 ns and hold +0.283 ns at the
+slow corner and setup +2.59 ns and hold +0.049 ns at the fast corner; the
+project's own SDC gave the same within 3 ps. Its pin table equals the
+second stepping's but for the file names (``pins_seamark_dhc_floor.rst``).

@@ -7,33 +7,46 @@ segment and gray bin over a tile of 4,096 beats in eight 512x32 two-port
 SRAMs, turns each finished histogram into dark and bright thresholds, and
 classifies the difference image against them when the hub returns it two
 tiles later. It is built flat as one level, `seamark_dhc`, on IHP SG13G2 at
-120 MHz, in two revisions: the base, and the second stepping's pin ECO
+120 MHz, in three revisions: the base; the second stepping's pin ECO
 (`seamark_dhc_eco`), which moves the returning difference bus to the east end
-of the south edge and takes 4.2 ns budgets on the wide buses.
+of the south edge and takes 4.2 ns budgets on the wide buses; and the third
+revision (`seamark_dhc_floor`), a functional ECO on the second stepping that
+adds a programmable floor under each segment's thresholds.
 
 ![Routed layout](runs/routed.png)
 
 *Routed base without fill (release 1.0, commit 708de2e): the two SRAM stacks
 with their channels at the west and east ends, the logic in the center
 column, the wide buses on the south edge and the register and test pins on
-the west edge. The ECO's picture is [runs/routed_eco.png](runs/routed_eco.png).*
+the west edge. The ECOs' pictures are [runs/routed_eco.png](runs/routed_eco.png)
+and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
+0a3e91c).*
+
+## Release 1.1
+
+Release 1.1 is commit 6d828f4. A clean checkout of it was built from the
+RTL to GDS and signed off with the release bars (no open item allowed) by
+`make signoff SIGNOFF_FLAGS=--release`, which builds the three revisions in
+turn and runs their sign-offs side by side, each after the project's own
+checks of its revision: **SIGNOFF PASS** for `seamark_dhc` (30 checks),
+`seamark_dhc_eco` (31 checks) and `seamark_dhc_floor` (31 checks)
+([verdict lines](runs/signoff_release.txt)). That whole run took 36
+minutes on this machine's 15 cores, with five cores for each sign-off. The
+release run's record check holds its figures to the recording run
+(`--record`) of the three revisions on commit 0a3e91c, whose figures 6d828f4 committed to
+[runs/signoff.csv](runs/signoff.csv)
+([verdict lines](runs/signoff_record.txt)). The release bars leave out the
+kit's extra DRC rules for a design of over 10,000 cells; the recording run
+ran them, and they passed. `signoff/pending` is empty.
 
 ## Release 1.0
 
-Release 1.0 is commit 708de2e. Two clean checkouts of it were each built from
-the RTL to GDS and signed off side by side with the release bars (no open
-item allowed): `make signoff_base SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS** for `seamark_dhc` (30 checks) and
-`make eco_signoff SIGNOFF_FLAGS=--release` **SIGNOFF PASS** for
-`seamark_dhc_eco` (31 checks), each after the project's own checks of its
-revision ([verdict lines](runs/signoff_release.txt)). `make signoff` runs both
-in one go. The release runs' record check holds their figures to those of
-the recording runs (`--record`) on commits 9d0756a (base) and 6a8095b (ECO),
-which 708de2e committed to [runs/signoff.csv](runs/signoff.csv)
-([verdict lines](runs/signoff_record.txt)). The release bars leave out the
-kit's extra DRC rules for a design of over 10,000 cells; the recording runs
-ran them, and they passed. The commits after 708de2e change only records and
-documents, and `signoff/pending` is empty.
+Release 1.0 is commit 708de2e, with the base and the second stepping; it
+stays buildable as it was. Two clean checkouts of it, one for each revision,
+gave **SIGNOFF PASS** with the release bars for `seamark_dhc` (30 checks)
+and `seamark_dhc_eco` (31 checks)
+([verdict lines](runs/signoff_release.txt)), against the recording runs on
+commits 9d0756a (base) and 6a8095b (ECO).
 
 ## Targets and results, base
 
@@ -72,11 +85,36 @@ names another.
 | static IR drop | 3% per rail | 1.93 mV at 28.7 mW |
 | routing | Metal1 to Metal5 | 0 router, DRC and antenna violations; LVS clean |
 
+## Targets and results, third revision (`seamark_dhc_floor`)
+
+The third revision's figures are from the recording run on commit 0a3e91c
+([verdict lines](runs/signoff_record.txt)), which the release run of
+6d828f4 repeated within its record check, unless the row names
+another run. The ECO and its trials are recorded in
+[runs/floor_eco.rst](runs/floor_eco.rst).
+
+| target | required | measured |
+|---|---|---|
+| threshold floors | `FLOOR0` to `FLOOR3`, the clamp of the specification's "Threshold floor" | every bench entry passes on the RTL and in sign-off's gate-level runs, with floor runs for registers, lock, resets, each segment, extremes, non-rising tables and the workload |
+| workload | a floor chosen from the workload's noise | floor 9 (four standard deviations of the difference); flags on noise pixels from 1,995 to 1, on defect pixels from 468 to 457 of 557 (reference model, [record](runs/floor_workload.rst), commit 32be7e4); the bench's `workload_floor` run matches the model beat for beat |
+| core clock and budgets | 8.333 ns, wide buses 4.2 ns | setup slack +0.543 ns (func), +1.289 ns (shift), slow corner |
+| hold, every corner | met | +0.075 ns at the fast corner |
+| throughput, latency, pass | as the second stepping | 3,990 pixels per 1,000 cycles, 4 cycles, 732 cycles |
+| frozen | no clock cell added, moved or resized; SRAMs, pins, outline and ports unchanged | sign-off `frozen` passes against the second stepping's routed DEF, placement included; the 28 new flops are new sinks on 28 existing clock leaves, listed as exceptions |
+| changed cells | at most 1,500 | 243 (243 added, 0 removed, 0 resized, 0 moved); 477 nets routed again |
+| scan | new flops are scan flops in existing chains of their domain; every chain shifts | four new flops in each of the seven `clk` chains (1,024 or 1,025 flops), `reg_clk` chain unchanged (79); every chain shifts (`make floor_simulation_checks`) |
+| equivalence | register by register with the patched RTL, scan off, no retiming or merging | paired proof of the final netlist passes (`make floor_equivalence`); sign-off `equiv` proves 7,251 of 7,251 registers against the patched RTL's synthesis; no `[[retimed]]` entry |
+| static IR drop | 3% per rail | 1.94 mV at 28.9 mW |
+| routing | Metal1 to Metal5 | 0 router, DRC and antenna violations; LVS clean |
+| mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | 96.7% / 90% of mutants, 100% lines, 99.4% branches |
+| pins | the second stepping's | unchanged ([pin table](runs/pins_seamark_dhc_floor.rst)) |
+
 ## Not done, and what to know
 
-- Sign-off's own `rtl` check still rests 26 of its 24,290 compare points
-  (the bin counts) on 20,000 random cycles, as it says in a note; the
-  project's paired proof decides them.
+- Sign-off's own `rtl` check still rests 26 of its compare points (the bin
+  counts; 24,290 in the base, 24,374 in the third revision) on 20,000
+  random cycles, as it says in a note; the project's paired proof decides
+  them.
 - The density rules are not part of the block's sign-off. The block carries
   no metal or active fill: the chip's fill step runs over the finished chip
   and must cover the block, and the chip then runs the density rules. On the
@@ -87,7 +125,21 @@ names another.
   `make signoff`), and the input stage's discard on the enable's fall,
   which no port can show, and one mutant of the general draw, which turns
   the SRAM clear into a write-through that no port shows (arguments in
-  `doc/design_review.rst`). The scores pass their bars (97% and 90%).
+  `doc/design_review.rst`). The scores pass their bars (97% and 90%). The
+  third revision's draw gives the same three survivors and none in the
+  floor logic; four hand-made faults of the floor logic each failed a floor
+  run.
+- The third revision's workload figures of 1 and 457 flagged pixels are the
+  reference model's. The bench checks that the RTL gives exactly the
+  model's defect beats, so it gives the same counts, but the counts are not
+  measured at the ports by a run of their own.
+- The block has no revision register: software tells the third revision
+  from the second stepping only by writing a `FLOOR` register and reading
+  it back.
+- The third revision's own flow reads about 0.3 ns more setup slack than
+  sign-off, which scales the slow corner's capacitance by 1.12; the ECO was
+  closed against sign-off's `slack` check (run record "Functional ECO:
+  threshold floors on the second stepping").
 - The hand-off SPEFs of the slow and fast corners are scaled from the
   nominal extraction, because the kit's rules hold one model.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
@@ -96,16 +148,16 @@ names another.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking, the sustained workload and the verification runs), interface, design review, integration notes for both revisions |
+| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor and the verification runs), interface, design review, integration notes for the three revisions |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking top-level testbench and its reference scoreboard |
 | `model/` | the bit-exact reference model, the scheduler throughput model, the workload generator and the case generator |
 | `tests/` | generated cases (`tests/cases/`, rebuilt by `model/make_cases.py`) and the checks run on every landing |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the layout scripts by stage, `config.mk` with the sizes and settings, and the hand-off views |
-| `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include |
+| `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include; `eco/floor/` the third revision's RTL, bench and model patches, its functional patch, its scripts on the second stepping's routed database, design file and make include |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift and scan exit, four-state simulation, pin tables |
-| `signoff/` | sign-off configurations of both revisions, the locked limits, the ECO's limits and the open items |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits, the second stepping's limits and the open items |
 | `runs/` | records of the runs that decided something, pin tables, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -116,13 +168,23 @@ command `signoff`, which judges the design; only `SIGNOFF PASS` counts as
 signed off. `make signoff` builds the base from a clean checkout to GDS,
 stage by stage (synthesis, floorplan, grid, placement, clock trees, routing,
 repair, fill, GDS), with a database under `build/` after each stage, then the
-ECO on the base's routed database (pin move and repeaters, routing, repair,
-fill, GDS). A stage reruns only when the content of its inputs changes. It
-runs the project's own checks on each revision and the long testbench run,
-then the sign-off command on `seamark_dhc` and on `seamark_dhc_eco`, which
-takes about 60 to 80 minutes on 8 cores. `make handoff handoff_check`
-builds and reads back the hand-off views of both revisions (GDS, LEF, Liberty
-and SPEF at three corners, netlist, SDC) under `build/handoff/`.
+second stepping's ECO on the base's routed database (pin move and
+repeaters, routing, repair, fill, GDS), then the third revision: the patched
+copy of the RTL, bench and model under `build/floor/src`, its synthesis, and
+its ECO on the second stepping's routed database (patch cells, clock leaves
+and scan chains, routing, repair, fill, GDS). A stage reruns only when the
+content of its inputs changes. It runs the project's own checks on each
+revision and the long testbench run, and the sign-off command on each
+revision as soon as that revision is built, the three side by side with
+five cores each (`SIGNOFF_CORES`). The whole run took 36 minutes
+for the release run of 6d828f4 and 67 minutes for the recording run of
+0a3e91c, which also ran the kit's extra DRC rules (its DRC checks took 59
+to 63 minutes each) and shared the machine with a CI run for its first 16 minutes
+(15 cores and 47 GB of memory; one reading while the three sign-offs ran
+showed 24 GB in use).
+`make handoff handoff_check` builds and reads back the hand-off views of the
+three revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
+under `build/handoff/`.
 
 The test command, which CI runs on every landing, is:
 
@@ -130,8 +192,11 @@ The test command, which CI runs on every landing, is:
 
 It runs the model's self-checks, checks the generated cases against their
 generator, runs the testbench with its mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the flow through
-placement, the floorplan check, the register-by-register equivalence proof of
-the placed netlist and `signoff run --early` on the placed design. Each of the
-project's own checks is also shown to fail on a bad input. It ends with a
-line that counts the passed and failed steps, in about 7 minutes.
+`signoff run --only lock,design,bench,mutants,coverage`, does the same for
+the third revision on its patched copy (with the patched model's checks),
+runs the flow through placement, the floorplan check, the
+register-by-register equivalence proof of the placed netlist and
+`signoff run --early` on the placed design. Each of the project's own checks
+is also shown to fail on a bad input. It ends with a line that counts the
+passed and failed steps, in about 17 minutes (996 s on a clean clone of
+42bbd7e, beside a sign-off run).
