@@ -248,6 +248,16 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 729,010 (third revision)
      - ``signoff_record.txt``
+   * - release 1.1, three revisions
+     - 6d828f4
+     - sign-off
+     - +1.332, +0.921, +0.543
+     - 0
+     - +0.074, +0.075, +0.075
+     - 0
+     - 0
+     - 729,010 (third revision)
+     - ``signoff_release.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
