@@ -198,5 +198,6 @@ runs the flow through placement, the floorplan check, the
 register-by-register equivalence proof of the placed netlist and
 `signoff run --early` on the placed design. Each of the project's own checks
 is also shown to fail on a bad input. It ends with a line that counts the
-passed and failed steps, in about 17 minutes (996 s on a clean clone of
-42bbd7e, beside a sign-off run).
+passed and failed steps, in about 12 minutes (718 s on a clean clone of
+9dbf2f8 with the machine to itself, 996 s on 42bbd7e beside a sign-off
+run).
