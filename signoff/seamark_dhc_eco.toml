@@ -1,7 +1,7 @@
 # The ECO's own limits come first, because the first port entry that matches binds
 include = ["signoff/seamark_dhc_eco.limits.toml", "signoff/seamark_dhc.limits.toml"]
 name = "seamark_dhc_eco"
-design = "design.json"
+design = "eco/design.json"
 
 # The RTL is the base's, so the synthesized netlist is too
 [files]
