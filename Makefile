@@ -21,7 +21,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -199,6 +199,19 @@ equivalence_bad: $(PLACED_DEF)
 	  echo "equivalence passed a netlist with a changed gate"; exit 1; fi
 	@grep -m1 "Verdict" build/equivalence_bad/proof.log | cut -c1-160
 	@echo "equivalence rejected the changed netlist, as it must"
+
+# Worst path of each path class on a database, with the given constraints
+# and parasitics (the placement's estimate when CLASS_SPEF is empty)
+CLASS_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CLASS_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+CLASS_SDC ?= $(FUNC_SDC)
+CLASS_DIR ?= build/classes
+CLASS_CLOCKS ?= 1
+path_classes:
+	@mkdir -p $(CLASS_DIR)
+	@INPUT_DB=$(CLASS_DB) INPUT_SPEF=$(CLASS_SPEF) SDC=$(CLASS_SDC) CLOCK_TREE_BUILT=$(CLASS_CLOCKS) REPORT_DIR=$(CLASS_DIR) \
+	  $(PNR_COMMAND) flow/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 || { tail -20 $(CLASS_DIR)/path_classes.log; exit 1; }
+	@cat $(CLASS_DIR)/path_classes.rpt
 
 # Checks of every landing
 check:

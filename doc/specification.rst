@@ -747,6 +747,146 @@ Leaving test mode therefore needs both resets, asserted together, with
 ``rst_n`` released no earlier than ``reg_rst_n``. The core reset then starts
 the SRAM clear.
 
+Speed grade 150 MHz
+-------------------
+
+The chip's faster bin runs the hub's pixel clock at 150 MHz. Its channel,
+the level ``seamark_dhc_150``, is a new layout of the third revision's
+function: the third revision's RTL (the base with ``FLOOR0`` to ``FLOOR3``
+and the clamp), the second stepping's pins (``dfr_*`` at the east end of
+the south edge in reversed bit order, every other pin as in the base) and
+its 4.2 ns budgets on the four wide buses, in the base's die of 2,581.44 x
+1,443.96 um, which the chip keeps for the channel. ``clk`` runs at 6.667 ns
+at the slow corner with 5% derates, 0.25 ns of setup and 0.05 ns of hold
+uncertainty, and hold is also met at the fast corner. The register port
+(``reg_clk`` at 40 MHz, 11 ns budgets), scan shift at 25 MHz, full scan and
+clock gating, Metal1 to Metal5 for signals, the grid on Metal5 and
+TopMetal1 and the 3% static drop per rail are as before. Throughput (at
+least 3,500 pixels per 1,000 cycles), defect latency (at most 5 cycles) and
+the threshold pass (at most 1,500 cycles) are counted in cycles and do not
+change with the clock. Utilization is measured by the floorplan check and
+reported; it is not held to 53%, since the die does not change.
+
+The grade is built from synthesis at 6.667 ns, not from an earlier
+database: the base's stages with the settings of ``grade150/config.mk``,
+its constraints in ``grade150/`` (``func.sdc``, ``shift.sdc`` and
+``common.sdc``: clk at 6.667 ns, the crossings and the reset pins bounded
+at 6.4 ns, the second stepping's budgets), under ``build/g150/``.
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+The budgets below come from the third revision's routed database at
+120 MHz, read against its own constraints and against the grade's, with the
+layout and clock tree unchanged (run record "Speed grade 150 MHz: path
+classes of the 120 MHz layout", commit de394f9). A slack at 6.667 ns is
+what that layout would give at the grade's period; the plan says what
+closes each class and whether it needs an RTL change or a layout change.
+All figures are at the slow corner for setup and the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - class
+     - 120 MHz layout at 8.333 ns
+     - same layout at 6.667 ns
+     - budget at 6.667 ns and the change that meets it
+   * - SRAM read into each bank's capture register
+     - +1.526
+     - -0.140
+     - The access is 6.56 ns at the slow corner and 6.91 ns with the late
+       derate. With the capture flop's setup (0.32 ns) and the uncertainty,
+       the flop's clock must arrive at least 0.82 ns after the SRAM's, plus
+       the wire from ``A_DOUT``. The 120 MHz tree's mean lead of 0.99 ns
+       left 0.68 ns at the worst flop. Layout change: the SRAM branch leads
+       the registers' mean arrival by 1.5 ns at the slow corner, so that
+       the smallest local lead stays above 1.0 ns.
+   * - SRAM inputs, setup
+     - +2.163
+     - +0.497
+     - The SRAMs capture 1.5 ns before the registers launch: 6.667 - 1.5 -
+       0.25 = 4.92 ns, plus the negative setup of the address and data
+       pins (0.56 to 0.95 ns), less the enables' setup (up to 0.97 ns).
+       The worst pin is ``B_DIN``, behind the forward mux, the 14-bit
+       increment with saturation and the write mux: 26 gates when
+       synthesized for 8.333 ns, which the larger lead would take to about
+       0. Layout change: synthesis at 6.667 ns and the bank logic in its
+       channel; no RTL change.
+   * - SRAM inputs, hold
+     - +0.160 (fast)
+     - +0.160 (fast)
+     - The larger lead widens hold at the SRAM pins: at the slow corner
+       1.5 + 0.27 (flop clock-to-output) - 1.07 (largest data hold) - 0.05
+       = 0.65 ns; at the fast corner, where the same branch leads by about
+       0.65 ns, 0.65 + 0.12 - 0.43 - 0.05 = 0.29 ns, against 0.02 ns with
+       the 120 MHz tree's fast lead of 0.38 ns. Hold of the read path is
+       the fast access (2.35 ns) less the fast lead and the flop's hold,
+       over 1.5 ns. Layout: hold repair at both corners as before, with a
+       margin of 0.1 ns.
+   * - increment-and-forward loop
+     - +2.127
+     - +0.461
+     - Bank register to bank register in one cycle, 6.667 - 0.25 - 0.33
+       (setup) = 6.09 ns with the skew. Layout change: synthesis at
+       6.667 ns; no RTL change.
+   * - one-cycle stall back to ``pix_ready``
+     - +2.911
+     - +1.245
+     - ``pix_ready`` comes from a flop: 6.667 - 4.2 - 0.25 = 2.22 ns for
+       the clock skew, the flop and the wire to the pin. The stall that
+       sets the flop is register to register. No change.
+   * - table lookup to four lanes
+     - +3.462
+     - +1.796
+     - Table row to the classifier's lookup registers through the 64:1
+       mux, one cycle. No change.
+   * - register read mux
+     - +0.964
+     - -0.636
+     - ``hold_addr`` (``reg_clk``) to ``read_data`` (``clk``) is a
+       crossing, bounded at 6.4 ns on the data path alone, less the
+       flop's setup (0.42 ns): 5.98 ns. In the 120 MHz layout the mux's
+       last gates are the third revision's patch cells, placed by the ECO
+       beside the ``FLOOR`` registers with weak drivers on long wires.
+       Layout change: the new layout places and sizes the whole mux at
+       once; no RTL change.
+   * - reset release
+     - +2.810
+     - +1.144
+     - Recovery from the synchronizers' second stages to every flop and
+       clock gate in one ``clk`` period, and the assertion from the pins
+       under the 6.4 ns bound. No change.
+   * - wide-bus ports
+     - +0.839
+     - -0.827
+     - 6.667 - 4.2 - 0.25 = 2.22 ns inside the block, less the setup:
+       about 1.9 ns from pin to flop and from flop to pin. The worst are
+       the handshake inputs that enter logic: ``pix_valid`` into the
+       12-bit beat count, whose carry chain the 8.333 ns synthesis put
+       behind the accept, and the same structure behind ``dfr_valid`` at
+       the east end. Layout change: synthesis at 6.667 ns, which puts the
+       accept last; each wide-bus port's register at its pin; the
+       classifier and table toward the defect and returning pins, so that
+       the returning bus at the east end of the south edge reaches them
+       over a short wire. No RTL change.
+   * - crossings under 6.4 ns
+     - +0.964
+     - -0.636
+     - The register read above is the worst; the ``clk`` to ``reg_clk``
+       paths keep over 5 ns. The bound stays below one ``clk`` period, as
+       the crossing rule under "Timing budget" needs.
+
+So no class needs an RTL change: each is met by the clock tree's lead,
+synthesis at the grade's period or placement. If a routed report calls for
+one, it goes into a patch of the grade's own over the third revision's
+sources, with its reason here. The other figures carry over: scan shift at
+25 MHz has 40 ns a cycle; the static drop grows with the power, about 1.25
+times the third revision's 28.9 mW, so about 2.4 mV (0.2%) against 32 mV.
+Placed timing at the slow corner, after the clock tree with scan, clock
+gates, derates and uncertainty, must be within about 5% of the period
+(0.33 ns) before routing starts.
+
 Verification runs
 -----------------
 
