@@ -1,6 +1,10 @@
 # Build of seamark_dhc through placement
 
 include flow/config.mk
+# The speed grade's settings over the base's, in its own sub-make (GRADE=150)
+ifeq ($(GRADE),150)
+include grade150/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -70,7 +74,7 @@ $(call STAGE_DB,pdn): $(FLOW_DIR)/pdn/inputs.sha256
 # Placement, with the scan chains stitched
 place: $(call STAGE_DB,place)
 $(FLOW_DIR)/place/inputs.sha256: $(call STAGE_DB,pdn) FORCE
-	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,pdn) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(PNR_VERSION))
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,pdn) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(PNR_VERSION))
 $(call STAGE_DB,place): $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,INPUT_DB=$(call STAGE_DB,pdn) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/place.tcl)
 	@cat $(@D)/setup_summary.rpt $(@D)/hold_summary.rpt
@@ -127,23 +131,25 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FLOW_DIR)/gds/$(DESIGN).gds
 	cp $< $@
 
 # Pictures of the routed layout, fill left out
-routed_picture: $(FINAL_DIR)/routed.png runs/routed.png
+ROUTED_PICTURE ?= runs/routed.png
+routed_picture: $(FINAL_DIR)/routed.png $(ROUTED_PICTURE)
 $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ > $(FLOW_DIR)/finish/picture.log 2>&1
-runs/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
+$(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the three revisions, from the synthesized netlist to GDS:
-# the base, the second stepping's ECO on the base's routed database, and the
-# third revision's ECO on the second stepping's. Each revision's sign-off
-# starts once its own files are built, beside the next revision's build and
-# the other sign-offs, and all three run even if one fails.
+# Whole sign-off of the four revisions, from the synthesized netlist to GDS:
+# the base, the second stepping's ECO on the base's routed database, the
+# third revision's ECO on the second stepping's, and the speed grade's own
+# layout from synthesis. Each revision's sign-off starts once its own files
+# are built, beside the other builds and sign-offs, and all four run even
+# if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 5
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 4
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -184,12 +190,14 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $< --out $(EARLY_OUT)
 
 # The placed netlist against the RTL
+EQUIVALENCE_DIR ?= build/equivalence
 equivalence: $(PLACED_DEF)
-	$(EQUIVALENCE_COMMAND) $(FLOW_DIR)/place/$(DESIGN).v build/equivalence
+	$(EQUIVALENCE_COMMAND) $(FLOW_DIR)/place/$(DESIGN).v $(EQUIVALENCE_DIR)
 
 # The final netlist against the RTL
+EQUIVALENCE_FINAL_DIR ?= build/equivalence_final
 equivalence_final: $(FINAL_DIR)/$(DESIGN).v
-	$(EQUIVALENCE_COMMAND) $< build/equivalence_final
+	$(EQUIVALENCE_COMMAND) $< $(EQUIVALENCE_FINAL_DIR)
 
 # The same proof must reject a copy of the netlist with one AND gate made an OR
 equivalence_bad: $(PLACED_DEF)
@@ -225,3 +233,4 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/floor/floor.mk
 include flow/handoff.mk
+include grade150/grade.mk

@@ -60,9 +60,11 @@ PIN_WIDTH := 0.2
 PIN_DEPTH := 1.0
 # The east quarter of the south edge is kept for the second stepping's returning bus
 SOUTH_FREE_SHARE := 0.25
+# 1 puts the returning bus there, as the second stepping's pin plan has it
+RETURN_BUS_EAST := 0
 FLOORPLAN_SETTINGS := SITE CORE_SITES CORE_ROWS CORE_MARGIN_X CORE_MARGIN_Y TRACK_PITCH_X TRACK_PITCH_Y \
   MACRO_HALO STACK_CHANNEL STACK_GAP PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_WIDTH PIN_DEPTH \
-  SOUTH_FREE_SHARE SIGNAL_LAYERS DONT_USE
+  SOUTH_FREE_SHARE RETURN_BUS_EAST SIGNAL_LAYERS DONT_USE
 
 # Power grid
 RAIL_WIDTH := 0.44
@@ -92,7 +94,18 @@ PLACE_DENSITY := 0.50
 PLACE_ROUTABILITY_TARGET := 0.7
 STRAP_DENSITY := 50
 PORT_BUFFER := sg13g2_buf_4
-PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY_TARGET STRAP_DENSITY PORT_BUFFER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+# Placement trials of the speed grade, off in every revision: 1 fixes each
+# wide-bus port's buffer and registers at its pin, in the south band of
+# PORT_REGISTER_BAND um, through the timing-driven placement; cells that
+# match PLACE_REGION_CELLS are kept inside PLACE_REGION_BOXES (x and y low,
+# x and y high, um)
+PORT_REGISTERS := 0
+PORT_REGISTER_PORTS := ^(pix|dfo|dfr|def)_
+PORT_REGISTER_BAND := 40
+PLACE_REGION_CELLS :=
+PLACE_REGION_BOXES :=
+PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY_TARGET STRAP_DENSITY PORT_BUFFER PORT_REGISTERS PORT_REGISTER_PORTS \
+  PORT_REGISTER_BAND PLACE_REGION_CELLS PLACE_REGION_BOXES SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
 # Floorplan targets held by the check
 # Utilization counts cells without fill and the SRAMs over the core

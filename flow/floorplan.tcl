@@ -132,12 +132,33 @@ set south_high [expr {min($east_x - $halo, $die_width * (1.0 - $::env(SOUTH_FREE
 set pitch [snap [expr {($south_high - $south_low) / $slots}] $::env(TRACK_PITCH_X)]
 set x [snap [expr {($south_low + $south_high - ($slots - 1) * $pitch) / 2}] $::env(TRACK_PITCH_X)]
 set pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]
+# With RETURN_BUS_EAST = 1 (the second stepping's pin plan) the returning
+# bus leaves its slots empty and goes to the east end of the south edge:
+# ending one pitch inside the core's east edge, at the same pitch, in the
+# base's order reversed (dfr_data[55] in the west, dfr_valid in the east)
+set return_east [expr {[info exists ::env(RETURN_BUS_EAST)] && $::env(RETURN_BUS_EAST)}]
+set return_bus {}
 foreach group $south_groups {
   foreach name $group {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
+    if {$return_east && [string match dfr_* $name]} {
+      lappend return_bus $name
+    } else {
+      place_pin -pin_name $name -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
+    }
     set x [expr {$x + $pitch}]
   }
   set x [expr {$x + $pitch}]
+}
+if {$return_east} {
+  set east [snap [expr {$core_right - $pitch}] $::env(TRACK_PITCH_X)]
+  set x [expr {$east - ([llength $return_bus] - 1) * $pitch}]
+  if {$x - $pitch < $south_high} {
+    error [format "the returning bus at %.2f um would meet the south pins that end at %.2f um" $x $south_high]
+  }
+  foreach name [lreverse $return_bus] {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
 }
 
 # Register port and test pins run down the west edge below the west stack

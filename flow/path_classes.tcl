@@ -1,5 +1,5 @@
 # Worst path of each path class: setup at the slow corner, hold at the fast
-# corner. Reads INPUT_DB with SDC, and INPUT_SPEF when it is given (else the
+# corner and at the slow one. Reads INPUT_DB with SDC, and INPUT_SPEF when it is given (else the
 # placement's estimate). With CLOCK_TREE_BUILT = 0 the clocks stay ideal.
 # Writes REPORT_DIR/path_classes.rpt (one row a class) and the worst path of
 # each class in full to REPORT_DIR/path_classes_detail.rpt.
@@ -67,14 +67,15 @@ proc worst {selection corner delay} {
 
 set table [open $reports/path_classes.rpt w]
 set detail [open $reports/path_classes_detail.rpt w]
-puts $table [format "%-20s %9s %9s  %s" class setup_ns hold_ns "worst setup path (slow); worst hold path (fast)"]
+puts $table [format "%-20s %9s %9s %9s  %s" class setup_ns hold_ns hold_slow "worst setup path (slow); worst hold path (fast)"]
 foreach {name selection} $classes {
   lassign [worst $selection slow max] setup setup_from setup_to
   lassign [worst $selection fast min] hold hold_from hold_to
+  lassign [worst $selection slow min] hold_slow
   if {$setup eq "" && $hold eq ""} {
     error "path class $name selects no path"
   }
-  puts $table [format "%-20s %9s %9s  %s -> %s; %s -> %s" $name $setup $hold $setup_from $setup_to $hold_from $hold_to]
+  puts $table [format "%-20s %9s %9s %9s  %s -> %s; %s -> %s" $name $setup $hold $hold_slow $setup_from $setup_to $hold_from $hold_to]
   puts $detail "==== $name: setup at the slow corner"
   with_output_to_variable text {report_checks {*}$selection -corner slow -path_delay max -digits 3 -fields {fanout cap slew}}
   puts $detail $text

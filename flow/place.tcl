@@ -65,6 +65,27 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Region for the cells named by PLACE_REGION_CELLS, when it is set
+if {[llength $::env(PLACE_REGION_CELLS)]} {
+  set region [odb::dbRegion_create $block placement_region]
+  foreach {x_low y_low x_high y_high} $::env(PLACE_REGION_BOXES) {
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region placement_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(PLACE_REGION_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "Placement region: $members cells in [expr {[llength $::env(PLACE_REGION_BOXES)] / 4}] boxes"
+}
+
 # First placement, to order the scan chains
 global_placement -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -75,11 +96,20 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Wide-bus registers at their pins, held through the next placement
+set port_register_cells {}
+if {$::env(PORT_REGISTERS)} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+}
+
 # Timing-driven placement with the chains in place
 # The routability target under 1 spreads the crowded parts of the data path
 # before global routing, which is judged against derated layer capacity.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
   -density $::env(PLACE_DENSITY)
+foreach inst $port_register_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

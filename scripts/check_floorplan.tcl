@@ -79,9 +79,16 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 report [expr {abs($aspect - 1.8) <= 0.1}] outline [format "core %.2f x %.2f um, %.2f:1" $core_width $core_height $aspect]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-report [expr {abs($utilization - $::env(TARGET_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}] utilization \
-  [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2), target %s%% within %s" $utilization $cell_area $macro_area \
-     $::env(TARGET_UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
+# With UTILIZATION_HELD = 0 (a new layout in a die that the chip fixes) the
+# figure is reported and not held to the target
+if {[info exists ::env(UTILIZATION_HELD)] && !$::env(UTILIZATION_HELD)} {
+  puts [format "REPORT utilization: %.2f%% (cells %.0f um2, SRAMs %.0f um2), not held to a target" \
+    $utilization $cell_area $macro_area]
+} else {
+  report [expr {abs($utilization - $::env(TARGET_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}] utilization \
+    [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2), target %s%% within %s" $utilization $cell_area $macro_area \
+       $::env(TARGET_UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
+}
 
 # SRAM stacks
 set halo [expr {$::env(MACRO_HALO) * $dbu}]

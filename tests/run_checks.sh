@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks run on every landing: the model, the bench through sign-off for the
 # base and the third revision, the flow through placement, equivalence,
-# early sign-off and the floorplan check.
+# early sign-off and the floorplan check, for the base and the speed grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,6 +56,12 @@ step floorplan_bad make check_floorplan_bad
 step equivalence make equivalence
 step equivalence_bad make equivalence_bad
 step early make early EARLY_OUT="$out/early"
+
+# Speed grade 150 MHz: its own synthesis and placement
+step g150_place make g150_place
+step g150_floorplan make GRADE=150 check_floorplan
+step g150_equivalence make GRADE=150 equivalence
+step g150_early make g150_early G150_EARLY_OUT="$out/g150_early"
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
