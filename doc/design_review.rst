@@ -315,6 +315,139 @@ The review also noted that software can tell the third revision from the
 second stepping only by writing a ``FLOOR`` register and reading it back,
 because the block has no revision register; that is listed below.
 
+Speed grade 150 MHz
+-------------------
+
+The grade's plan (the specification's "Speed grade 150 MHz" section, the
+grade's constraints and limits, and the first trial layout's reports) was
+reviewed by a reviewer with no part in the plan, who had the requirements
+and the changed plan and ran nothing. The findings are below with their
+fixes. The last column names the run that covers each; path classes are
+those of ``make g150_classes`` (run record "Speed grade 150 MHz: layout and
+closure").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - Wide-bus registers fixed at their pins (a trial setting of the
+       placement) are released before repair and drift; in that trial
+       ``dfr_ready`` was 1,789 um from its pin after the clock tree.
+     - medium
+     - The trial was measured and dropped: fixing the port flops at their
+       pins made the handshake paths longer, because ``dfr_ready`` and
+       the FIFO depend on state deep in the block (-0.47 ns after the
+       clock tree, against -0.26 ns). The grade keeps the timing-driven
+       placement, and the plan no longer claims registers at the pins.
+     - ``bus_inputs``, ``return_inputs`` and ``return_outputs`` classes;
+       sign-off ``slack``
+   * - GR-2
+     - The plan's 1.9 ns inside a port path left out the 5% derates on
+       the 2.5 ns register tree, which the port reference gets no
+       reconvergence credit for; the room is about 1.5 ns.
+     - medium
+     - The plan says 1.5 ns. The register tree keeps the SRAM lead; a
+       faster SRAM branch would save about 0.03 ns of derate on a port
+       path and was not built.
+     - ``bus_inputs``, ``return_inputs``; sign-off ``slack``
+   * - GR-3
+     - ``dfr_ready`` takes ``def_ready`` through the FIFO's credit, and
+       the two pins lie 876 um apart.
+     - medium
+     - Left as it is, since the routed report meets it; the plan names
+       the RTL change (a credit from a registered pop and one more FIFO
+       place) that a failing report would call for.
+     - ``return_inputs`` class; sign-off ``slack``
+   * - GR-4
+     - The SRAM's minimum cycle time is given nowhere, and the period is
+       just over its slow access. No timing check or model can catch a
+       cycle that is too short.
+     - medium
+     - Stated in the specification and listed as open in the README; it
+       needs the SRAM maker's figure.
+     - not covered
+   * - GR-5
+     - SRAM hold margins were given without derates, and the path classes
+       gave hold at the fast corner only.
+     - low
+     - The plan gives the derated margins (about 0.46 and 0.20 ns); the
+       path classes give hold at both corners.
+     - ``sram_inputs`` and ``sram_read`` classes; sign-off ``slack``
+   * - GR-6
+     - Port hold at the fast corner (0 ns minimum delay) takes delay cells
+       that cost setup at the slow corner.
+     - low
+     - Stated in the plan; the repair runs both corners together, and the
+       classes show both.
+     - bus classes; sign-off ``slack``
+   * - GR-7
+     - The rule "the crossing bound stays below one period" no longer
+       holds with latency: 6.4 ns plus 0.36 ns between the domains'
+       registers is over 6.667 ns.
+     - low
+     - The plan now gives the reason that the bound is safe: the held
+       data is first used two ``clk`` edges after the first synchronizer
+       stage samples the request.
+     - sign-off ``crossings``; bench ``config``, ``reg_reset``
+   * - GR-8
+     - The synchronizers' settling time falls from about 7.4 to 5.7 ns a
+       stage, and no mean time between failures is derived.
+     - low
+     - Stated in the plan; the kit gives no resolution time constant, so
+       it is not derived. Listed as open.
+     - not covered
+   * - GR-9
+     - The flow times and repairs the ``func`` mode only, so shift-mode
+       hold on ``scan_en`` and the raw reset under the new 6.4 ns bound
+       are seen first at sign-off.
+     - low
+     - The path classes are also read with the shift constraints; the
+       chains' ``SCD`` pins are timed in ``func`` too.
+     - ``make path_classes`` with ``grade150/shift.sdc``; sign-off
+       ``slack`` (shift)
+   * - GR-10
+     - "Assertion under 6.4 ns" reads as a checked figure, but assertion
+       is asynchronous.
+     - low
+     - Reworded: the bound times the reset tree from the pin in shift.
+     - bench ``reset_core``, ``reg_reset``
+   * - GR-11
+     - The drop was compared with 32 mV; the limit is 36 mV (3% of 1.2 V)
+       and the block is designed for 18 mV.
+     - low
+     - Corrected; the figure is sign-off's.
+     - sign-off ``ir``
+   * - GR-12
+     - Nothing held the grade's pins to the second stepping's.
+     - medium
+     - The grade's configuration has a ``[frozen]`` table against the
+       second stepping's routed DEF that keeps ports, pin shapes and the
+       outline.
+     - sign-off ``frozen``
+   * - GR-13
+     - "The classifier and table toward the defect and returning pins"
+       had no setting behind it.
+     - low
+     - A placement region for the classifier and table toward those pins
+       was tried and dropped (-1.03 ns after the clock tree, the table
+       crowded into the south-east). The timing-driven placement leaves
+       ``dfr_ready`` near the table and the FIFO, about 1,400 um from its
+       pin, and repeaters carry the returning bus's handshake there.
+     - run record "Speed grade 150 MHz: layout and closure"
+   * - GR-14
+     - Arithmetic: 6.56 x 1.05 is 6.89 ns, not 6.91; the SRAM lead lost
+       about 0.18 ns of clock derate; a stale comment in the grade's
+       configuration named the wide buses' budget for the scan ports.
+     - low
+     - Corrected.
+     - ``sram_read`` class
+
 Known weaknesses
 ----------------
 

@@ -795,13 +795,16 @@ All figures are at the slow corner for setup and the fast corner for hold.
    * - SRAM read into each bank's capture register
      - +1.526
      - -0.140
-     - The access is 6.56 ns at the slow corner and 6.91 ns with the late
-       derate. With the capture flop's setup (0.32 ns) and the uncertainty,
+     - The access is 6.56 ns at the slow corner, 6.89 ns with the late
+       derate, and 6.91 ns at the worst pin's slew and load in the routed
+       report. With the capture flop's setup (0.32 ns) and the uncertainty,
        the flop's clock must arrive at least 0.82 ns after the SRAM's, plus
-       the wire from ``A_DOUT``. The 120 MHz tree's mean lead of 0.99 ns
-       left 0.68 ns at the worst flop. Layout change: the SRAM branch leads
-       the registers' mean arrival by 1.5 ns at the slow corner, so that
-       the smallest local lead stays above 1.0 ns.
+       the wire from ``A_DOUT``, as the timer sees the two clocks: the
+       SRAM's late by 5% and the flop's early by 5%, which takes about
+       0.18 ns off the nominal lead. The 120 MHz tree's mean lead of
+       0.99 ns left 0.68 ns at the worst flop. Layout change: the SRAM
+       branch leads the registers' mean arrival by 1.5 ns at the slow
+       corner, so that the smallest local lead stays above 1.0 ns.
    * - SRAM inputs, setup
      - +2.163
      - +0.497
@@ -820,10 +823,12 @@ All figures are at the slow corner for setup and the fast corner for hold.
        1.5 + 0.27 (flop clock-to-output) - 1.07 (largest data hold) - 0.05
        = 0.65 ns; at the fast corner, where the same branch leads by about
        0.65 ns, 0.65 + 0.12 - 0.43 - 0.05 = 0.29 ns, against 0.02 ns with
-       the 120 MHz tree's fast lead of 0.38 ns. Hold of the read path is
-       the fast access (2.35 ns) less the fast lead and the flop's hold,
-       over 1.5 ns. Layout: hold repair at both corners as before, with a
-       margin of 0.1 ns.
+       the 120 MHz tree's fast lead of 0.38 ns. With the 5% derates the
+       leads shrink to about 1.32 and 0.57 ns, which leaves about 0.46 and
+       0.20 ns. Hold of the read path is the fast access (2.35 ns) less the
+       fast lead and the flop's hold, over 1.5 ns. Layout: hold repair at
+       both corners as before, with a margin of 0.1 ns; the path classes
+       give hold at both corners.
    * - increment-and-forward loop
      - +2.127
      - +0.461
@@ -855,37 +860,63 @@ All figures are at the slow corner for setup and the fast corner for hold.
      - +2.810
      - +1.144
      - Recovery from the synchronizers' second stages to every flop and
-       clock gate in one ``clk`` period, and the assertion from the pins
-       under the 6.4 ns bound. No change.
+       clock gate in one ``clk`` period. The assertion is asynchronous:
+       the pins are bounded at 6.4 ns by the constraints, which times the
+       reset tree from the pin in scan shift, where ``test_mode`` passes
+       the raw pins. No change.
    * - wide-bus ports
      - +0.839
      - -0.827
-     - 6.667 - 4.2 - 0.25 = 2.22 ns inside the block, less the setup:
-       about 1.9 ns from pin to flop and from flop to pin. The worst are
-       the handshake inputs that enter logic: ``pix_valid`` into the
-       12-bit beat count, whose carry chain the 8.333 ns synthesis put
-       behind the accept, and the same structure behind ``dfr_valid`` at
-       the east end. Layout change: synthesis at 6.667 ns, which puts the
-       accept last; each wide-bus port's register at its pin; the
-       classifier and table toward the defect and returning pins, so that
-       the returning bus at the east end of the south edge reaches them
-       over a short wire. No RTL change.
+     - 6.667 - 4.2 - 0.25 = 2.22 ns inside the block. The budget counts
+       from the registers' mean clock arrival, about 2.5 ns at the slow
+       corner with the SRAM lead built into the register tree, and the
+       port's reference gets no reconvergence credit. So the 5% derates
+       on launch and capture and the skew take about 0.4 ns, and the
+       setup 0.33 ns, which leaves about 1.5 ns from pin to flop and from
+       flop to pin. The worst are the handshake inputs that enter logic:
+       ``pix_valid`` into the 12-bit beat count, whose carry chain the
+       8.333 ns synthesis put behind the accept, and the same structure
+       behind ``dfr_valid`` at the east end. ``dfr_ready`` depends on both
+       ``dfr_valid`` at the east end and ``def_ready`` 880 um west of it,
+       through the FIFO's credit. Layout change: synthesis at 6.667 ns,
+       which puts the accept last, and a timing-driven placement, whose
+       repair drives the long wire from the east end with repeaters. No
+       RTL change; if the routed report calls for one, the credit can be
+       returned from a registered pop with one more FIFO place. Hold on
+       the ports (0 ns minimum delay) takes delay cells at the fast
+       corner, which cost setup at the slow one.
    * - crossings under 6.4 ns
      - +0.964
      - -0.636
      - The register read above is the worst; the ``clk`` to ``reg_clk``
-       paths keep over 5 ns. The bound stays below one ``clk`` period, as
-       the crossing rule under "Timing budget" needs.
+       paths keep over 5 ns. The bound leaves out clock latency, and the
+       two domains' registers can lie 0.36 ns apart, so 6.4 ns is no
+       longer safely under one 6.667 ns period. It is safe because the
+       held data is first used two ``clk`` edges after the request's first
+       synchronizer stage samples it (``access`` is the synchronized
+       request without the acknowledge), about 13.3 ns, and the
+       acknowledge side is the same on ``reg_clk``. The synchronizers'
+       settling time falls with the period, from about 7.4 to about
+       5.7 ns a stage; the kit gives no resolution time constant for its
+       flops, so the mean time between failures is not derived.
 
 So no class needs an RTL change: each is met by the clock tree's lead,
 synthesis at the grade's period or placement. If a routed report calls for
 one, it goes into a patch of the grade's own over the third revision's
-sources, with its reason here. The other figures carry over: scan shift at
-25 MHz has 40 ns a cycle; the static drop grows with the power, about 1.25
-times the third revision's 28.9 mW, so about 2.4 mV (0.2%) against 32 mV.
-Placed timing at the slow corner, after the clock tree with scan, clock
-gates, derates and uncertainty, must be within about 5% of the period
-(0.33 ns) before routing starts.
+sources, with its reason here. Scan shift at 25 MHz has 40 ns a cycle; the
+flow repairs hold with the functional constraints, in which the chains'
+``SCD`` pins are timed too, and sign-off times the ``shift`` mode. The
+static drop grows with the power, about 1.25 times the third revision's
+28.9 mW, so about 2.4 mV (0.2%) against the limit of 36 mV (3% of 1.2 V);
+the block is designed for half of it, 18 mV. Placed timing at the slow
+corner, after the clock tree with scan, clock gates, derates and
+uncertainty, must be within about 5% of the period (0.33 ns) before routing
+starts.
+
+The SRAM's minimum cycle time is not given: its datasheet says only that
+it has a one-cycle access, and its Liberty views hold a minimum pulse width
+of 0.4 ns. At 6.667 ns the period is just over the slow corner's 6.56 ns
+access, and no run here can check the SRAM's own cycle.
 
 Verification runs
 -----------------
