@@ -266,14 +266,34 @@ names. The 28 new flops hang one each on 28 existing clock leaves, and the
 design changes by 243 added cells out of a limit of 1,500. Its throughput,
 latency and pass length are the second stepping's.
 
+Speed grade 150 MHz
+-------------------
+
+The faster bin's channel, ``seamark_dhc_150`` (``make g150_final``, sign-off
+configuration ``seamark_dhc_150``), is a new layout of the third revision's
+function for ``clk`` at 150 MHz. Its behaviour, registers and cycle counts
+are the third revision's, and its ports, pin shapes and outline are the
+second stepping's, which sign-off's ``frozen`` check confirms against the
+second stepping's routed DEF, so the chip's floorplan and pin table
+(``runs/pins_seamark_dhc_150.rst``) are unchanged. The wide buses keep
+their 4.2 ns budgets at the 6.667 ns period, which leaves about 1.5 ns
+inside the block, and the chip must meet 4.2 ns on its side of each pin at
+150 MHz. ``reg_clk`` stays at 40 MHz and scan shift at 25 MHz. The grade's
+views describe a cell named ``seamark_dhc`` too.
+
+The SRAM runs at 6.667 ns, just over its 6.56 ns access at the slow
+corner. Its datasheet gives no minimum cycle time, so the chip should have
+the SRAM's cycle at 150 MHz confirmed by the kit's maker before the faster
+bin is taped out.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions from their routed
+``make handoff`` builds the views of the four revisions from their routed
 databases into ``build/handoff/seamark_dhc/``,
-``build/handoff/seamark_dhc_eco/`` and ``build/handoff/seamark_dhc_floor/``.
-All three describe a cell named ``seamark_dhc``, so the chip takes any
-revision by its files alone.
+``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/`` and
+``build/handoff/seamark_dhc_150/``. All four describe a cell named
+``seamark_dhc``, so the chip takes any revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.
 

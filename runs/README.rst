@@ -258,16 +258,78 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 729,010 (third revision)
      - ``signoff_release.txt``
+   * - speed grade plan: the third revision's layout at 6.667 ns
+     - de394f9
+     - path classes
+     - -0.827
+     -
+     - +0.056
+     -
+     -
+     -
+     - ``g150_plan.rst``
+   * - speed grade, first layout at 6.667 ns
+     - 16668a1
+     - routed, filled (flow's timer)
+     - +0.014
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 733,194
+     - ``g150_layout.rst``
+   * - speed grade, port registers fixed at the pins (trial)
+     - 16668a1
+     - clock tree
+     - -0.470
+     - -1.361
+     - +0.100
+     - not routed
+     - not routed
+     -
+     - ``g150_layout.rst``
+   * - speed grade, data-bit registers at the pins (trial)
+     - 16668a1
+     - clock tree
+     - -0.274
+     - -1.203
+     - +0.100
+     - not routed
+     - not routed
+     -
+     - ``g150_layout.rst``
+   * - speed grade, classifier and table in a region (trial)
+     - 16668a1
+     - clock tree
+     - -1.025
+     - -34.722
+     - +0.075
+     - not routed
+     - not routed
+     -
+     - ``g150_layout.rst``
+   * - speed grade, handshake registers in a region (trial)
+     - 16668a1
+     - global route, failed
+     - -0.039 (clock tree)
+     - -0.046
+     - +0.100
+     - 1 edge
+     - not routed
+     -
+     - ``g150_layout.rst``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
 ``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
 third revision's routed layouts, drawn the same way by
-``make runs/routed_eco.png runs/routed_floor.png``. ``signoff_first.txt``
+``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
+the speed grade's, by ``make g150_final``. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the three
+those of the release runs, and ``signoff.csv`` the figures of the four
 revisions that the sign-off's record check holds later runs to (written by
-``make signoff SIGNOFF_FLAGS=--record``). ``pins_seamark_dhc.rst``,
-``pins_seamark_dhc_eco.rst`` and ``pins_seamark_dhc_floor.rst`` are generated
-pin tables (``make pin_tables``).
+``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff
+SIGNOFF_FLAGS=--record`` for the speed grade alone). ``pins_seamark_dhc.rst``,
+``pins_seamark_dhc_eco.rst``, ``pins_seamark_dhc_floor.rst`` and
+``pins_seamark_dhc_150.rst`` are generated pin tables (``make pin_tables``).
