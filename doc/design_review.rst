@@ -467,6 +467,16 @@ None breaks a rule of the specification, and each is left as it is.
 * A tile whose pixels all fall in one bin sends one vote a beat to one bank,
   and the pass then holds the scheduler for 256 to 257 cycles, just over the
   250-cycle share but inside the 585 that the throughput target allows.
+* The speed grade's worst setup path, ``dfr_valid`` into ``dfr_ready``,
+  keeps +0.138 ns by sign-off but reads +0.001 ns in the hand-off's flat
+  timing, whose parasitics are the router's extraction scaled by 1.12. A
+  chip-level timing run on the grade's views sees almost no margin on the
+  returning bus's handshake (GR-3 names the RTL change that would widen
+  it).
+* The speed grade runs the SRAM at 6.667 ns, just over its 6.56 ns slow
+  access, without a minimum cycle time from its maker (GR-4), and the
+  synchronizers' mean time between failures at 150 MHz is not derived
+  (GR-8).
 * A long output stall across a tile's end delays the pass's start, because
   the pass waits for the tagged votes: a 2,500-cycle stall on ``dfo_ready``
   gave ``PASS_MAX`` 2,867 and set ``FLAGS.late_pass``. The 1,500-cycle bound

@@ -202,6 +202,13 @@ corner (one edge, left after two rounds of spreading), so neither reached
 detailed routing. The grade keeps the timing-driven placement without a
 region.
 
+A setup margin for the routed ECO stage was tried as well: with the repair
+loop changed to run while setup is under 0.15 ns, three rounds took the
+flow's worst path from +0.014 to +0.097 ns (the second and third rounds
+gained nothing), but sign-off's ``slack`` moved only from +0.138 to
++0.149 ns on the same ``dfr_valid`` path. The change of the loop was not
+kept.
+
 Not done
 --------
 

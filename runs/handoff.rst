@@ -251,3 +251,51 @@ scaled SPEF gave, with derates, setup +0.445 ns and hold +0.283 ns at the
 slow corner and setup +2.59 ns and hold +0.049 ns at the fast corner; the
 project's own SDC gave the same within 3 ps. Its pin table equals the
 second stepping's but for the file names (``pins_seamark_dhc_floor.rst``).
+
+Speed grade 150 MHz
+-------------------
+
+``make handoff_check_g150`` built and read back the speed grade's views
+(``build/handoff/seamark_dhc_150/``) from the layout that the scripts of
+commit 16668a1 build, which the recording run on 3eca08d rebuilt exactly
+(the same DEF and netlist), 4 threads a step. The views took 35 s (LEF
+under 1 s, 4 to 6 s for each SPEF, 8 s for the SDC, 4 s for each Liberty
+model) and the read-back 204 s (flat timing 26 to 27 s a corner, the
+project's SDC 37 to 41 s). The LEF and Liberty agree with the DEF (323
+pins, the outline of the base, the cell named ``seamark_dhc``), and the
+Liberty model is within 0.028 ns of flat timing at every port slack, at
+all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup, model and flat
+     - input hold
+     - output setup, without derates
+     - output hold, without derates
+   * - slow
+     - +0.028, +0.001 ns
+     - +0.333, +0.332 ns
+     - +0.997, +1.025 ns
+     - +0.529, +0.551 ns
+   * - typical
+     - +0.850, +0.829 ns
+     - +0.182, +0.176 ns
+     - +1.489, +1.510 ns
+     - +0.314, +0.332 ns
+   * - fast
+     - +1.331, +1.315 ns
+     - +0.096, +0.095 ns
+     - +1.761, +1.777 ns
+     - +0.187, +0.202 ns
+
+Flat timing of the netlist with the hand-off SDC and the scaled SPEF gave
+setup +0.001 ns at the slow corner, on ``dfr_valid`` into ``dfr_ready``,
+and hold +0.095 ns at the fast corner; the project's own SDC gave +0.002
+and +0.095 ns. Sign-off reads the same path at +0.138 ns, because its own
+extraction gives less capacitance than the router's (2.1% less on the
+base), and the path runs about 1,400 um from the east end of the south
+edge. A chip-level timing run on these views therefore sees almost no
+setup margin on the returning bus's handshake; it is met, and listed as a
+thin margin in the README.
