@@ -318,6 +318,16 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - not routed
      -
      - ``g150_layout.rst``
+   * - speed grade, handshake registers in a lower band (trial)
+     - 16668a1
+     - sign-off slack and electrical, failed
+     - +0.094
+     - 0
+     - +0.107
+     - 0
+     - 0
+     -
+     - ``g150_layout.rst``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.

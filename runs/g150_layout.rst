@@ -199,8 +199,13 @@ Two narrower regions, for the classifier's handshake registers alone
 gain on the returning bus. Both then overflowed in global routing, at the
 east channel's mouth (two gcell edges) and at the west stack's inner
 corner (one edge, left after two rounds of spreading), so neither reached
-detailed routing. The grade keeps the timing-driven placement without a
-region.
+detailed routing. A third, in a lower band (1,700 to 2,300 um by 11.34 to
+120 um, the same five registers), routed: the flow read +0.097 ns, but
+sign-off's ``slack`` gave +0.094 ns, now on ``def_ready`` into a FIFO
+entry's clock gate, and its ``electrical`` check failed, because
+``reg_rst_n`` reached logic with no buffer between (the region's
+placement moved the port's buffer). The grade keeps the timing-driven
+placement without a region.
 
 A setup margin for the routed ECO stage was tried as well: with the repair
 loop changed to run while setup is under 0.15 ns, three rounds took the
