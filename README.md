@@ -11,7 +11,10 @@ tiles later. It is built flat as one level, `seamark_dhc`, on IHP SG13G2 at
 (`seamark_dhc_eco`), which moves the returning difference bus to the east end
 of the south edge and takes 4.2 ns budgets on the wide buses; and the third
 revision (`seamark_dhc_floor`), a functional ECO on the second stepping that
-adds a programmable floor under each segment's thresholds.
+adds a programmable floor under each segment's thresholds. The speed grade
+(`seamark_dhc_150`) is the third revision's function laid out anew from
+synthesis for the chip's faster bin at 150 MHz, with the second stepping's
+pins and budgets in the same die.
 
 ![Routed layout](runs/routed.png)
 
@@ -20,7 +23,8 @@ with their channels at the west and east ends, the logic in the center
 column, the wide buses on the south edge and the register and test pins on
 the west edge. The ECOs' pictures are [runs/routed_eco.png](runs/routed_eco.png)
 and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
-0a3e91c).*
+0a3e91c), and the speed grade's [runs/routed_150.png](runs/routed_150.png)
+(a build of commit 16668a1).*
 
 ## Release 1.1
 
@@ -109,6 +113,36 @@ another run. The ECO and its trials are recorded in
 | mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | 96.7% / 90% of mutants, 100% lines, 99.4% branches |
 | pins | the second stepping's | unchanged ([pin table](runs/pins_seamark_dhc_floor.rst)) |
 
+## Targets and results, speed grade 150 MHz (`seamark_dhc_150`)
+
+The speed grade is the third revision's RTL laid out anew from synthesis at
+6.667 ns with the second stepping's pins and budgets in the base's die
+(specification, "Speed grade 150 MHz"). Every figure below is from the
+recording run on commit 3eca08d ([verdict lines](runs/signoff_record.txt))
+unless the row names another run. The plan, the layout, its trials and the path
+classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
+[runs/g150_layout.rst](runs/g150_layout.rst).
+
+| target | required | measured |
+|---|---|---|
+| core clock, slow corner with 5% OCV | 6.667 ns (150 MHz) | setup slack +0.138 ns (func), +0.954 ns (shift); worst path `dfr_valid` into `dfr_ready` |
+| hold, every corner | met | +0.085 ns at the fast corner (`scan_en` into a scan enable in shift mode), +0.296 ns at the slow corner |
+| wide-bus ports, register port, crossings | 4.2 ns and 11 ns budgets, `set_max_delay` at most 6.4 ns | met in both modes (sign-off `slack`, `sdc`, `exceptions`, `crossings`); crossings and the reset pins bounded at 6.4 ns |
+| SRAM branch | leads the registers by about 1.5 ns at the slow corner | 1.497 ns at the slow corner and 0.652 ns at the fast one, by the flow's clock report (8 buffers at the register tree's root); SRAM read +0.358 ns, SRAM inputs +0.525 ns setup and +0.360 ns hold (flow's path classes) |
+| throughput, sustained workload | at least 3,500 pixels per 1,000 cycles | 3,990 |
+| defect latency | at most 5 cycles | 4 |
+| threshold pass | at most 1,500 cycles | 732 |
+| outline and pins | the base's die, the second stepping's pins | die 2,581.44 x 1,443.96 um; sign-off `frozen` keeps the ports, pin shapes and outline of the second stepping's routed DEF ([pin table](runs/pins_seamark_dhc_150.rst)) |
+| utilization | reported, not held | 53.25% (cells without fill and SRAMs over the core) |
+| size | limits plan 48,600 cells | 35,608 placed without fill, 24,784 logic cells from synthesis |
+| clock tree | as built for 150 MHz | latency 2.42 ns, skew 0.184 ns, port skew PORT_0.184 ns, clock slew 70 ps |
+| power at 150 MHz | reported | 35.7 mW on the sustained workload (clock CLOCK_35.7 mW, SRAMs MACRO_35.7 mW) |
+| static IR drop | 3% per rail (36 mV; the block is designed for 18 mV) | 1.24 mV (0.10%) from the chip's feed rows |
+| routing | Metal1 to Metal5 | no overflow, 0 router, DRC and antenna violations; LVS clean |
+| scan | full scan in the same chains | 7 chains of 1,024 or 1,025 flops on `clk` and 1 of 79 on `reg_clk`; every chain shifts; a scanned-in write does not survive leaving test mode (`make g150_own_checks`) |
+| equivalence | the final netlist equals the RTL register by register | paired proof of the final netlist against the third revision's RTL passes (`make g150_own_checks`); sign-off `equiv` against the grade's own synthesis |
+| bench, mutants, coverage | the locked bench passes unchanged at 6.667 ns | all 12 bench entries pass on the RTL and in the gate-level runs; mutants 96.7% / 90%, with the third revision's three survivors; coverage 100% lines, 99.4% branches |
+
 ## Not done, and what to know
 
 - Sign-off's own `rtl` check still rests 26 of its compare points (the bin
@@ -142,13 +176,28 @@ another run. The ECO and its trials are recorded in
   threshold floors on the second stepping").
 - The hand-off SPEFs of the slow and fast corners are scaled from the
   nominal extraction, because the kit's rules hold one model.
+- The speed grade's worst setup path, `dfr_valid` into `dfr_ready`, keeps
+  +0.138 ns by sign-off, but the hand-off's flat timing, with the router's
+  extraction scaled by 1.12, reads +0.001 ns on it
+  ([record](runs/handoff.rst)). A chip-level run on the grade's views sees
+  almost no margin there. Three placement trials and a repair margin did
+  not widen it ([record](runs/g150_layout.rst)); the RTL change that would
+  (review GR-3) was not made, since no report called for it.
+- The speed grade runs the SRAM at 6.667 ns, just over its 6.56 ns access
+  at the slow corner. Neither the SRAM's datasheet nor its Liberty views
+  give a minimum cycle time, so no run here checks it (review GR-4). The
+  synchronizers' mean time between failures at 150 MHz is not derived,
+  because the kit gives no resolution time constant (GR-8).
+- The speed grade's own checks and sign-off cover its layout; its RTL is
+  the third revision's, so its bench, mutants and coverage are the third
+  revision's runs repeated at 6.667 ns by sign-off.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor and the verification runs), interface, design review, integration notes for the three revisions |
+| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor, the speed grade and the verification runs), interface, design review, integration notes for the four revisions |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking top-level testbench and its reference scoreboard |
 | `model/` | the bit-exact reference model, the scheduler throughput model, the workload generator and the case generator |
@@ -157,7 +206,8 @@ another run. The ECO and its trials are recorded in
 | `flow/` | the layout scripts by stage, `config.mk` with the sizes and settings, and the hand-off views |
 | `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include; `eco/floor/` the third revision's RTL, bench and model patches, its functional patch, its scripts on the second stepping's routed database, design file and make include |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift and scan exit, four-state simulation, pin tables |
-| `signoff/` | sign-off configurations of the three revisions, the locked limits, the second stepping's limits and the open items |
+| `grade150/` | the speed grade 150 MHz: its settings over the flow's, its constraints by mode, design file and make include |
+| `signoff/` | sign-off configurations of the four revisions, the locked limits, the second stepping's limits and the open items |
 | `runs/` | records of the runs that decided something, pin tables, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -172,18 +222,29 @@ second stepping's ECO on the base's routed database (pin move and
 repeaters, routing, repair, fill, GDS), then the third revision: the patched
 copy of the RTL, bench and model under `build/floor/src`, its synthesis, and
 its ECO on the second stepping's routed database (patch cells, clock leaves
-and scan chains, routing, repair, fill, GDS). A stage reruns only when the
-content of its inputs changes. It runs the project's own checks on each
-revision and the long testbench run, and the sign-off command on each
-revision as soon as that revision is built, the three side by side with
-five cores each (`SIGNOFF_CORES`). The whole run took 36 minutes
-for the release run of 6d828f4 and 67 minutes for the recording run of
-0a3e91c, which also ran the kit's extra DRC rules (its DRC checks took 59
-to 63 minutes each) and shared the machine with a CI run for its first 16 minutes
-(15 cores and 47 GB of memory; one reading while the three sign-offs ran
-showed 24 GB in use).
+and scan chains, routing, repair, fill, GDS). Beside them it builds the
+speed grade from the same patched RTL: its synthesis at 6.667 ns and the
+base's stages with `grade150/config.mk`, in a sub-make under `build/g150/`
+(`make g150_final`). A stage reruns only when the content of its inputs
+changes. It runs the project's own checks on each revision and the long
+testbench run, and the sign-off command on each revision as soon as that
+revision is built, the four side by side with four cores each
+(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.1 (commit 6d828f4, three revisions
+with five cores each) took 36 minutes with the machine to itself, and its
+recording run on 0a3e91c 67 minutes, with the kit's extra DRC rules and a
+CI run beside it for 16 minutes. The speed grade's recording run on
+3eca08d took 57 minutes alone: 5 minutes of build and 52 of sign-off, of
+which the mutants (52 minutes from the start of the sign-off), gate-level
+simulation (45) and DRC (50) were the last checks to end, beside other
+layout runs on the machine. The time of `make signoff` is that of the
+slowest chain of one revision's build and sign-off, and a sign-off's time
+is mostly its mutants, gate-level and DRC checks, which share the cores
+given to it; the rest of the machine's load stretches them. The 52 minutes
+that a clean checkout of de394f9 took on 15 cores, against the 36 of the
+release 1.1 run, fall within that spread; no log of that run is here to
+say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
-three revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
+four revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
 under `build/handoff/`.
 
 The test command, which CI runs on every landing, is:
