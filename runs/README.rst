@@ -328,6 +328,26 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      -
      - ``g150_layout.rst``
+   * - speed grade, recording run
+     - 3eca08d
+     - sign-off
+     - +0.138
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 733,194
+     - ``signoff_record.txt``
+   * - release 1.2, four revisions
+     - 41b85c2
+     - sign-off
+     - +1.332, +0.921, +0.543, +0.138
+     - 0
+     - +0.074, +0.075, +0.075, +0.085
+     - 0
+     - 0
+     - 733,194 (speed grade)
+     - ``signoff_release.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.

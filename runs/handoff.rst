@@ -299,3 +299,18 @@ base), and the path runs about 1,400 um from the east end of the south
 edge. A chip-level timing run on these views therefore sees almost no
 setup margin on the returning bus's handshake; it is met, and listed as a
 thin margin in the README.
+
+Release 1.2
+-----------
+
+``make handoff handoff_check`` on the clean checkout of release 1.2
+(commit 41b85c2), after its ``make signoff`` run, built and read back the
+views of all four revisions in 530 s, 4 threads a step, one step at a time:
+24 to 28 s of views and 101 to 110 s of read-back a revision. The speed
+grade's figures equal the table above at every corner, and its flat slow
+setup is again +0.001 ns. Each Liberty model is written in a session with
+only its own corner's libraries and SPEF loaded (``flow/handoff_liberty.tcl``),
+so that the fast model cannot take the slow corner's delays; the read-back
+shows it: the fast model's output hold (+0.187 ns without derates) lies
+within 0.015 ns of flat timing at the fast corner (+0.202 ns), and 0.342 ns
+below the slow model's (+0.529 ns).

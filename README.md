@@ -26,6 +26,26 @@ and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
 0a3e91c), and the speed grade's [runs/routed_150.png](runs/routed_150.png)
 (a build of commit 16668a1).*
 
+## Release 1.2
+
+Release 1.2 is commit 41b85c2: the base, the second stepping, the third
+revision and the speed grade. A clean checkout of it was built from the RTL
+to GDS and signed off with the release bars by
+`make signoff SIGNOFF_FLAGS=--release`, which builds the four revisions and
+runs each one's own checks and sign-off side by side, four cores each:
+**SIGNOFF PASS** for `seamark_dhc` (30 checks), `seamark_dhc_eco`
+(31 checks), `seamark_dhc_floor` (31 checks) and `seamark_dhc_150`
+(31 checks) ([verdict lines](runs/signoff_release.txt)). That whole run took
+1,657 s (28 minutes) with the machine's 15 cores to itself. Its record check
+holds the three 120 MHz revisions to the recording run on commit 0a3e91c and
+the speed grade to its recording run on commit 3eca08d
+([verdict lines](runs/signoff_record.txt)); it passed for all four, and
+every recorded figure came out equal to the committed one in
+[runs/signoff.csv](runs/signoff.csv). The release bars leave out the kit's
+extra DRC rules for a design of over 10,000 cells; both recording runs ran
+them, and they passed. `signoff/pending` is empty. Releases 1.0 and 1.1
+stay named below; their commits are unchanged.
+
 ## Release 1.1
 
 Release 1.1 is commit 6d828f4. A clean checkout of it was built from the
@@ -119,7 +139,10 @@ The speed grade is the third revision's RTL laid out anew from synthesis at
 6.667 ns with the second stepping's pins and budgets in the base's die
 (specification, "Speed grade 150 MHz"). Every figure below is from the
 recording run on commit 3eca08d ([verdict lines](runs/signoff_record.txt))
-unless the row names another run. The plan, the layout, its trials and the path
+unless the row names another run. The release 1.2 run on commit 41b85c2
+gave the same sign-off figures ([verdict lines](runs/signoff_release.txt)),
+and the clock tree's and power's breakdowns are read from that run's
+sign-off report. The plan, the layout, its trials and the path
 classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
 [runs/g150_layout.rst](runs/g150_layout.rst).
 
@@ -135,8 +158,8 @@ classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
 | outline and pins | the base's die, the second stepping's pins | die 2,581.44 x 1,443.96 um; sign-off `frozen` keeps the ports, pin shapes and outline of the second stepping's routed DEF ([pin table](runs/pins_seamark_dhc_150.rst)) |
 | utilization | reported, not held | 53.25% (cells without fill and SRAMs over the core) |
 | size | limits plan 48,600 cells | 35,608 placed without fill, 24,784 logic cells from synthesis |
-| clock tree | as built for 150 MHz | latency 2.42 ns, skew 0.184 ns, port skew PORT_0.184 ns, clock slew 70 ps |
-| power at 150 MHz | reported | 35.7 mW on the sustained workload (clock CLOCK_35.7 mW, SRAMs MACRO_35.7 mW) |
+| clock tree | as built for 150 MHz | latency 2.42 ns, skew 0.184 ns, port skew 0.096 ns, clock slew 70 ps |
+| power at 150 MHz | reported | 35.7 mW on the sustained workload (clock 8.4 mW, SRAMs 10.2 mW) |
 | static IR drop | 3% per rail (36 mV; the block is designed for 18 mV) | 1.24 mV (0.10%) from the chip's feed rows |
 | routing | Metal1 to Metal5 | no overflow, 0 router, DRC and antenna violations; LVS clean |
 | scan | full scan in the same chains | 7 chains of 1,024 or 1,025 flops on `clk` and 1 of 79 on `reg_clk`; every chain shifts; a scanned-in write does not survive leaving test mode (`make g150_own_checks`) |
@@ -229,7 +252,12 @@ base's stages with `grade150/config.mk`, in a sub-make under `build/g150/`
 changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
 revision is built, the four side by side with four cores each
-(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.1 (commit 6d828f4, three revisions
+(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.2 (commit
+41b85c2, four revisions with four cores each) took 1,657 s (28 minutes) with
+the machine to itself: the four builds ended 2 to 3.5 minutes after the
+start, and each sign-off took 23 to 24 minutes, its mutants check the last
+to end (1,386 to 1,446 s into it) after gate-level simulation (1,188 to
+1,278 s). The release run of release 1.1 (commit 6d828f4, three revisions
 with five cores each) took 36 minutes with the machine to itself, and its
 recording run on 0a3e91c 67 minutes, with the kit's extra DRC rules and a
 CI run beside it for 16 minutes. The speed grade's recording run on
@@ -245,7 +273,8 @@ release 1.1 run, fall within that spread; no log of that run is here to
 say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
 four revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
-under `build/handoff/`.
+under `build/handoff/`; on the release 1.2 checkout, after `make signoff`,
+it took 530 s ([record](runs/handoff.rst)).
 
 The test command, which CI runs on every landing, is:
 
