@@ -43,8 +43,16 @@ the speed grade to its recording run on commit 3eca08d
 every recorded figure came out equal to the committed one in
 [runs/signoff.csv](runs/signoff.csv). The release bars leave out the kit's
 extra DRC rules for a design of over 10,000 cells; both recording runs ran
-them, and they passed. `signoff/pending` is empty. Releases 1.0 and 1.1
-stay named below; their commits are unchanged.
+them, and they passed. `signoff/pending` is empty.
+
+Releases 1.0 and 1.1 stay named below. Clean checkouts of both were built
+again on this machine after release 1.2's run (`make final gds eco_final
+eco_gds`, with `floor_final floor_gds` for 1.1; 76 s and 134 s), and each
+revision's final DEF and netlist are byte for byte those of the release 1.2
+run. Their full sign-off was not run again: beside today's lock, which now
+also holds the grade's limits (and, for 1.0, the third revision's bench
+patch), both commits fail the `lock` check at once (`signoff run
+signoff/seamark_dhc.toml --only lock`), since they predate those files.
 
 ## Release 1.1
 
