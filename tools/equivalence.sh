@@ -14,13 +14,20 @@ work=$(realpath "$work")
 gatesyn ref --top "$DESIGN" -G GRAY_BINS="$GRAY_BINS" $(printf -- '--lib %s ' $SLOW_LIBS) \
   --remove-port scan_out --findings "$work/findings.txt" -o "$work/in/ref.v" $RTL_SOURCES
 
-# Candidate: the netlist with scan_out made an inner net, as in the reference
+# Candidate: the netlist with scan_out made an inner net, as in the reference,
+# and without the free spare cells, whose outputs drive nothing; a spare that
+# a stepping uses drives a net and stays
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, body = text.partition(");")
 head = re.sub(r",\s*scan_out\b", "", head)
 body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+free = re.compile(r"^ *sg13g2_\w+ (spare_\d+_\w+) \(([^;]*)\);\n", re.M)
+driving = re.compile(r"\.(Q|Y|X|L_HI|L_LO)\(")
+removed = [match.group(1) for match in free.finditer(body) if not driving.search(match.group(2))]
+body = free.sub(lambda match: match.group(0) if driving.search(match.group(2)) else "", body)
+print(f"free spares left out of the candidate: {len(removed)}")
 open(sys.argv[2], "w").write(head + sep + body)
 PY
 
