@@ -74,7 +74,7 @@ $(call STAGE_DB,pdn): $(FLOW_DIR)/pdn/inputs.sha256
 # Placement, with the scan chains stitched
 place: $(call STAGE_DB,place)
 $(FLOW_DIR)/place/inputs.sha256: $(call STAGE_DB,pdn) FORCE
-	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,pdn) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(PNR_VERSION))
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,pdn) $(FUNC_SDC) $(COMMON_SDC) flow/setup.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(PNR_VERSION))
 $(call STAGE_DB,place): $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,INPUT_DB=$(call STAGE_DB,pdn) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/place.tcl)
 	@cat $(@D)/setup_summary.rpt $(@D)/hold_summary.rpt
@@ -99,7 +99,7 @@ $(call STAGE_DB,route): $(FLOW_DIR)/route/inputs.sha256
 # ECO rounds on extracted parasitics while a check fails
 repair: $(call STAGE_DB,repair)
 $(FLOW_DIR)/repair/inputs.sha256: $(call STAGE_DB,route) FORCE
-	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,route) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/route_repair.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) RCX_RULES,$(PNR_VERSION))
+	$(call fingerprint,$(KIT_FILES) $(call STAGE_DB,route) $(FUNC_SDC) $(COMMON_SDC) $(LAYOUT_SCRIPTS) flow/route_repair.tcl flow/handoff_spef.py,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) RCX_RULES,$(PNR_VERSION))
 $(call STAGE_DB,repair): $(FLOW_DIR)/repair/inputs.sha256
 	$(call run_stage,repair,INPUT_DB=$(call STAGE_DB,route) SDC=$(FUNC_SDC) REPORT_DIR=$(@D) OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/$(DESIGN).def $(PNR_COMMAND) flow/route_repair.tcl)
 	@grep -h "ECO rounds" $(@D)/repair.log; cat $(@D)/before.rpt
@@ -230,6 +230,7 @@ clean:
 	  $(FLOW_DIR)/repair $(FLOW_DIR)/finish $(FLOW_DIR)/gds $(FINAL_DIR)
 
 include scripts/checks.mk
+include scripts/spares.mk
 include eco/eco.mk
 include eco/floor/floor.mk
 include flow/handoff.mk

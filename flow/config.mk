@@ -104,8 +104,19 @@ PORT_REGISTER_PORTS := ^(pix|dfo|dfr|def)_
 PORT_REGISTER_BAND := 40
 PLACE_REGION_CELLS :=
 PLACE_REGION_BOXES :=
+# 1 keeps repair off the port nets after buffer_ports, off in the released
+# revisions
+PORT_NETS_FIXED := 0
+# Density at the stacks' inner corners over the south band, off in the
+# released revisions
+STACK_CORNER_DENSITY := 0
+STACK_CORNER_SIZE := 40
+# Spare cells, off in the released revisions (the speed grade's settings
+# are in grade150/config.mk)
+SPARE_CELLS := 0
 PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY_TARGET STRAP_DENSITY PORT_BUFFER PORT_REGISTERS PORT_REGISTER_PORTS \
-  PORT_REGISTER_BAND PLACE_REGION_CELLS PLACE_REGION_BOXES SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+  PORT_REGISTER_BAND PLACE_REGION_CELLS PLACE_REGION_BOXES SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SPARE_CELLS \
+  STACK_CORNER_DENSITY STACK_CORNER_SIZE PORT_NETS_FIXED
 
 # Floorplan targets held by the check
 # Utilization counts cells without fill and the SRAMs over the core
@@ -143,7 +154,10 @@ ROUTE_SETTINGS := ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROU
 REPAIR_ROUNDS := 3
 ROUTED_SETUP_MARGIN := 0.0
 ROUTED_HOLD_MARGIN := 0.05
-REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
+# Capacitance factors of the slow and fast corners in the routed repair;
+# empty times the extraction as it is
+REPAIR_CAP_SCALE :=
+REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN REPAIR_CAP_SCALE
 
 # Fill and extraction
 # Fill cells alone, no decap: IHP's decap cells break rule M1.b

@@ -127,6 +127,15 @@ with_output_to_variable setup_text {
   check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks -no_output_delay
 }
 set setup_lines [lmap line [split [string trim $setup_text] \n] {string trim $line}]
+
+# Spare flops have their clock tied low: they are the only unclocked
+# registers allowed, and only when the count says so
+set spare_pattern {^(\S+/)?spare_\d+_\S+/CLK$}
+set spare_clocks [llength [lsearch -all -regexp $setup_lines $spare_pattern]]
+set setup_lines [lsearch -all -inline -not -regexp $setup_lines $spare_pattern]
+if {$spare_clocks} {
+  set setup_lines [lsearch -all -inline -not -exact $setup_lines "Warning: There are $spare_clocks unclocked register/latch pins."]
+}
 if {[llength $bounded_inside] && [regexp {unconstrained endpoints} [lindex $setup_lines 0]]
     && [lsort [lrange $setup_lines 1 end]] eq [lsort $bounded_inside]} {
   puts "Unconstrained at the model's pins, bounded inside the block: [lrange $setup_lines 1 end]"

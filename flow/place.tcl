@@ -65,6 +65,30 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Stack corners
+# Where a stack's inner edge meets the south band, the vertical corridor
+# along the stack turns into the band, and the table's rows and clock leaves
+# crowd one gcell edge. Cells within STACK_CORNER_SIZE um of that corner are
+# held to STACK_CORNER_DENSITY percent; 0 leaves the corners alone.
+if {$::env(STACK_CORNER_DENSITY) > 0} {
+  set size [expr {$::env(STACK_CORNER_SIZE) * $dbu}]
+  set center [expr {([$core xMin] + [$core xMax]) / 2}]
+  set corners {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set inner [expr {[$box xMin] > $center ? [$box xMin] : [$box xMax]}]
+    if {![dict exists $corners $inner] || [$box yMin] < [dict get $corners $inner]} {
+      dict set corners $inner [$box yMin]
+    }
+  }
+  dict for {inner bottom} $corners {
+    set x_low [expr {$inner > $center ? $inner - $size : $inner}]
+    create_blockage -region [list [expr {$x_low / double($dbu)}] [expr {($bottom - $size) / double($dbu)}] \
+      [expr {($x_low + $size) / double($dbu)}] [expr {($bottom + $size) / double($dbu)}]] -max_density $::env(STACK_CORNER_DENSITY)
+    puts [format "Stack corner at %.1f %.1f um held to %s%%" [expr {$inner / double($dbu)}] [expr {$bottom / double($dbu)}] $::env(STACK_CORNER_DENSITY)]
+  }
+}
+
 # Region for the cells named by PLACE_REGION_CELLS, when it is set
 if {[llength $::env(PLACE_REGION_CELLS)]} {
   set region [odb::dbRegion_create $block placement_region]
@@ -96,6 +120,20 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Port nets fixed, where the revision asks for it: repair then leaves each
+# port's own buffer as the only cell on the port's net. Clock ports stay
+# free for the tree builder.
+if {$::env(PORT_NETS_FIXED)} {
+  set fixed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} continue
+    $net setDoNotTouch 1
+    incr fixed
+  }
+  puts "Port nets fixed: $fixed"
+}
+
 # Wide-bus registers at their pins, held through the next placement
 set port_register_cells {}
 if {$::env(PORT_REGISTERS)} {
@@ -112,6 +150,11 @@ foreach inst $port_register_cells {
 }
 estimate_parasitics -placement
 repair_design
+
+# Spare cells, where the revision has them
+if {$::env(SPARE_CELLS)} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 detailed_placement
 check_placement -verbose
 
@@ -120,6 +163,17 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set findings [open $reports/check_setup.rpt]
 set text [string trim [read $findings]]
 close $findings
+
+# Spare flops have their clock tied low: they are the only unclocked
+# registers allowed, and only when the count says so
+set spare_pattern {^\s+spare_\d+_\S+/CLK$}
+set lines [split $text "\n"]
+set spare_clocks [llength [lsearch -all -regexp $lines $spare_pattern]]
+set lines [lsearch -all -inline -not -regexp $lines $spare_pattern]
+if {$spare_clocks} {
+  set lines [lsearch -all -inline -not -exact $lines "Warning: There are $spare_clocks unclocked register/latch pins."]
+}
+set text [string trim [join $lines "\n"]]
 if {$text ne ""} {
   puts $text
   error "check_setup found unconstrained or broken timing (see $reports/check_setup.rpt)"

@@ -1,6 +1,7 @@
 # Repair of the routed design on extracted parasitics, as an ECO round
 
 set ::clock_tree_built 1
+set ::flow_dir [file dirname [info script]]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 set_propagated_clock [all_clocks]
@@ -9,18 +10,27 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 
+# With REPAIR_CAP_SCALE set, each corner is timed on the extraction with its
+# capacitance scaled (slow, then fast), as sign-off and the hand-off views
+# scale it; otherwise on the extraction as it is
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  if {[llength $::env(REPAIR_CAP_SCALE)]} {
+    foreach corner {slow fast} factor $::env(REPAIR_CAP_SCALE) {
+      exec python3 [file join $::flow_dir handoff_spef.py] $spef [file rootname $spef]_$corner.spef \
+        --factor $factor --rules $::env(RCX_RULES) --corner $corner
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
-proc worst_slacks {} {
+proc worst_slack {side} {
   set worst {}
   foreach scene [sta::scenes] {
-    foreach side {max min} {
-      lappend worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
-    }
+    lappend worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
   }
   tcl::mathfunc::min {*}$worst
 }
@@ -43,10 +53,10 @@ path_reports $reports before
 
 # ECO rounds
 # Each round repairs on the extracted wires, places the new cells, routes
-# the nets that changed and extracts again. A round starts only while some
-# check fails.
+# the nets that changed and extracts again. A round starts only while hold
+# fails or setup is under ROUTED_SETUP_MARGIN.
 set round 0
-while {[worst_slacks] < 0 && $round < $::env(REPAIR_ROUNDS)} {
+while {([worst_slack max] < $::env(ROUTED_SETUP_MARGIN) || [worst_slack min] < 0) && $round < $::env(REPAIR_ROUNDS)} {
   incr round
   set before [llength [$block getInsts]]
   global_route -start_incremental

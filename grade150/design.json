@@ -1,27 +1,27 @@
 {
   "top": "seamark_dhc",
   "files": [
-    "build/floor/src/rtl/dhc_sync.sv",
-    "build/floor/src/rtl/dhc_reset_sync.sv",
-    "build/floor/src/rtl/dhc_clock_gate.sv",
-    "build/floor/src/rtl/dhc_bit_count.sv",
-    "build/floor/src/rtl/dhc_sram_512x32.sv",
-    "build/floor/src/rtl/dhc_reg_if.sv",
-    "build/floor/src/rtl/dhc_reg_file.sv",
-    "build/floor/src/rtl/dhc_input_stage.sv",
-    "build/floor/src/rtl/dhc_diff_unit.sv",
-    "build/floor/src/rtl/dhc_out_stream.sv",
-    "build/floor/src/rtl/dhc_coalescer.sv",
-    "build/floor/src/rtl/dhc_bank_scheduler.sv",
-    "build/floor/src/rtl/dhc_vote_transport.sv",
-    "build/floor/src/rtl/dhc_hist_bank.sv",
-    "build/floor/src/rtl/dhc_pass_buffer.sv",
-    "build/floor/src/rtl/dhc_threshold_search.sv",
-    "build/floor/src/rtl/dhc_threshold_pass.sv",
-    "build/floor/src/rtl/dhc_histogram.sv",
-    "build/floor/src/rtl/dhc_threshold_table.sv",
-    "build/floor/src/rtl/dhc_classifier.sv",
-    "build/floor/src/rtl/seamark_dhc.sv"
+    "build/g150/src/rtl/dhc_sync.sv",
+    "build/g150/src/rtl/dhc_reset_sync.sv",
+    "build/g150/src/rtl/dhc_clock_gate.sv",
+    "build/g150/src/rtl/dhc_bit_count.sv",
+    "build/g150/src/rtl/dhc_sram_512x32.sv",
+    "build/g150/src/rtl/dhc_reg_if.sv",
+    "build/g150/src/rtl/dhc_reg_file.sv",
+    "build/g150/src/rtl/dhc_input_stage.sv",
+    "build/g150/src/rtl/dhc_diff_unit.sv",
+    "build/g150/src/rtl/dhc_out_stream.sv",
+    "build/g150/src/rtl/dhc_coalescer.sv",
+    "build/g150/src/rtl/dhc_bank_scheduler.sv",
+    "build/g150/src/rtl/dhc_vote_transport.sv",
+    "build/g150/src/rtl/dhc_hist_bank.sv",
+    "build/g150/src/rtl/dhc_pass_buffer.sv",
+    "build/g150/src/rtl/dhc_threshold_search.sv",
+    "build/g150/src/rtl/dhc_threshold_pass.sv",
+    "build/g150/src/rtl/dhc_histogram.sv",
+    "build/g150/src/rtl/dhc_threshold_table.sv",
+    "build/g150/src/rtl/dhc_classifier.sv",
+    "build/g150/src/rtl/seamark_dhc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,13 +51,13 @@
   "bench": {
     "top": "seamark_dhc_tb",
     "files": [
-      "build/floor/src/tb/dhc_reference.sv",
-      "build/floor/src/tb/seamark_dhc_tb.sv"
+      "build/g150/src/tb/dhc_reference.sv",
+      "build/g150/src/tb/seamark_dhc_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases",
-      "build/floor/src/tests/cases"
+      "build/g150/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -70,13 +70,13 @@
       "+test=thresholds,floor_segments,floor_extremes,floor_nonrising",
       "+test=table_swap",
       "+test=conflicts",
-      "+test=late_return,floor_cases,workload_floor +cases=build/floor/src/tests/cases",
+      "+test=late_return,floor_cases,workload_floor +cases=build/g150/src/tests/cases",
       "+test=enable_restart,floor_lock",
       "+test=config,floor_registers"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/floor/src/model/dhc_model.py",
+  "model": "build/g150/src/model/dhc_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],

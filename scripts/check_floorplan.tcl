@@ -59,6 +59,8 @@ set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -70,6 +72,10 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {fill|decap} [$master getName]]} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 
@@ -79,6 +85,10 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 report [expr {abs($aspect - 1.8) <= 0.1}] outline [format "core %.2f x %.2f um, %.2f:1" $core_width $core_height $aspect]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$spare_count} {
+  puts [format "REPORT spares: %d cells, %.0f um2; utilization without them %.2f%%" $spare_count $spare_area \
+    [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}]]
+}
 # With UTILIZATION_HELD = 0 (a new layout in a die that the chip fixes) the
 # figure is reported and not held to the target
 if {[info exists ::env(UTILIZATION_HELD)] && !$::env(UTILIZATION_HELD)} {
@@ -384,9 +394,15 @@ proc next_link {net} {
   return $found
 }
 
+# Spare flops stay off the chains, as the spare check holds them
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -436,7 +452,7 @@ set core_lengths [lrange $lengths 0 end-1]
 set balanced [expr {[llength $core_lengths] > 0 &&
   [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
 report [expr {![llength $chain_problems] && !$unchained && $balanced}] "scan chains" \
-  "lengths $lengths, [dict size $scan_flops] scan flops, $unchained on no chain [lrange $chain_problems 0 3]"
+  "lengths $lengths, [dict size $scan_flops] scan flops, $unchained on no chain, $spare_flops spare flops left off [lrange $chain_problems 0 3]"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks run on every landing: the model, the bench through sign-off for the
-# base and the third revision, the flow through placement, equivalence,
-# early sign-off and the floorplan check, for the base and the speed grade.
+# base, the third revision and the speed grade, the flow
+# through placement, equivalence, early sign-off and the floorplan and spare
+# checks, for the base and the speed grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -57,9 +58,13 @@ step equivalence make equivalence
 step equivalence_bad make equivalence_bad
 step early make early EARLY_OUT="$out/early"
 
-# Speed grade 150 MHz: its own synthesis and placement
+# Speed grade 150 MHz: its RTL's bench, mutants and coverage, its own
+# synthesis and placement with spare cells, and the spare check
+step g150_function make g150_function G150_FUNCTION_OUT="$out/g150_function"
 step g150_place make g150_place
 step g150_floorplan make GRADE=150 check_floorplan
+step g150_spares make GRADE=150 check_spares SPARE_DEF=build/g150/flow/place/seamark_dhc.def
+step g150_spares_bad make GRADE=150 check_spares_bad SPARE_DEF=build/g150/flow/place/seamark_dhc.def
 step g150_equivalence make GRADE=150 equivalence
 step g150_early make g150_early G150_EARLY_OUT="$out/g150_early"
 

@@ -9,7 +9,7 @@ FLOOR_CLOCK_FANOUT := 8
 FLOOR_CLOCK_ADDED := 1
 export FLOOR_CLOCK_FANOUT FLOOR_CLOCK_ADDED
 FLOOR_PATCHES := eco/floor/rtl.patch eco/floor/tb.patch eco/floor/model.patch
-FLOOR_BASE_SOURCES := $(RTL_SOURCES) $(sort $(wildcard tb/*.sv model/*.py))
+FLOOR_BASE_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv model/*.py))
 FLOOR_RTL := $(addprefix $(FLOOR_SRC)/,$(RTL_SOURCES))
 FLOOR_SYNTH_DIR := $(FLOOR_DIR)/synth
 FLOOR_SYNTH := $(FLOOR_SYNTH_DIR)/$(DESIGN).v
