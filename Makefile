@@ -138,18 +138,19 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the four revisions, from the synthesized netlist to GDS:
+# Whole sign-off of the five revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
-# third revision's ECO on the second stepping's, and the speed grade's own
-# layout from synthesis. Each revision's sign-off starts once its own files
-# are built, beside the other builds and sign-offs, and all four run even
-# if one fails.
+# third revision's ECO on the second stepping's, the speed grade's own
+# layout from synthesis with spare cells, and the grade's first metal
+# stepping on its routed database. Each revision's sign-off starts once its
+# own files are built, beside the other builds and sign-offs, and all five
+# run even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
-SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 5
+SIGNOFF_CORES ?= 3
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -235,3 +236,7 @@ include eco/eco.mk
 include eco/floor/floor.mk
 include flow/handoff.mk
 include grade150/grade.mk
+# The grade's first metal stepping, outside the grade's own sub-make
+ifneq ($(GRADE),150)
+include grade150/m1/m1.mk
+endif

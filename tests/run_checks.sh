@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks run on every landing: the model, the bench through sign-off for the
-# base, the third revision and the speed grade, the flow
+# base, the third revision, the speed grade and its stepping, the flow
 # through placement, equivalence, early sign-off and the floorplan and spare
 # checks, for the base and the speed grade.
 set -uo pipefail
@@ -67,6 +67,11 @@ step g150_spares make GRADE=150 check_spares SPARE_DEF=build/g150/flow/place/sea
 step g150_spares_bad make GRADE=150 check_spares_bad SPARE_DEF=build/g150/flow/place/seamark_dhc.def
 step g150_equivalence make GRADE=150 equivalence
 step g150_early make g150_early G150_EARLY_OUT="$out/g150_early"
+
+# The grade's first metal stepping: its bench, and its constraints on its
+# synthesized netlist (its layout is an ECO on the grade's routed database)
+step m1_function make m1_function M1_FUNCTION_OUT="$out/m1_function"
+step m1_early make m1_early M1_EARLY_OUT="$out/m1_early"
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,148 @@
+# First metal stepping of the 150 MHz grade: REVISION made from the grade's
+# spare cells and metal alone, as a scripted ECO on its routed database
+include = "signoff/seamark_dhc_150.limits.toml"
+name = "seamark_dhc_150_m1"
+design = "grade150/m1/design.json"
+
+# The patched RTL's own synthesis with the grade's settings, and the layout
+[files]
+synth = "build/m1/synth/seamark_dhc.v"
+def = "build/m1/level/seamark_dhc_150_m1.def"
+gds = "build/m1/level/seamark_dhc_150_m1.gds"
+
+# Modes: the grade's constraints
+[[mode]]
+name = "func"
+sdc = ["grade150/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["grade150/shift.sdc"]
+
+# Against the grade's routed layout: every cell stays where it was, fill
+# included, and the new wires run on Metal1 to Metal3, so the masks from
+# Via3 up stay as the grade's
+[frozen]
+start = "build/g150/level/seamark_dhc_150.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "a metal-only stepping: spare cells and their ties are rewired, the changed nets are routed on Metal1 to Metal3 and every other wire is held, so the base layers, the clock tree, ports, pins, outline and the masks from Via3 up are the grade's"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement; functional comparisons hold scan_en and test_mode at 0"
+
+# Scan ports in functional mode: scan_en is held at 0 there, so their paths
+# are functional only through the chain ends; they keep the base's 3.3 ns budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Crossings between clk and reg_clk, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request", "u_reg_file.ack"]
+modes = ["func"]
+reason = "the register port's request and acknowledge levels, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_reg_if.hold_we"]
+modes = ["func"]
+reason = "held from the request's rise until the acknowledge returns; the core uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+modes = ["func"]
+reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "u_reg_if.request", "u_reg_file.ack", "u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_reg_if.hold_we", "u_reg_file.read_data"]
+modes = ["shift"]
+reason = "in scan test the raw reset pins replace the synchronizers' outputs and reach the flops and clock gates directly, and the tester drives clk and reg_clk from one source with the same edges"
+
+# Power and static drop
+# The chip's TopMetal2 straps feed the block's TopMetal1 straps where they
+# cross, at four rows 360 um apart; the drop inside the block is judged from
+# those points alone, not along the whole length of each strap.
+[power]
+sources.VDD = [
+  ["TopMetal1", 114.08, 180.0], ["TopMetal1", 214.08, 180.0], ["TopMetal1", 314.08, 180.0], ["TopMetal1", 414.08, 180.0],
+  ["TopMetal1", 514.08, 180.0], ["TopMetal1", 614.08, 180.0], ["TopMetal1", 714.08, 180.0], ["TopMetal1", 814.08, 180.0],
+  ["TopMetal1", 914.08, 180.0], ["TopMetal1", 1014.08, 180.0], ["TopMetal1", 1114.08, 180.0], ["TopMetal1", 1214.08, 180.0],
+  ["TopMetal1", 1314.08, 180.0], ["TopMetal1", 1414.08, 180.0], ["TopMetal1", 1514.08, 180.0], ["TopMetal1", 1614.08, 180.0],
+  ["TopMetal1", 1714.08, 180.0], ["TopMetal1", 1814.08, 180.0], ["TopMetal1", 1914.08, 180.0], ["TopMetal1", 2014.08, 180.0],
+  ["TopMetal1", 2114.08, 180.0], ["TopMetal1", 2214.08, 180.0], ["TopMetal1", 2314.08, 180.0], ["TopMetal1", 2414.08, 180.0],
+  ["TopMetal1", 2514.08, 180.0], ["TopMetal1", 114.08, 540.0], ["TopMetal1", 214.08, 540.0], ["TopMetal1", 314.08, 540.0],
+  ["TopMetal1", 414.08, 540.0], ["TopMetal1", 514.08, 540.0], ["TopMetal1", 614.08, 540.0], ["TopMetal1", 714.08, 540.0],
+  ["TopMetal1", 814.08, 540.0], ["TopMetal1", 914.08, 540.0], ["TopMetal1", 1014.08, 540.0], ["TopMetal1", 1114.08, 540.0],
+  ["TopMetal1", 1214.08, 540.0], ["TopMetal1", 1314.08, 540.0], ["TopMetal1", 1414.08, 540.0], ["TopMetal1", 1514.08, 540.0],
+  ["TopMetal1", 1614.08, 540.0], ["TopMetal1", 1714.08, 540.0], ["TopMetal1", 1814.08, 540.0], ["TopMetal1", 1914.08, 540.0],
+  ["TopMetal1", 2014.08, 540.0], ["TopMetal1", 2114.08, 540.0], ["TopMetal1", 2214.08, 540.0], ["TopMetal1", 2314.08, 540.0],
+  ["TopMetal1", 2414.08, 540.0], ["TopMetal1", 2514.08, 540.0], ["TopMetal1", 114.08, 900.0], ["TopMetal1", 214.08, 900.0],
+  ["TopMetal1", 314.08, 900.0], ["TopMetal1", 414.08, 900.0], ["TopMetal1", 514.08, 900.0], ["TopMetal1", 614.08, 900.0],
+  ["TopMetal1", 714.08, 900.0], ["TopMetal1", 814.08, 900.0], ["TopMetal1", 914.08, 900.0], ["TopMetal1", 1014.08, 900.0],
+  ["TopMetal1", 1114.08, 900.0], ["TopMetal1", 1214.08, 900.0], ["TopMetal1", 1314.08, 900.0], ["TopMetal1", 1414.08, 900.0],
+  ["TopMetal1", 1514.08, 900.0], ["TopMetal1", 1614.08, 900.0], ["TopMetal1", 1714.08, 900.0], ["TopMetal1", 1814.08, 900.0],
+  ["TopMetal1", 1914.08, 900.0], ["TopMetal1", 2014.08, 900.0], ["TopMetal1", 2114.08, 900.0], ["TopMetal1", 2214.08, 900.0],
+  ["TopMetal1", 2314.08, 900.0], ["TopMetal1", 2414.08, 900.0], ["TopMetal1", 2514.08, 900.0], ["TopMetal1", 114.08, 1260.0],
+  ["TopMetal1", 214.08, 1260.0], ["TopMetal1", 314.08, 1260.0], ["TopMetal1", 414.08, 1260.0], ["TopMetal1", 514.08, 1260.0],
+  ["TopMetal1", 614.08, 1260.0], ["TopMetal1", 714.08, 1260.0], ["TopMetal1", 814.08, 1260.0], ["TopMetal1", 914.08, 1260.0],
+  ["TopMetal1", 1014.08, 1260.0], ["TopMetal1", 1114.08, 1260.0], ["TopMetal1", 1214.08, 1260.0], ["TopMetal1", 1314.08, 1260.0],
+  ["TopMetal1", 1414.08, 1260.0], ["TopMetal1", 1514.08, 1260.0], ["TopMetal1", 1614.08, 1260.0], ["TopMetal1", 1714.08, 1260.0],
+  ["TopMetal1", 1814.08, 1260.0], ["TopMetal1", 1914.08, 1260.0], ["TopMetal1", 2014.08, 1260.0], ["TopMetal1", 2114.08, 1260.0],
+  ["TopMetal1", 2214.08, 1260.0], ["TopMetal1", 2314.08, 1260.0], ["TopMetal1", 2414.08, 1260.0], ["TopMetal1", 2514.08, 1260.0],
+]
+sources.VSS = [
+  ["TopMetal1", 64.08, 180.0], ["TopMetal1", 164.08, 180.0], ["TopMetal1", 264.08, 180.0], ["TopMetal1", 364.08, 180.0],
+  ["TopMetal1", 464.08, 180.0], ["TopMetal1", 564.08, 180.0], ["TopMetal1", 664.08, 180.0], ["TopMetal1", 764.08, 180.0],
+  ["TopMetal1", 864.08, 180.0], ["TopMetal1", 964.08, 180.0], ["TopMetal1", 1064.08, 180.0], ["TopMetal1", 1164.08, 180.0],
+  ["TopMetal1", 1264.08, 180.0], ["TopMetal1", 1364.08, 180.0], ["TopMetal1", 1464.08, 180.0], ["TopMetal1", 1564.08, 180.0],
+  ["TopMetal1", 1664.08, 180.0], ["TopMetal1", 1764.08, 180.0], ["TopMetal1", 1864.08, 180.0], ["TopMetal1", 1964.08, 180.0],
+  ["TopMetal1", 2064.08, 180.0], ["TopMetal1", 2164.08, 180.0], ["TopMetal1", 2264.08, 180.0], ["TopMetal1", 2364.08, 180.0],
+  ["TopMetal1", 2464.08, 180.0], ["TopMetal1", 2564.08, 180.0], ["TopMetal1", 64.08, 540.0], ["TopMetal1", 164.08, 540.0],
+  ["TopMetal1", 264.08, 540.0], ["TopMetal1", 364.08, 540.0], ["TopMetal1", 464.08, 540.0], ["TopMetal1", 564.08, 540.0],
+  ["TopMetal1", 664.08, 540.0], ["TopMetal1", 764.08, 540.0], ["TopMetal1", 864.08, 540.0], ["TopMetal1", 964.08, 540.0],
+  ["TopMetal1", 1064.08, 540.0], ["TopMetal1", 1164.08, 540.0], ["TopMetal1", 1264.08, 540.0], ["TopMetal1", 1364.08, 540.0],
+  ["TopMetal1", 1464.08, 540.0], ["TopMetal1", 1564.08, 540.0], ["TopMetal1", 1664.08, 540.0], ["TopMetal1", 1764.08, 540.0],
+  ["TopMetal1", 1864.08, 540.0], ["TopMetal1", 1964.08, 540.0], ["TopMetal1", 2064.08, 540.0], ["TopMetal1", 2164.08, 540.0],
+  ["TopMetal1", 2264.08, 540.0], ["TopMetal1", 2364.08, 540.0], ["TopMetal1", 2464.08, 540.0], ["TopMetal1", 2564.08, 540.0],
+  ["TopMetal1", 64.08, 900.0], ["TopMetal1", 164.08, 900.0], ["TopMetal1", 264.08, 900.0], ["TopMetal1", 364.08, 900.0],
+  ["TopMetal1", 464.08, 900.0], ["TopMetal1", 564.08, 900.0], ["TopMetal1", 664.08, 900.0], ["TopMetal1", 764.08, 900.0],
+  ["TopMetal1", 864.08, 900.0], ["TopMetal1", 964.08, 900.0], ["TopMetal1", 1064.08, 900.0], ["TopMetal1", 1164.08, 900.0],
+  ["TopMetal1", 1264.08, 900.0], ["TopMetal1", 1364.08, 900.0], ["TopMetal1", 1464.08, 900.0], ["TopMetal1", 1564.08, 900.0],
+  ["TopMetal1", 1664.08, 900.0], ["TopMetal1", 1764.08, 900.0], ["TopMetal1", 1864.08, 900.0], ["TopMetal1", 1964.08, 900.0],
+  ["TopMetal1", 2064.08, 900.0], ["TopMetal1", 2164.08, 900.0], ["TopMetal1", 2264.08, 900.0], ["TopMetal1", 2364.08, 900.0],
+  ["TopMetal1", 2464.08, 900.0], ["TopMetal1", 2564.08, 900.0], ["TopMetal1", 64.08, 1260.0], ["TopMetal1", 164.08, 1260.0],
+  ["TopMetal1", 264.08, 1260.0], ["TopMetal1", 364.08, 1260.0], ["TopMetal1", 464.08, 1260.0], ["TopMetal1", 564.08, 1260.0],
+  ["TopMetal1", 664.08, 1260.0], ["TopMetal1", 764.08, 1260.0], ["TopMetal1", 864.08, 1260.0], ["TopMetal1", 964.08, 1260.0],
+  ["TopMetal1", 1064.08, 1260.0], ["TopMetal1", 1164.08, 1260.0], ["TopMetal1", 1264.08, 1260.0], ["TopMetal1", 1364.08, 1260.0],
+  ["TopMetal1", 1464.08, 1260.0], ["TopMetal1", 1564.08, 1260.0], ["TopMetal1", 1664.08, 1260.0], ["TopMetal1", 1764.08, 1260.0],
+  ["TopMetal1", 1864.08, 1260.0], ["TopMetal1", 1964.08, 1260.0], ["TopMetal1", 2064.08, 1260.0], ["TopMetal1", 2164.08, 1260.0],
+  ["TopMetal1", 2264.08, 1260.0], ["TopMetal1", 2364.08, 1260.0], ["TopMetal1", 2464.08, 1260.0], ["TopMetal1", 2564.08, 1260.0],
+]
+
+# Outline: the base's die and core, which the chip keeps for the channel;
+# utilization is reported, not held
+[[goal]]
+figure = "core_area_um2"
+max = 3640300
