@@ -448,6 +448,107 @@ closure").
      - Corrected.
      - ``sram_read`` class
 
+Spare cells and the first metal stepping
+----------------------------------------
+
+The changed plan (the architecture's spare cells and first metal stepping,
+with the implementation's decisions: the returning handshake's credit, the
+spare clusters and their insertion, ``REVISION`` and the planned ECO) was
+reviewed by a reviewer with no part in it, who had the requirements, the
+plan and the grade's first layout with spares. The reviewer worked the
+handshake through full and empty FIFO, backpressure, toggling valid, a tile
+boundary with the shadow table empty and the enable falling mid-stream in a
+simulation of their own, and proved the credit bound (at most six beats in
+flight); no fault was found there. The findings, with their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Every spare flop's ``CLK`` was floating: the spare script took only
+       pins of signal type SIGNAL, and the database types ``CLK`` as
+       CLOCK, so each cluster tied 30 of its 31 inputs.
+     - high
+     - Inputs are taken by direction, clocks included; 31 pins are tied
+       in each cluster.
+     - ``make g150_own_checks`` (spare check: every input on a spare tie)
+   * - SR-2
+     - Each tie cell and its net had one name, which is illegal Verilog;
+       sign-off's ``structure`` stopped on it.
+     - high
+     - The tie nets are named ``spare_NN_low_K``.
+     - sign-off ``structure``
+   * - SR-3
+     - The five-entry defect FIFO read past its last entry for pointer
+       values 5 to 7, an X in the RTL, so the paired proof failed on
+       ``out_data``.
+     - high
+     - Pointer values past the last entry read 0.
+     - paired proof of the placed (CI) and final netlists
+   * - SR-4
+     - The floorplan check counted the spare flops as scan flops on no
+       chain.
+     - medium
+     - Spare flops are counted apart and must be on no chain; the spare
+       check holds their pins tied.
+     - ``make check_floorplan`` (CI), ``make g150_own_checks``
+   * - SR-5
+     - The planned ECO cuts read-mux nets that run on Metal4 and Metal5,
+       so rerouting them whole changes those masks, and tie jumpers on
+       Metal1 must change anyway.
+     - medium
+     - ``REVISION`` moved to the register interface's read data register,
+       whose input nets run on Metal1 to Metal3; the address bits keep
+       their wires and get taps. Metal1 to Metal3 with Via1 and Via2 are
+       named as changed, and the masks from Via3 up are held.
+     - stepping's sign-off ``frozen`` with ``layers``
+   * - SR-6
+     - The thinnest interface path moved to ``def_ready`` into the defect
+       FIFO and ``pix_valid`` into ``pix_ready`` with no more margin.
+     - medium
+     - The defect FIFO and the input stage form their next states for
+       both values of the late input and let it choose last; the routed
+       repair times the corners on sign-off's scaled capacitance.
+     - hand-off flat timing (``make handoff_check``), sign-off ``slack``
+   * - SR-7
+     - About 2,100 logic cells, at the far ends of the SRAM channels, lie
+       more than 350 um from a spare of each kind (up to about 800 um).
+     - medium
+     - No fix: the plan keeps spares out of the channels, so a change in
+       a bank's far end takes a longer wire. The reach is reported by
+       kind, and the check's limit is 850 um.
+     - spare check (``make g150_own_checks``)
+   * - SR-8
+     - ``RET_TILES`` missed a tile when a write of 0 to ``CTRL`` met the
+       acceptance of the tile's last beat, since the tile end came from
+       the capture stage.
+     - low
+     - The tile end comes from the acceptance at the port again.
+     - paired proof; bench ``enable_restart``
+   * - SR-9
+     - ``dfr_ready`` can fall for one cycle in front of a tile's last
+       beat, a case the interface document did not list.
+     - low
+     - Documented in the interface document for the grade and its
+       stepping.
+     - locked bench (stream and workload runs)
+   * - SR-10
+     - The grade itself reads 0 at 0xFF, as every released revision
+       does, so software cannot tell the grade's first masks from the
+       120 MHz revisions by ``REVISION``.
+     - low
+     - No fix: the plan gives 0 for every revision before the stepping.
+       ``CONFIG`` and ``FLOOR`` still tell the third revision's function
+       from the base's.
+     - bench ``revision`` on the stepping, and on the grade, where it
+       fails
+
 Known weaknesses
 ----------------
 
@@ -521,6 +622,16 @@ None breaks a rule of the specification, and each is left as it is.
   caught). Four hand-made faults of the floor logic (the clamp always on,
   ``FLOOR`` loaded while enabled, segment 0's floor used for every segment,
   the old locked decode) each failed the floor run meant for them.
+* The speed grade's and its stepping's mutants checks draw the same three
+  survivors and one more control mutant, which no test can catch: the
+  input stage's ``~arriving_first`` stuck at 0 in ``ready_if_idle``, which
+  makes an idle cycle wait for at most one pending pass even when the next
+  beat is not a tile's first. The count of pending passes rises only at a
+  tile's last beat, after which the next beat is a first one, and a first
+  beat is taken only with at most one pass pending, after which the count
+  only falls until the next last beat. So the count is at most 1 whenever
+  the next beat is not a first one, and the term is 1 with the mutant and
+  without it.
 * The floor runs check the ``FLOOR`` flops' missing clock gate only by their
   behaviour at the ports; sign-off's ``frozen`` check and the paired proof
   of the routed netlist cover the structure.

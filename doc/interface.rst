@@ -207,7 +207,13 @@ may fall while the matching valid is low or high. The block never depends on
 ``dfr_ready`` is low while the core is in reset, while the enable is 0, while the
 next returning beat is the first beat of returning tile ``k`` and the thresholds
 of tile ``k`` are not in the shadow table, and while the defect output is
-stalled.
+stalled. In the speed grade and its stepping (``seamark_dhc_150`` and
+``seamark_dhc_150_m1``) it is also low for one cycle after a cycle in which
+the last beat of tile ``k-1`` could have been taken (``dfr_ready`` high,
+``dfr_valid`` low) while the thresholds of tile ``k`` are not in the shadow
+table, because their ready does not depend on ``dfr_valid``. Their defect
+output may hold one more beat, so ``dfr_ready`` falls one beat later
+under a stalled ``def_ready``.
 
 Every accepted input beat leaves on ``dfo`` in order, one difference beat for
 each input beat. Every accepted returning beat leaves on ``def`` in order, one
@@ -253,7 +259,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Every register sits in the core
-domain and is reset by ``rst_n``.
+domain and is reset by ``rst_n``, except ``REVISION``, a constant of the
+register interface.
 
 .. list-table::
    :header-rows: 1
@@ -335,13 +342,24 @@ domain and is reset by ``rst_n``.
      - ``SKEW(2s+h)`` holds segment ``s``, gray bins ``8h`` to ``8h+7``; nibble
        ``j`` bits ``[4j+2:4j]`` is the offset of gray bin ``8h+j``; bit
        ``4j+3`` reads 0
+   * - 0xFF
+     - ``REVISION``
+     - RO
+     - see fields
+     - ``seamark_dhc_150_m1`` only: ``[7:0]`` metal stepping, 0x01;
+       ``[15:8]`` clock grade in MHz, 0x96 (150); ``[31:16]`` read 0. The
+       register reads 0x0000_9601. Every earlier revision reads 0 here, as at
+       any reserved address
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
 too. The third revision (``seamark_dhc_floor``) differs from the second
 stepping only in the ``FLOOR`` registers and their effect on the thresholds,
 which the specification gives under "Threshold floor". A write to ``FLOOR``
-stores bits ``[6:0]`` and ignores the rest.
+stores bits ``[6:0]`` and ignores the rest. The grade's first metal stepping
+(``seamark_dhc_150_m1``) differs from the grade only in ``REVISION``: a read
+of 0xFF returns its code, and a write to it is acknowledged and ignored and
+sets no flag, whatever ``CTRL.enable`` is.
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and

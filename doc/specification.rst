@@ -918,6 +918,187 @@ it has a one-cycle access, and its Liberty views hold a minimum pulse width
 of 0.4 ns. At 6.667 ns the period is just over the slow corner's 6.56 ns
 access, and no run here can check the SRAM's own cycle.
 
+Spares and the grade's first metal stepping
+-------------------------------------------
+
+The faster bin's masks come next, so the grade is laid out again with
+spare cells in its base layers, and its first metal stepping,
+``seamark_dhc_150_m1``, adds a read-only ``REVISION`` register from those
+spares and metal alone. Both keep the grade's clocks, modes, ports, pins,
+die and limits. The new layout also fixes the grade's thinnest interface
+paths at their cause, with the grade's own RTL patch
+(``grade150/rtl.patch``) over the third revision's sources.
+
+Handshakes of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off's flat timing of release 1.2 (the router's extraction with the
+slow corner's capacitance times 1.12) read +0.001 ns on ``dfr_valid`` into
+``dfr_ready`` (run record "Hand-off views"). The flop of ``dfr_ready``
+summed the accept at the port into its credit, and the placer left it about
+1,400 um from its pin, beside the table and the defect FIFO whose pops it
+counted. The patch takes every port input of the three stream handshakes
+out of deep logic:
+
+* ``dfr_ready`` is computed from registers alone. ``in_flight`` counts the
+  beats from the capture stage on, less the FIFO's pops one cycle late.
+  The credit then keeps a place for the beat that the port may take in
+  this cycle and one for the pop not yet counted, so ``dfr_ready`` rises
+  while ``in_flight`` after this cycle plus ``dfr_ready`` is under 6, and
+  the defect FIFO grows by one place to the head and five entries. At full
+  rate with ``def_ready`` high, four beats are in flight (three stages and
+  the head) and the credit reads 4 + 1 = 5, so ``dfr_ready`` stays high.
+  With ``def_ready`` low, at most six beats are accepted and not popped,
+  and all six fit.
+* The returning tile's beat count follows the capture stage. The beat at
+  the port is one further on while the capture stage holds a beat, which
+  gives whether it is a tile's first or last beat. ``dfr_ready`` falls in
+  front of a first beat whose thresholds are not yet in the shadow copy, as
+  before, and also for one cycle after a tile's last beat was offered with
+  ``dfr_ready`` high but not taken (``dfr_valid`` low), while the next
+  tile's thresholds are not in the shadow copy, since the credit cannot
+  tell whether the port took it. ``RET_TILES`` still counts a tile in the
+  cycle after its last beat's acceptance, from the port.
+* The defect FIFO forms its count and full flag for a free and for a held
+  head and lets ``def_ready`` choose last; every push writes the entry at
+  the write pointer, which is free while the FIFO is not full, and only a
+  store moves the pointer; the head takes the store's oldest beat whenever
+  the store holds one. Pointer values past the fifth entry read 0.
+* The input stage's beat count follows the acceptance by a cycle, and its
+  ready, tile gates and counts are formed for an accepted and an idle
+  cycle, with ``pix_valid`` choosing last.
+
+No stage is added: the defect latency stays 4 cycles, and throughput and
+the threshold pass are unchanged (3,990 pixels per 1,000 cycles and
+732 cycles in the locked bench, which passes unchanged). The patch is
+checked by the locked bench with the third revision's patch, mutants and
+coverage on the grade's RTL, and the paired proof of the final netlist.
+
+Three settings of the grade's layout come with it, each for a seen cause.
+The routed repair times the slow and fast corners on the extraction with
+its capacitance times 1.12 and 0.88, as sign-off and the hand-off views
+scale it, and runs while setup is under 0.10 ns, the margin that the flat
+timing must keep. The two stacks' inner corners over the south band are
+held to half density within 40 um, because a global route after repair
+overflowed one gcell edge there (1,879 to 1,886 um by 353 to 360 um),
+where the corridor along the stack's inner edge meets the band. The port
+nets are fixed once the ports have their buffers, because a repair after
+the clock tree once joined ``reg_rst_n``'s two synchronizer flops straight
+to the pin, around its buffer, which sign-off's electrical check refuses.
+
+Spare cells
+~~~~~~~~~~~
+
+A stepping of this block could need a register read entry or a decode, a
+status bit, a gate in a control path or a buffer for a timing fix. Each
+cluster holds one of each kind that such a change takes, 14 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cells
+     - for
+   * - one ``sg13g2_sdfrbpq_1``
+     - a status bit or a register bit, a scan flop with reset like every
+       other flop
+   * - two ``inv_1``, two ``nand2_1``, two ``nor2_1``
+     - an address decode of either polarity, or an OR from a NOR2 and an
+       inverter
+   * - one ``a21oi_1``, one ``o21ai_1``
+     - an and-or term in a control path
+   * - one ``mux2_1``
+     - a read entry into a mux or a select, or an OR with the cluster's
+       high tie on one input
+   * - one ``xor2_1``
+     - a compare or parity bit
+   * - one ``and2_1``, one ``or2_1``
+     - a gate in an enable or an OR into read data
+   * - one ``buf_4``
+     - a buffer on a long wire
+   * - four ``tielo``, one ``tiehi``
+     - the low ties hold every input of the cluster, at most eight pins
+       each (the library's fanout limit); the high tie is free for a
+       change that needs a 1
+
+Every spare input is tied low and every output is open. The gates and ties
+are dont_touch; the flops are not, because the tree builder stops on a
+dont_touch flop. A spare flop's clock, data, scan inputs and reset are all
+low, so it is off the clock tree and the chains and holds 0. A change that
+uses one joins it to the nearest clock leaf of its domain and to a chain,
+listed as an exception. The tie nets are named ``spare_NN_low_K``, since a
+Verilog net may not share a cell's name.
+
+The clusters sit on a grid of 350 um over the logic outside the two SRAM
+stacks and their channels, starting 175 um in from the core's corner, and
+at the centroid of the register file's read data flops, of the
+address hold flops, of the classifier's flops and of the table's flops, over
+each wide bus on the south edge 30 um above its pins, and at each channel's
+mouth 30 um into the core, where the banks' control meets the stacks. A
+point within 80 um of one taken before it is dropped, grid points last,
+which leaves 27 clusters (15 on the grid, 4 at the register file, the
+classifier and the table, 4 over the buses and 4 at the channel mouths):
+513 cells, of which 378 are gates and flops, 1.45%
+and 1.07% of the 35,441 logic cells (``scripts/check_spares.py`` counts all
+cells but SRAMs, spares and fill as logic). They are placed after the
+timing-driven global placement and its repair and before detailed placement
+and the clock tree, and take 6,026 um² (utilization 53.45% with them and
+53.29% without, by the floorplan check). Each kind's farthest logic cell
+lies 760 to 806 um from its nearest spare, always at the far end of a
+channel, which holds no spares; the check's limit is 850 um.
+
+REVISION
+~~~~~~~~
+
+``REVISION`` sits at 0xFF, which the map leaves reserved, and reads
+0x0000_9601: stepping 1 in bits [7:0] and the grade, 150 MHz (0x96), in
+bits [15:8]. Every earlier revision reads 0 there. The register lives on
+the register interface's side: when a read's data is taken in, the port's
+read data register ORs in the code while the held address is 0xFF. The core
+still treats 0xFF as reserved, reads 0 there and acknowledges a write as
+before. This keeps the change inside ``reg_clk``, beside the hold registers
+and the port's read data flops, so no crossing path and no 6.667 ns path
+changes, and the nets that it cuts (the core's read data into the port's
+register, bits 0, 9, 10, 12 and 15) run on Metal1 to Metal3 in the grade.
+The stepping's RTL patch is ``grade150/m1/rtl.patch`` and its bench patch
+``grade150/m1/tb.patch`` (the ``revision`` run).
+
+The stepping's ECO
+~~~~~~~~~~~~~~~~~~
+
+The stepping is a scripted stage on the grade's routed database
+(``grade150/m1/``, ``make m1_final``). No cell is added, removed, moved or
+resized:
+
+1. ``connect.tcl`` finds free spares by query: a spare whose inputs all sit
+   on its cluster's tie nets and whose output drives nothing. The decode of
+   0xFF takes a NAND2 on each pair of address bits near the two hold flops,
+   a NOR2 on each half and an AND2 between the hold flops and the port's
+   read data flops. Each code bit takes the cheapest OR term near its read
+   data flop: an OR2, a NOR2 and an inverter of one cluster, or a MUX2 with
+   its cluster's high tie, the two-cell terms charged 40 um more than an
+   OR2.
+2. A net that only gains a pin (the eight address bits) keeps its wires and
+   gets a tap from the new pin to its driver's output pin, which has room
+   for a second via beside the old wire's. Every other net whose pins change
+   (the cut read data nets and the ties that lose pins) loses its wires.
+3. ``route.tcl``, in a scratch session from the DEF, turns every other
+   routed net into a special net whose shapes are its wires, so the router
+   sees them as fixed metal, and routes the changed nets and the taps on
+   Metal1 to Metal3. ``splice.py`` takes their wiring into the stepping's
+   DEF, with each tap added to its net's old wires.
+4. The router's check runs on the spliced layout. A violation at a spare
+   leaves that spare out of the next round (``avoid.py``), up to four
+   rounds; a violation that no other spare can mend stops the stage.
+5. ``finish.tcl`` checks placement, the grid, antennas and the cells
+   against the grade, and writes the netlist and parasitics.
+
+Masks from Via3 up (Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1) and
+every base layer stay the grade's; Metal1, Via1, Metal2, Via2 and Metal3
+change. Sign-off holds the rest with ``[frozen]`` against the grade's final
+DEF (``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``outline``, and
+``layers`` for the six masks).
+
 Verification runs
 -----------------
 
