@@ -286,14 +286,35 @@ corner. Its datasheet gives no minimum cycle time, so the chip should have
 the SRAM's cycle at 150 MHz confirmed by the kit's maker before the faster
 bin is taped out.
 
+The grade's layout carries 27 clusters of spare cells (instances
+``spare_NN_*``, ties ``spare_NN_tie_K`` on nets ``spare_NN_low_K``). Their
+inputs are tied low and their outputs open; the chip's own checks should
+take them as unused logic, not as faults. Its handshakes differ from the
+third revision's only as the interface document says: ``dfr_ready`` may
+fall for one cycle more in front of a tile's first beat, and rises again
+one beat later under a stalled ``def_ready``.
+
+Metal stepping of the grade
+---------------------------
+
+The grade's first metal stepping, ``seamark_dhc_150_m1`` (``make m1_final``,
+sign-off configuration ``seamark_dhc_150_m1``), adds ``REVISION`` at 0xFF,
+which reads 0x0000_9601; every other revision reads 0 there. Its base
+layers, clock tree, ports, pins, outline and the masks from Via3 up are the
+grade's, so only the Metal1, Via1, Metal2, Via2 and Metal3 masks are new.
+Its timing views lie within 0.005 ns of the grade's at the ports, since
+the change lies inside ``reg_clk``, behind the port's read data register.
+Software that reads 0 at 0xFF is on an earlier revision.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the four revisions from their routed
+``make handoff`` builds the views of the five revisions from their routed
 databases into ``build/handoff/seamark_dhc/``,
-``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/`` and
-``build/handoff/seamark_dhc_150/``. All four describe a cell named
-``seamark_dhc``, so the chip takes any revision by its files alone.
+``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/``,
+``build/handoff/seamark_dhc_150/`` and ``build/handoff/seamark_dhc_150_m1/``.
+All five describe a cell named ``seamark_dhc``, so the chip takes any
+revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.
 

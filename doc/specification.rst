@@ -1045,7 +1045,11 @@ timing-driven global placement and its repair and before detailed placement
 and the clock tree, and take 6,026 um² (utilization 53.45% with them and
 53.29% without, by the floorplan check). Each kind's farthest logic cell
 lies 760 to 806 um from its nearest spare, always at the far end of a
-channel, which holds no spares; the check's limit is 850 um.
+channel, which holds no spares; the check's limit is 850 um. Outside the
+stacks every logic cell lies within about 360 um of a spare of each kind.
+The logic outside the stacks covers about 2.2 mm², where a 250 um grid
+would put about 35 points and, with the dense spots, about 2.5% of the
+logic cells into spares; 350 um keeps the total near the planned 1.5%.
 
 REVISION
 ~~~~~~~~

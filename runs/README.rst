@@ -348,18 +348,51 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 733,194 (speed grade)
      - ``signoff_release.txt``
+   * - speed grade with spares, handshake patch
+     - 65b74f2
+     - routed, filled
+     - +0.270
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 740,680
+     - ``g150_spares.rst``
+   * - grade's first metal stepping, ECO rounds
+     - bcc3aa2
+     - routed (metal only)
+     - +0.270
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 740,680
+     - ``m1_stepping.rst``
+   * - grade with spares and its stepping, recording run
+     - bcc3aa2
+     - sign-off
+     - +0.354, +0.354
+     - 0
+     - +0.095, +0.095
+     - 0
+     - 0
+     - 740,680
+     - ``signoff_record.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
 ``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
 third revision's routed layouts, drawn the same way by
 ``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
-the speed grade's, by ``make g150_final``. ``signoff_first.txt``
+the speed grade's with spares, by ``make g150_final``. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the four
+those of the release runs, and ``signoff.csv`` the figures of the five
 revisions that the sign-off's record check holds later runs to (written by
-``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff
-SIGNOFF_FLAGS=--record`` for the speed grade alone). ``pins_seamark_dhc.rst``,
-``pins_seamark_dhc_eco.rst``, ``pins_seamark_dhc_floor.rst`` and
-``pins_seamark_dhc_150.rst`` are generated pin tables (``make pin_tables``).
+``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff m1_signoff
+SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
+``pins_seamark_dhc.rst``, ``pins_seamark_dhc_eco.rst``,
+``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst`` and
+``pins_seamark_dhc_150_m1.rst`` are generated pin tables (``make
+pin_tables``); the grade's and the stepping's differ only in the DEF they
+name.

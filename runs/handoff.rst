@@ -314,3 +314,20 @@ so that the fast model cannot take the slow corner's delays; the read-back
 shows it: the fast model's output hold (+0.187 ns without derates) lies
 within 0.015 ns of flat timing at the fast corner (+0.202 ns), and 0.342 ns
 below the slow model's (+0.529 ns).
+
+Speed grade with spares and its metal stepping
+----------------------------------------------
+
+``make handoff_g150 handoff_check_g150 handoff_m1 handoff_check_m1`` on a
+build of commit bcc3aa2 read back both levels' views. The flat timing of
+the grade's netlist with the hand-off SDC and the scaled SPEF gives setup
++0.128 ns at the slow corner (input ports +0.239 ns, output ports
++1.103 ns) and hold +0.086 ns at the fast corner, against +0.001 ns and
++0.095 ns for release 1.2's grade. The returning handshake reads +0.751 ns
+from ``dfr_valid``, +0.738 ns from ``dfr_data`` and +0.990 ns from the
+``dfr_ready`` flop to its pin. The slow Liberty model gives setup
++0.266 ns and output hold +0.253 ns. The stepping's flat figures with
+the hand-off SDC equal the grade's at all three corners, and its models and
+the project SDC's figures lie within 0.005 ns of them, since its change
+lies behind the port's read data register in ``reg_clk``; its views took
+182 s with the read-back.

@@ -14,7 +14,10 @@ revision (`seamark_dhc_floor`), a functional ECO on the second stepping that
 adds a programmable floor under each segment's thresholds. The speed grade
 (`seamark_dhc_150`) is the third revision's function laid out anew from
 synthesis for the chip's faster bin at 150 MHz, with the second stepping's
-pins and budgets in the same die.
+pins and budgets in the same die, its own patch on the stream handshakes
+and 27 clusters of spare cells. Its first metal stepping
+(`seamark_dhc_150_m1`) adds a read-only `REVISION` register from those
+spares, on Metal1 to Metal3 alone.
 
 ![Routed layout](runs/routed.png)
 
@@ -23,8 +26,8 @@ with their channels at the west and east ends, the logic in the center
 column, the wide buses on the south edge and the register and test pins on
 the west edge. The ECOs' pictures are [runs/routed_eco.png](runs/routed_eco.png)
 and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
-0a3e91c), and the speed grade's [runs/routed_150.png](runs/routed_150.png)
-(a build of commit 16668a1).*
+0a3e91c), and the speed grade's with spares
+[runs/routed_150.png](runs/routed_150.png) (a build of commit 65b74f2).*
 
 ## Release 1.2
 
@@ -141,38 +144,62 @@ another run. The ECO and its trials are recorded in
 | mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | 96.7% / 90% of mutants, 100% lines, 99.4% branches |
 | pins | the second stepping's | unchanged ([pin table](runs/pins_seamark_dhc_floor.rst)) |
 
-## Targets and results, speed grade 150 MHz (`seamark_dhc_150`)
+## Targets and results, speed grade 150 MHz with spares (`seamark_dhc_150`)
 
-The speed grade is the third revision's RTL laid out anew from synthesis at
-6.667 ns with the second stepping's pins and budgets in the base's die
-(specification, "Speed grade 150 MHz"). Every figure below is from the
-recording run on commit 3eca08d ([verdict lines](runs/signoff_record.txt))
-unless the row names another run. The release 1.2 run on commit 41b85c2
-gave the same sign-off figures ([verdict lines](runs/signoff_release.txt)),
-and the clock tree's and power's breakdowns are read from that run's
-sign-off report. The plan, the layout, its trials and the path
-classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
-[runs/g150_layout.rst](runs/g150_layout.rst).
+The speed grade is the third revision's RTL with the grade's own patch on
+the stream handshakes, laid out anew from synthesis at 6.667 ns with 27
+spare clusters, the second stepping's pins and budgets, in the base's die
+(specification, "Speed grade 150 MHz" and "Spares and the grade's first
+metal stepping"). Sign-off figures are from the recording run on commit
+bcc3aa2 ([verdict lines](runs/signoff_record.txt)); the flow's and
+the hand-off's figures are from a build of commit 65b74f2, which a clean
+checkout of bcc3aa2 repeated byte for byte. The closure by class, the
+attempts and the spare check are in
+[runs/g150_spares.rst](runs/g150_spares.rst); release 1.2's layout of the
+grade, without spares, is in [runs/g150_layout.rst](runs/g150_layout.rst).
 
 | target | required | measured |
 |---|---|---|
-| core clock, slow corner with 5% OCV | 6.667 ns (150 MHz) | setup slack +0.138 ns (func), +0.954 ns (shift); worst path `dfr_valid` into `dfr_ready` |
-| hold, every corner | met | +0.085 ns at the fast corner (`scan_en` into a scan enable in shift mode), +0.296 ns at the slow corner |
-| wide-bus ports, register port, crossings | 4.2 ns and 11 ns budgets, `set_max_delay` at most 6.4 ns | met in both modes (sign-off `slack`, `sdc`, `exceptions`, `crossings`); crossings and the reset pins bounded at 6.4 ns |
-| SRAM branch | leads the registers by about 1.5 ns at the slow corner | 1.497 ns at the slow corner and 0.652 ns at the fast one, by the flow's clock report (8 buffers at the register tree's root); SRAM read +0.358 ns, SRAM inputs +0.525 ns setup and +0.360 ns hold (flow's path classes) |
+| core clock, slow corner with 5% OCV | 6.667 ns (150 MHz) | setup slack +0.354 ns (func), +0.854 ns (shift) |
+| hold, every corner | met | +0.095 ns at the fast corner (shift; +0.103 ns in func), +0.338 ns at the slow corner |
+| returning handshake in the hand-off's flat timing | every path at +0.10 ns or more at the slow corner | worst flat path +0.128 ns; `dfr_valid` +0.751 ns, `dfr_data` +0.738 ns, `dfr_ready` out +0.990 ns (release 1.2: +0.001 ns on `dfr_valid` into `dfr_ready`) |
+| wide-bus ports, register port, crossings | 4.2 ns and 11 ns budgets, `set_max_delay` at most 6.4 ns | met in both modes (sign-off `slack`, `sdc`, `exceptions`, `crossings`) |
+| SRAM branch | leads the registers by about 1.5 ns at the slow corner | 1.501 ns at the slow corner and 0.601 ns at the fast one (flow's clock report) |
 | throughput, sustained workload | at least 3,500 pixels per 1,000 cycles | 3,990 |
 | defect latency | at most 5 cycles | 4 |
 | threshold pass | at most 1,500 cycles | 732 |
-| outline and pins | the base's die, the second stepping's pins | die 2,581.44 x 1,443.96 um; sign-off `frozen` keeps the ports, pin shapes and outline of the second stepping's routed DEF ([pin table](runs/pins_seamark_dhc_150.rst)) |
-| utilization | reported, not held | 53.25% (cells without fill and SRAMs over the core) |
-| size | limits plan 48,600 cells | 35,608 placed without fill, 24,784 logic cells from synthesis |
-| clock tree | as built for 150 MHz | latency 2.42 ns, skew 0.184 ns, port skew 0.096 ns, clock slew 70 ps |
-| power at 150 MHz | reported | 35.7 mW on the sustained workload (clock 8.4 mW, SRAMs 10.2 mW) |
-| static IR drop | 3% per rail (36 mV; the block is designed for 18 mV) | 1.24 mV (0.10%) from the chip's feed rows |
+| spare cells | about 1.5% of the logic cells, on a grid of about 250 um with more at the register file, classifier, table, ports and bank control, none in the channels | 27 clusters, 513 cells (378 gates and flops, 135 ties), 1.45% of the 35,441 logic cells; 350 um grid; farthest logic cell 760 to 804 um from a spare of its kind, at the channels' far ends (`make GRADE=150 check_spares`) |
+| utilization | reported, not held | 53.45% with the spares, 53.29% without |
+| outline and pins | the base's die, the second stepping's pins | die 2,581.44 x 1,443.96 um; sign-off `frozen` keeps the second stepping's ports, pin shapes and outline |
+| size | limits plan 48,600 cells | 36,259 placed without fill, 24,957 logic cells from synthesis |
+| clock tree | as built for 150 MHz | latency 2.41 ns, skew 0.174 ns, port skew 0.091 ns, clock slew 73 ps |
+| power at 150 MHz | reported | 36.5 mW on the sustained workload (clock 8.8 mW, SRAMs 10.2 mW) |
+| static IR drop | 3% per rail (36 mV; the block is designed for 18 mV) | 1.18 mV (0.098%) from the chip's feed rows |
 | routing | Metal1 to Metal5 | no overflow, 0 router, DRC and antenna violations; LVS clean |
-| scan | full scan in the same chains | 7 chains of 1,024 or 1,025 flops on `clk` and 1 of 79 on `reg_clk`; every chain shifts; a scanned-in write does not survive leaving test mode (`make g150_own_checks`) |
-| equivalence | the final netlist equals the RTL register by register | paired proof of the final netlist against the third revision's RTL passes (`make g150_own_checks`); sign-off `equiv` against the grade's own synthesis |
-| bench, mutants, coverage | the locked bench passes unchanged at 6.667 ns | all 12 bench entries pass on the RTL and in the gate-level runs; mutants 96.7% / 90%, with the third revision's three survivors; coverage 100% lines, 99.4% branches |
+| scan | full scan, spare flops off the chains | 7 chains of 1,029 or 1,030 flops on `clk` and 1 of 79 on `reg_clk`, 27 spare flops on none; every chain shifts; a scanned-in write does not survive leaving test mode (`make g150_own_checks`) |
+| equivalence | the final netlist equals the RTL register by register | paired proof of the final netlist against the grade's RTL passes, free spares left out; sign-off `equiv` against the grade's own synthesis |
+| bench, mutants, coverage | the locked bench passes unchanged | all 12 bench entries pass on the RTL and in the gate-level runs; mutants 96.7% / 85%, with the three survivors of the third revision and one that no test can catch (`doc/design_review.rst`); coverage 100% lines, 99.4% branches |
+
+## Targets and results, first metal stepping (`seamark_dhc_150_m1`)
+
+The stepping adds `REVISION` at 0xFF (0x0000_9601: metal stepping 1,
+grade 150 MHz) with the grade's spare cells and metal alone, by the
+scripted ECO of `grade150/m1/` on the grade's routed database (run record
+[runs/m1_stepping.rst](runs/m1_stepping.rst)). Sign-off figures are from
+the recording run on commit bcc3aa2.
+
+| target | required | measured |
+|---|---|---|
+| function | `REVISION` reads its code, a write is acknowledged and ignored, every earlier revision reads 0 | the locked bench with the third revision's and the stepping's patches passes, with the `revision` run; the same bench fails on the grade in nine runs (`register ff reads 00000000, expected 00009601`) |
+| metal only | no cell added, removed, moved or resized; base layers, clock tree, ports, pins and outline as the grade's | sign-off `frozen` passes against the grade's final DEF (11 of 11 items); the flow finds 0 cells added, removed, resized or moved; sign-off's `cells_added` figure reads 1, because it counts cells with connections and the used high tie had none in the grade |
+| spares used | free spares and ties found near the logic | 14 of 513: 4 NAND2, 3 NOR2, an AND2, 3 OR2, an inverter, a MUX2 and a high tie, from three clusters beside the register interface; three rounds, the first two leaving out four spares at which the router's check failed |
+| nets rerouted | only the changed nets | 37 (sign-off `nets_rerouted`): 29 routed again and 8 address nets with a tap added; 36,139 other nets held |
+| masks | changed masks named, the rest held | Metal1, Via1, Metal2, Via2 and Metal3 change; Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and every base layer are the grade's (sign-off `frozen` layers) |
+| core clock and hold | 6.667 ns at the slow corner, hold at both corners | setup +0.354 ns (func), +0.854 ns (shift); hold +0.095 ns at the fast corner, +0.339 ns at the slow one; the new paths lie in `reg_clk` |
+| equivalence | the netlist equals the patched RTL register by register | paired proof passes (`make m1_own_checks`); sign-off `equiv` against the patched RTL's synthesis |
+| routing, DRC, LVS, drop | as the grade | 0 router, DRC and antenna violations; LVS clean; 1.18 mV |
+| power at 150 MHz | reported | 36.5 mW |
+| mutants, coverage | as the grade | 96.7% / 85%, 100% lines, 99.4% branches |
 
 ## Not done, and what to know
 
@@ -198,37 +225,51 @@ classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
   reference model's. The bench checks that the RTL gives exactly the
   model's defect beats, so it gives the same counts, but the counts are not
   measured at the ports by a run of their own.
-- The block has no revision register: software tells the third revision
-  from the second stepping only by writing a `FLOOR` register and reading
-  it back.
+- Only the grade's first metal stepping has a revision register. The
+  released revisions and the grade itself read 0 at 0xFF, so software tells
+  the third revision from the second stepping only by writing a `FLOOR`
+  register and reading it back, and cannot tell the grade from the 120 MHz
+  revisions by a register (review SR-10).
 - The third revision's own flow reads about 0.3 ns more setup slack than
   sign-off, which scales the slow corner's capacitance by 1.12; the ECO was
   closed against sign-off's `slack` check (run record "Functional ECO:
   threshold floors on the second stepping").
 - The hand-off SPEFs of the slow and fast corners are scaled from the
   nominal extraction, because the kit's rules hold one model.
-- The speed grade's worst setup path, `dfr_valid` into `dfr_ready`, keeps
-  +0.138 ns by sign-off, but the hand-off's flat timing, with the router's
-  extraction scaled by 1.12, reads +0.001 ns on it
-  ([record](runs/handoff.rst)). A chip-level run on the grade's views sees
-  almost no margin there. Three placement trials and a repair margin did
-  not widen it ([record](runs/g150_layout.rst)); the RTL change that would
-  (review GR-3) was not made, since no report called for it.
+- The grade's hand-off flat timing keeps +0.128 ns on its worst path and
+  over +0.7 ns on the returning handshake, against +0.001 ns in release 1.2
+  ([record](runs/g150_spares.rst)). The margin came from the grade's RTL
+  patch on the three stream handshakes and a routed repair on sign-off's
+  scaled capacitance; the hand-off SPEFs are still scaled from one
+  extraction.
+- The channels between a stack's SRAMs hold no spares, as planned, so a
+  change at a bank's far end takes a spare up to about 800 um away (review
+  SR-7).
+- The grade's and the stepping's mutants checks count one more survivor
+  than the third revision's, the input stage's idle-cycle first-beat term,
+  which no test can catch, since the pending pass count is at most 1
+  whenever the next beat is not a tile's first (argument in
+  `doc/design_review.rst`).
+- Sign-off's `cells_added` figure of the stepping reads 1 though no cell
+  was added: it counts cells with connections, and the high tie that the
+  stepping uses had none in the grade. Its `base_layers` item finds 0
+  changes.
 - The speed grade runs the SRAM at 6.667 ns, just over its 6.56 ns access
   at the slow corner. Neither the SRAM's datasheet nor its Liberty views
   give a minimum cycle time, so no run here checks it (review GR-4). The
   synchronizers' mean time between failures at 150 MHz is not derived,
   because the kit gives no resolution time constant (GR-8).
-- The speed grade's own checks and sign-off cover its layout; its RTL is
-  the third revision's, so its bench, mutants and coverage are the third
-  revision's runs repeated at 6.667 ns by sign-off.
+- The grade's RTL is the third revision's with the grade's own patch
+  (`grade150/rtl.patch`), so its bench, mutants and coverage run on that
+  RTL in CI and in sign-off; the stepping's run on the grade's RTL with the
+  stepping's patch.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor, the speed grade and the verification runs), interface, design review, integration notes for the four revisions |
+| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor, the speed grade, its spares and metal stepping, and the verification runs), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking top-level testbench and its reference scoreboard |
 | `model/` | the bit-exact reference model, the scheduler throughput model, the workload generator and the case generator |
@@ -236,9 +277,9 @@ classes by stage are in [runs/g150_plan.rst](runs/g150_plan.rst) and
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the layout scripts by stage, `config.mk` with the sizes and settings, and the hand-off views |
 | `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include; `eco/floor/` the third revision's RTL, bench and model patches, its functional patch, its scripts on the second stepping's routed database, design file and make include |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift and scan exit, four-state simulation, pin tables |
-| `grade150/` | the speed grade 150 MHz: its settings over the flow's, its constraints by mode, design file and make include |
-| `signoff/` | sign-off configurations of the four revisions, the locked limits, the second stepping's limits and the open items |
+| `scripts/` | the project's own checks: floorplan and scan targets, spare cells, scan shift and scan exit, four-state simulation, pin tables |
+| `grade150/` | the speed grade 150 MHz: its RTL patch, settings over the flow's, constraints by mode, design file and make include; `grade150/m1/` its first metal stepping: RTL and bench patches, the ECO's scripts, design file and make include |
+| `signoff/` | sign-off configurations of the five revisions, the locked limits, the second stepping's limits and the open items |
 | `runs/` | records of the runs that decided something, pin tables, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -254,12 +295,15 @@ repeaters, routing, repair, fill, GDS), then the third revision: the patched
 copy of the RTL, bench and model under `build/floor/src`, its synthesis, and
 its ECO on the second stepping's routed database (patch cells, clock leaves
 and scan chains, routing, repair, fill, GDS). Beside them it builds the
-speed grade from the same patched RTL: its synthesis at 6.667 ns and the
-base's stages with `grade150/config.mk`, in a sub-make under `build/g150/`
-(`make g150_final`). A stage reruns only when the content of its inputs
-changes. It runs the project's own checks on each revision and the long
+speed grade from the same patched RTL with the grade's own patch: its
+synthesis at 6.667 ns and the base's stages with `grade150/config.mk`, spare
+cells included, in a sub-make under `build/g150/` (`make g150_final`), and
+then the grade's first metal stepping on the grade's routed database under
+`build/m1/` (`make m1_final`: the patched copy, the spare rounds, routing
+with every other wire held, the checks and GDS). A stage reruns only when
+the content of its inputs changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
-revision is built, the four side by side with four cores each
+revision is built, the five side by side with three cores each
 (`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.2 (commit
 41b85c2, four revisions with four cores each) took 1,657 s (28 minutes) with
 the machine to itself: the four builds ended 2 to 3.5 minutes after the
@@ -280,7 +324,7 @@ that a clean checkout of de394f9 took on 15 cores, against the 36 of the
 release 1.1 run, fall within that spread; no log of that run is here to
 say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
-four revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
+five revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
 under `build/handoff/`; on the release 1.2 checkout, after `make signoff`,
 it took 530 s ([record](runs/handoff.rst)).
 
@@ -291,11 +335,13 @@ The test command, which CI runs on every landing, is:
 It runs the model's self-checks, checks the generated cases against their
 generator, runs the testbench with its mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, does the same for
-the third revision on its patched copy (with the patched model's checks),
-runs the flow through placement, the floorplan check, the
-register-by-register equivalence proof of the placed netlist and
-`signoff run --early` on the placed design. Each of the project's own checks
-is also shown to fail on a bad input. It ends with a line that counts the
-passed and failed steps, in about 12 minutes (718 s on a clean clone of
-9dbf2f8 with the machine to itself, 996 s on 42bbd7e beside a sign-off
-run).
+the third revision on its patched copy (with the patched model's checks)
+and for the speed grade's RTL, runs the stepping's bench, runs the flow
+through placement for the base and the grade, the floorplan and spare
+checks, the register-by-register equivalence proof of the placed netlists
+and `signoff run --early` on the placed designs and on the stepping's
+synthesized netlist. Each of the project's own checks is also shown to
+fail on a bad input. It ends with a line that counts the passed and failed
+steps, in about 15 minutes (887 s for 23 steps on a clean clone of
+f6c1ec1, beside the recording run of the grade and its stepping; 576 s
+for release 1.2's 18 steps with the machine to itself).
