@@ -1217,6 +1217,24 @@ writes to the ``FLOOR`` registers before the enable.
    * - ``workload_floor``
      - the sustained workload at a floor of 9 on every segment
 
+The speed grade runs the third revision's bench and list unchanged. Its
+first metal stepping adds ``grade150/m1/tb.patch``, which makes the bench's
+register model expect ``REVISION`` at 0xFF (so every map check reads it),
+and one run in the entry ``config,floor_registers,revision``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it drives and checks
+   * - ``revision``
+     - ``REVISION`` after reset; the addresses one bit away from 0xFF and
+       0x80 read 0; five patterns written with the enable at 0 and at 1
+       (during a tile) leave it unchanged and set no ``FLAGS`` bit; the
+       first access after a register port reset and after a core reset
+       in mid-traffic reads it
+
 RTL freeze
 ----------
 

@@ -19,20 +19,37 @@ seamark_dhc,wire_length_um,2.74471e+06
 seamark_dhc_150,bench_defect_latency_cycles,4
 seamark_dhc_150,bench_pixels_per_kcycle,3990
 seamark_dhc_150,bench_threshold_pass_cycles,732
-seamark_dhc_150,cell_area_um2,733194
+seamark_dhc_150,cell_area_um2,740680
 seamark_dhc_150,core_area_um2,3.6403e+06
 seamark_dhc_150,die_area_um2,3.7275e+06
 seamark_dhc_150,die_aspect_ratio,1.78775
-seamark_dhc_150,excepted_endpoints,11897
+seamark_dhc_150,excepted_endpoints,11957
 seamark_dhc_150,exceptions,11
-seamark_dhc_150,hold_slack_ns,0.085211
+seamark_dhc_150,hold_slack_ns,0.094637
 seamark_dhc_150,max_delays_ns,6.4
 seamark_dhc_150,period_ns,6.667
-seamark_dhc_150,power_mw,35.6677
-seamark_dhc_150,setup_slack_ns,0.138182
-seamark_dhc_150,synth_cells,26616
-seamark_dhc_150,timed_endpoints,40163
-seamark_dhc_150,wire_length_um,2.86756e+06
+seamark_dhc_150,power_mw,36.4724
+seamark_dhc_150,setup_slack_ns,0.353561
+seamark_dhc_150,synth_cells,26779
+seamark_dhc_150,timed_endpoints,40361
+seamark_dhc_150,wire_length_um,2.82383e+06
+seamark_dhc_150_m1,bench_defect_latency_cycles,4
+seamark_dhc_150_m1,bench_pixels_per_kcycle,3990
+seamark_dhc_150_m1,bench_threshold_pass_cycles,732
+seamark_dhc_150_m1,cell_area_um2,740680
+seamark_dhc_150_m1,core_area_um2,3.6403e+06
+seamark_dhc_150_m1,die_area_um2,3.7275e+06
+seamark_dhc_150_m1,die_aspect_ratio,1.78775
+seamark_dhc_150_m1,excepted_endpoints,11957
+seamark_dhc_150_m1,exceptions,11
+seamark_dhc_150_m1,hold_slack_ns,0.09462
+seamark_dhc_150_m1,max_delays_ns,6.4
+seamark_dhc_150_m1,period_ns,6.667
+seamark_dhc_150_m1,power_mw,36.4726
+seamark_dhc_150_m1,setup_slack_ns,0.353531
+seamark_dhc_150_m1,synth_cells,26785
+seamark_dhc_150_m1,timed_endpoints,40361
+seamark_dhc_150_m1,wire_length_um,2.82684e+06
 seamark_dhc_eco,bench_defect_latency_cycles,4
 seamark_dhc_eco,bench_pixels_per_kcycle,3990
 seamark_dhc_eco,bench_threshold_pass_cycles,732
