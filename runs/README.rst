@@ -378,6 +378,16 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 740,680
      - ``signoff_record.txt``
+   * - release 1.3, five revisions
+     - 43e6aa2
+     - sign-off
+     - +1.332, +0.921, +0.543, +0.354, +0.354
+     - 0
+     - +0.074, +0.075, +0.075, +0.095, +0.095
+     - 0
+     - 0
+     - 740,680 (grade and stepping)
+     - ``signoff_release.txt``
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.

@@ -331,3 +331,13 @@ the hand-off SDC equal the grade's at all three corners, and its models and
 the project SDC's figures lie within 0.005 ns of them, since its change
 lies behind the port's read data register in ``reg_clk``; its views took
 182 s with the read-back.
+
+Release 1.3
+-----------
+
+``make handoff handoff_check`` on the clean checkout of release 1.3
+(commit 43e6aa2), after its ``make signoff`` run, built and read back the
+views of all five revisions in 621 s, 4 threads a step, one step at a
+time. The grade's and the stepping's flat slow setup is +0.128 ns and
+fast hold +0.086 ns, as in the build above; the 120 MHz revisions read
++1.339, +0.784 and +0.445 ns of flat slow setup.

@@ -29,6 +29,34 @@ and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
 0a3e91c), and the speed grade's with spares
 [runs/routed_150.png](runs/routed_150.png) (a build of commit 65b74f2).*
 
+## Release 1.3
+
+Release 1.3 is commit 43e6aa2: the base, the second stepping, the third
+revision, the speed grade with spares and its first metal stepping. A clean
+checkout of it was built from the RTL to GDS and signed off with the
+release bars by `make signoff SIGNOFF_FLAGS=--release`, which builds the
+five revisions and runs each one's own checks and sign-off side by side,
+three cores each: **SIGNOFF PASS** for `seamark_dhc` (30 checks),
+`seamark_dhc_eco` (31), `seamark_dhc_floor` (31), `seamark_dhc_150` (31)
+and `seamark_dhc_150_m1` (31) ([verdict lines](runs/signoff_release.txt)).
+The run took 1,939 s (32 minutes) with the machine's 15 cores to itself.
+Its record check holds the three 120 MHz revisions to the recording run on
+commit 0a3e91c, and the grade and its stepping to their recording run on
+commit bcc3aa2 ([verdict lines](runs/signoff_record.txt)); every recorded
+figure came out equal to the committed one in
+[runs/signoff.csv](runs/signoff.csv). The release bars leave out the kit's
+extra DRC rules for a design of over 10,000 cells; the recording runs ran
+them, and they passed. `signoff/pending` is empty.
+
+The base's, the second stepping's and the third revision's final DEF and
+netlists in this run are byte for byte those of the release 1.2 run, so
+the three released 120 MHz revisions are unchanged. Releases 1.0 to 1.2
+stay named below. A clean checkout of release 1.2 (41b85c2) was built again
+after this run (`make final eco_final floor_final g150_final`, 175 s), and
+its four revisions' final DEF and netlists are byte for byte those of its
+release run; its sign-off's `lock` check passes beside today's lock, whose
+limits it already held. Its full sign-off was not run again.
+
 ## Release 1.2
 
 Release 1.2 is commit 41b85c2: the base, the second stepping, the third
@@ -304,7 +332,9 @@ with every other wire held, the checks and GDS). A stage reruns only when
 the content of its inputs changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
 revision is built, the five side by side with three cores each
-(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.2 (commit
+(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.3 (commit
+43e6aa2, five revisions with three cores each) took 1,939 s (32 minutes)
+with the machine to itself. The release run of release 1.2 (commit
 41b85c2, four revisions with four cores each) took 1,657 s (28 minutes) with
 the machine to itself: the four builds ended 2 to 3.5 minutes after the
 start, and each sign-off took 23 to 24 minutes, its mutants check the last
@@ -325,8 +355,8 @@ release 1.1 run, fall within that spread; no log of that run is here to
 say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
 five revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
-under `build/handoff/`; on the release 1.2 checkout, after `make signoff`,
-it took 530 s ([record](runs/handoff.rst)).
+under `build/handoff/`; on the release 1.3 checkout, after `make signoff`,
+it took 621 s for the five revisions ([record](runs/handoff.rst)).
 
 The test command, which CI runs on every landing, is:
 
