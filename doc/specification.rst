@@ -934,10 +934,10 @@ Handshakes of the grade
 
 The hand-off's flat timing of release 1.2 (the router's extraction with the
 slow corner's capacitance times 1.12) read +0.001 ns on ``dfr_valid`` into
-``dfr_ready`` (run record "Hand-off views"). The flop of ``dfr_ready``
-summed the accept at the port into its credit, and the placer left it about
-1,400 um from its pin, beside the table and the defect FIFO whose pops it
-counted. The patch takes every port input of the three stream handshakes
+``dfr_ready`` (run record "Hand-off views and their read-back"). The flop
+of ``dfr_ready`` summed the accept at the port into its credit, and the
+placer left it about 1,400 um from its pin, beside the table and the
+defect FIFO whose pops it counted. The patch takes every port input of the three stream handshakes
 out of deep logic:
 
 * ``dfr_ready`` is computed from registers alone. ``in_flight`` counts the
