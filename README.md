@@ -372,6 +372,6 @@ checks, the register-by-register equivalence proof of the placed netlists
 and `signoff run --early` on the placed designs and on the stepping's
 synthesized netlist. Each of the project's own checks is also shown to
 fail on a bad input. It ends with a line that counts the passed and failed
-steps, in about 15 minutes (887 s for 23 steps on a clean clone of
-f6c1ec1, beside the recording run of the grade and its stepping; 576 s
-for release 1.2's 18 steps with the machine to itself).
+steps, in about 13 minutes (766 s for 23 steps on a clean clone of
+f67da48 with the machine to itself, 887 s on f6c1ec1 beside the recording
+run of the grade and its stepping).
