@@ -9,7 +9,7 @@ G150_LEVEL_DIR := $(G150_BUILD)/level
 G150_MAKE = $(MAKE) --no-print-directory GRADE=150
 
 G150_SRC := $(G150_BUILD)/src
-G150_PATCHES := grade150/rtl.patch
+G150_PATCHES := grade150/rtl.patch grade150/invariant.patch
 
 .PHONY: g150_function g150_sources g150_synth g150_place g150_cts g150_route g150_final g150_own_checks g150_classes g150_signoff g150_early
 

@@ -14,7 +14,8 @@ SCAN_EXIT_FLOPS := u_reg_if u_reg_reset u_core_reset u_reg_file.u_request_sync u
 SCAN_UNRESET := u_reg_if
 FLOATING_PORT := dfr_ready
 
-.PHONY: scan_check scan_check_bad scan_exit_check scan_exit_check_bad four_state_check four_state_check_bad long_bench
+.PHONY: scan_check scan_check_bad scan_exit_check scan_exit_check_bad four_state_check four_state_check_bad long_bench \
+  invariant_check invariant_check_bad
 
 # One simulation with its log and run time, and the log's result lines
 # $(1) run name, $(2) top, $(3) sources, $(4) include folders
@@ -102,3 +103,44 @@ long_bench: $(RTL_SOURCES) $(LONG_BENCH_SOURCES)
 	  echo "tile_count $$(( $$(date +%s) - start )) s exit $$status"; \
 	  grep -E "tiles in and back|IN_TILES|RET_TILES|PASS_MAX|BENCH" $(LONG_BENCH_DIR)/tile_count.log; \
 	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(LONG_BENCH_DIR)/tile_count.log
+
+# Pending pass bound of the grade's input stage, in the workload run at the
+# grade's clock. The bench checks only the ports, and the bound's assertion
+# is what fails on a copy with the fault of tests/cases/invariant_bad.patch.
+INVARIANT_DIR = $(CHECKS_DIR)/invariant
+INVARIANT_NAME := at_most_one_pending_pass
+INVARIANT_MESSAGE := at most one pending pass:
+INVARIANT_FAULT := tests/cases/invariant_bad.patch
+INVARIANT_RTL := $(notdir $(sort $(wildcard rtl/*.sv)))
+INVARIANT_BENCH := tb/dhc_reference.sv tb/seamark_dhc_tb.sv
+INVARIANT_RUN := +test=workload +period_ns=6.667
+
+# One workload run on a source folder, with its run time and result lines
+# $(1) run name, $(2) source folder
+define invariant_run
+mkdir -p $(INVARIANT_DIR); start=$$(date +%s); \
+  $(call SIM_COMMAND,seamark_dhc_tb,$(addprefix $(2)/rtl/,$(INVARIANT_RTL)) $(addprefix $(2)/,$(INVARIANT_BENCH)) \
+  $(INVARIANT_RUN),$(SIM_MODELS),$(2)/tb $(2)/rtl) > $(INVARIANT_DIR)/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s exit $$status, $$(grep -c "$(INVARIANT_MESSAGE)" $(INVARIANT_DIR)/$(1).log) bound failures"; \
+  grep -m 1 "$(INVARIANT_MESSAGE)" $(INVARIANT_DIR)/$(1).log; grep -E "^(FIGURE|BENCH)" $(INVARIANT_DIR)/$(1).log; \
+  [ $$status -eq 0 ]
+endef
+
+invariant_check: g150_sources
+	@grep -q "$(INVARIANT_NAME)" $(G150_SRC)/rtl/dhc_input_stage.sv || \
+	  { echo "the grade's input stage has no $(INVARIANT_NAME) assertion"; exit 1; }
+	@$(call invariant_run,invariant,$(G150_SRC)) && \
+	  [ "$$(tail -n 1 $(INVARIANT_DIR)/invariant.log)" = "BENCH PASS" ] && \
+	  ! grep -q "$(INVARIANT_MESSAGE)" $(INVARIANT_DIR)/invariant.log || \
+	  { echo "the workload run failed on the grade's sources"; exit 1; }
+
+# The same run must fail on the bound's own message with the fault applied
+invariant_check_bad: g150_sources $(INVARIANT_FAULT)
+	@rm -rf $(INVARIANT_DIR)/bad && mkdir -p $(INVARIANT_DIR)/bad
+	@cp -r $(G150_SRC)/rtl $(G150_SRC)/tb $(INVARIANT_DIR)/bad/
+	@patch -p1 -s -d $(INVARIANT_DIR)/bad < $(INVARIANT_FAULT)
+	@if $(call invariant_run,invariant_bad,$(INVARIANT_DIR)/bad); then \
+	  echo "the workload run passed with the fault of $(INVARIANT_FAULT)"; exit 1; fi
+	@grep -q "$(INVARIANT_MESSAGE)" $(INVARIANT_DIR)/invariant_bad.log || \
+	  { echo "the workload run failed, but not on $(INVARIANT_NAME)"; exit 1; }
+	@echo "$(INVARIANT_NAME) caught the fault of $(INVARIANT_FAULT), as it must"

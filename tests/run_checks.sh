@@ -68,6 +68,11 @@ step g150_spares_bad make GRADE=150 check_spares_bad SPARE_DEF=build/g150/flow/p
 step g150_equivalence make GRADE=150 equivalence
 step g150_early make g150_early G150_EARLY_OUT="$out/g150_early"
 
+# The input stage's pending-pass bound in the grade's workload run, and the
+# same run on a copy with a fault that breaks it
+step g150_invariant make invariant_check
+step g150_invariant_bad make invariant_check_bad
+
 # The grade's first metal stepping: its bench, and its constraints on its
 # synthesized netlist (its layout is an ECO on the grade's routed database)
 step m1_function make m1_function M1_FUNCTION_OUT="$out/m1_function"
