@@ -5,6 +5,12 @@ include flow/config.mk
 ifeq ($(GRADE),150)
 include grade150/config.mk
 endif
+# The compact derivative's settings over the grade's, in its own sub-make
+# (GRADE=compact)
+ifeq ($(GRADE),compact)
+include grade150/config.mk
+include compact/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -236,7 +242,9 @@ include eco/eco.mk
 include eco/floor/floor.mk
 include flow/handoff.mk
 include grade150/grade.mk
-# The grade's first metal stepping, outside the grade's own sub-make
-ifneq ($(GRADE),150)
+include compact/compact.mk
+# The grade's first metal stepping, outside the grade's and the derivative's
+# own sub-makes
+ifeq ($(GRADE),)
 include grade150/m1/m1.mk
 endif
