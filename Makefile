@@ -144,19 +144,20 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the five revisions, from the synthesized netlist to GDS:
+# Whole sign-off of the six revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
 # third revision's ECO on the second stepping's, the speed grade's own
-# layout from synthesis with spare cells, and the grade's first metal
-# stepping on its routed database. Each revision's sign-off starts once its
-# own files are built, beside the other builds and sign-offs, and all five
-# run even if one fails.
+# layout from synthesis with spare cells, the grade's first metal stepping
+# on its routed database, and the compact derivative's own layout. Each
+# revision's sign-off starts once its own files are built, beside the other
+# builds and sign-offs, and all six run even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
-SIGNOFF_CORES ?= 3
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CORES ?= 2
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff \
+	  compact_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Checks run on every landing: the model, the bench through sign-off for the
-# base, the third revision, the speed grade and its stepping, the flow
-# through placement, equivalence, early sign-off and the floorplan and spare
-# checks, for the base and the speed grade.
+# base, the third revision, the speed grade, its stepping and the compact
+# derivative, the flow through placement, equivalence, early sign-off and
+# the floorplan and spare checks, for the base, the speed grade and the
+# derivative.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -72,6 +73,17 @@ step g150_early make g150_early G150_EARLY_OUT="$out/g150_early"
 # same run on a copy with a fault that breaks it
 step g150_invariant make invariant_check
 step g150_invariant_bad make invariant_check_bad
+
+# Compact derivative: its RTL's bench, mutants and coverage, its own
+# synthesis and placement in the smaller die with spare cells, the floorplan
+# and spare checks, the paired proof of the placed netlist and the early
+# sign-off
+step compact_function make compact_function COMPACT_FUNCTION_OUT="$out/compact_function"
+step compact_place make compact_place
+step compact_floorplan make GRADE=compact check_floorplan
+step compact_spares make GRADE=compact check_spares SPARE_DEF=build/compact/flow/place/seamark_dhc.def
+step compact_equivalence make GRADE=compact equivalence
+step compact_early make compact_early COMPACT_EARLY_OUT="$out/compact_early"
 
 # The grade's first metal stepping: its bench, and its constraints on its
 # synthesized netlist (its layout is an ECO on the grade's routed database)
