@@ -549,6 +549,91 @@ flight); no fault was found there. The findings, with their fixes:
      - bench ``revision`` on the stepping, and on the grade, where it
        fails
 
+Compact derivative
+------------------
+
+The changed plan for the compact derivative (the architecture's section
+and the specification's "Compact derivative": die, floorplan, budgets,
+grid, tree, spares and ``REVISION``) was reviewed by a reviewer with no part
+in it, who had the requirements, the plan and the kit's views. The
+reviewer recomputed the die, stack, band and column sizes, the pin count
+and pitches, the straps' positions against the corridors and the halos,
+the SRAM's read, setup and hold budgets at 8.333 ns from its Liberty views,
+the drop, the spare count and reach, and ``REVISION``'s fields and
+behaviour across resets and writes, and found no fault in those. The
+findings, with their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The plan put the classifier's end of the table under the east
+       stack, but one copy of the table, the four lanes' 64:1 muxes and the
+       defect FIFO take about 0.135 mm², more than the 0.133 mm² there.
+     - medium
+     - The specification now places the table and classifier in the
+       center column's south-east, with the returning bus's port
+       registers under the east stack, as the timing-driven placement
+       put them.
+     - the routed picture (``runs/routed_compact.png``) and the path
+       classes (run record "Compact derivative: closure by path class")
+   * - CR-2
+     - The derivative lets up to four overflowing gcell edges through to
+       detailed routing, against the plan's rule, because about 550
+       register file wires turn north at the west stack's inner corner
+       where the band has about 554 to 624 tracks.
+     - medium
+     - The reviewer's fix, the configuration registers held east of the
+       corner, was tried (trials V and V2) and overflowed far more, as
+       did every other placement change. The limit stays at four edges
+       of one or two tracks, each with free tracks; detailed routing must
+       close them with no violation, and sign-off's ``routing`` and
+       ``drc`` checks hold that.
+     - run record "Compact derivative: floorplan and routing trials";
+       the route stage's log; sign-off ``routing``, ``drc``
+   * - CR-3
+     - The SRAM's height is not a whole number of rows, so each 90.72 um
+       channel holds 23 full rows, 21 inside the halos, not 24.
+     - low
+     - The specification gives 23 rows; the channel trials compared
+       90.72 um with 83.16 um channels as built.
+     - floorplan check (``channel`` widths, ``channel logic``)
+   * - CR-4
+     - The derivative's pin positions were not given, and the second
+       stepping's returning bus cannot keep its positions in a narrower
+       die.
+     - low
+     - The pin table of the derivative is generated from its DEF; the
+       floorplan check holds the second stepping's order on both edges.
+     - ``runs/pins_seamark_dhc_compact.rst``, floorplan check (CI)
+   * - CR-5
+     - The interface document stated the grade's extra ``dfr_ready`` low
+       cycle only for the grade and its stepping.
+     - low
+     - The paragraph names the derivative too.
+     - locked bench on the derivative (stream and workload runs)
+   * - CR-6
+     - Arithmetic slips: a spare cluster is 14 cells with five ties, not
+       15; the die is 2,979,709 um²; the corridors' coordinates were not
+       said to be the die's.
+     - low
+     - Corrected in the specification.
+     - the spare check's counts
+   * - CR-7
+     - The power argument compared with the grade's repair cells, but the
+       third revision was synthesized at 8.333 ns too, so only the
+       smaller die's shorter wires can pay for the handshake patch's
+       flops within the 0.11 mW margin.
+     - low
+     - The specification states the margin and where a fix would go.
+     - sign-off ``power`` with its breakdown (README table)
+
 Known weaknesses
 ----------------
 
@@ -562,18 +647,26 @@ None breaks a rule of the specification, and each is left as it is.
   revision's floor of 9 leaves 1 noise pixel and 457 defect pixels flagged
   by the reference model; the base and the second stepping keep the
   weakness.
-* The block has no revision register. Software tells the third revision
-  from the second stepping only by writing a ``FLOOR`` register with the
-  enable at 0 and reading it back.
+* Only two revisions have a revision register: the grade's first metal
+  stepping reads 0x0000_9601 at 0xFF (run record "First metal stepping of
+  the 150 MHz grade: REVISION from spares") and the compact derivative
+  reads 0x0001_7800 there (the ``revision`` run of its bench). The base,
+  the second stepping, the third revision and the grade read 0 at 0xFF, so
+  software tells the third revision from the second stepping only by
+  writing a ``FLOOR`` register with the enable at 0 and reading it back.
 * A tile whose pixels all fall in one bin sends one vote a beat to one bank,
   and the pass then holds the scheduler for 256 to 257 cycles, just over the
   250-cycle share but inside the 585 that the throughput target allows.
-* The speed grade's worst setup path, ``dfr_valid`` into ``dfr_ready``,
-  keeps +0.138 ns by sign-off but reads +0.001 ns in the hand-off's flat
-  timing, whose parasitics are the router's extraction scaled by 1.12. A
-  chip-level timing run on the grade's views sees almost no margin on the
-  returning bus's handshake (GR-3 names the RTL change that would widen
-  it).
+* The hand-off's flat timing reads the router's extraction with its
+  capacitance scaled by 1.12 at the slow corner, not an extraction of that
+  corner. In release 1.2 the grade's returning handshake, ``dfr_valid``
+  into ``dfr_ready``, kept +0.138 ns by sign-off but only +0.001 ns there.
+  The grade with spares (release 1.3) takes ``dfr_ready`` from a registered
+  credit (GR-3), and its flat timing reads +0.751 ns from ``dfr_valid``,
+  +0.738 ns from ``dfr_data`` and +0.990 ns out of ``dfr_ready``, +0.128 ns
+  on its worst path (run record "Speed grade 150 MHz with spare cells:
+  handshakes, layout and closure"). The scaled parasitics remain an
+  estimate of the corners.
 * The speed grade runs the SRAM at 6.667 ns, just over its 6.56 ns slow
   access, without a minimum cycle time from its maker (GR-4), and the
   synchronizers' mean time between failures at 150 MHz is not derived
@@ -631,7 +724,15 @@ None breaks a rule of the specification, and each is left as it is.
   beat is taken only with at most one pass pending, after which the count
   only falls until the next last beat. So the count is at most 1 whenever
   the next beat is not a first one, and the term is 1 with the mutant and
-  without it.
+  without it. The grade's input stage asserts that bound
+  (``at_most_one_pending_pass``, from ``grade150/invariant.patch``), so it
+  is checked in every bench run on the RTL of the grade, the stepping and
+  the compact derivative (the netlists carry no assertion), and ``make invariant_check_bad`` shows the assertion failing on a copy
+  with two faults that break the bound (``tests/cases/invariant_bad.patch``),
+  where the bench alone still passes. The mutant stays counted as a
+  survivor, since sign-off's mutants check reads the RTL without its
+  assertions. The compact derivative's mutants check draws the same four
+  survivors.
 * The floor runs check the ``FLOOR`` flops' missing clock gate only by their
   behaviour at the ports; sign-off's ``frozen`` check and the paired proof
   of the routed netlist cover the structure.

@@ -207,8 +207,9 @@ may fall while the matching valid is low or high. The block never depends on
 ``dfr_ready`` is low while the core is in reset, while the enable is 0, while the
 next returning beat is the first beat of returning tile ``k`` and the thresholds
 of tile ``k`` are not in the shadow table, and while the defect output is
-stalled. In the speed grade and its stepping (``seamark_dhc_150`` and
-``seamark_dhc_150_m1``) it is also low for one cycle after a cycle in which
+stalled. In the speed grade, its stepping and the compact derivative
+(``seamark_dhc_150``, ``seamark_dhc_150_m1`` and ``seamark_dhc_compact``),
+which share the grade's handshakes, it is also low for one cycle after a cycle in which
 the last beat of tile ``k-1`` could have been taken (``dfr_ready`` high,
 ``dfr_valid`` low) while the thresholds of tile ``k`` are not in the shadow
 table, because their ready does not depend on ``dfr_valid``. Their defect
@@ -346,10 +347,12 @@ register interface.
      - ``REVISION``
      - RO
      - see fields
-     - ``seamark_dhc_150_m1`` only: ``[7:0]`` metal stepping, 0x01;
-       ``[15:8]`` clock grade in MHz, 0x96 (150); ``[31:16]`` read 0. The
-       register reads 0x0000_9601. Every earlier revision reads 0 here, as at
-       any reserved address
+     - ``[7:0]`` metal stepping; ``[15:8]`` clock grade in MHz; ``[23:16]``
+       die, 0 for the base's and 1 for the compact die; ``[31:24]`` read 0.
+       ``seamark_dhc_150_m1`` reads 0x0000_9601 (stepping 1, 150 MHz, base
+       die) and ``seamark_dhc_compact`` reads 0x0001_7800 (stepping 0,
+       120 MHz, compact die). Every other revision reads 0 here, as at any
+       reserved address
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
@@ -359,7 +362,9 @@ which the specification gives under "Threshold floor". A write to ``FLOOR``
 stores bits ``[6:0]`` and ignores the rest. The grade's first metal stepping
 (``seamark_dhc_150_m1``) differs from the grade only in ``REVISION``: a read
 of 0xFF returns its code, and a write to it is acknowledged and ignored and
-sets no flag, whatever ``CTRL.enable`` is.
+sets no flag, whatever ``CTRL.enable`` is. The compact derivative
+(``seamark_dhc_compact``) is the grade's function with its own ``REVISION``
+code, which behaves in the same way.
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and

@@ -1103,6 +1103,226 @@ change. Sign-off holds the rest with ``[frozen]`` against the grade's final
 DEF (``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``outline``, and
 ``layers`` for the six masks).
 
+Compact derivative
+------------------
+
+The chip's cost-reduced version carries both channels in a smaller die. Its
+channel, the level ``seamark_dhc_compact``, is the speed grade's function
+(the third revision's RTL with the grade's handshake patch) plus a
+``REVISION`` register of its own, laid out anew from synthesis at 120 MHz.
+It keeps the second stepping's pins and constraints (``eco/func.sdc`` and
+``eco/shift.sdc``: ``clk`` at 8.333 ns, 4.2 ns on the wide buses, 11 ns on
+the register port, crossings and reset pins bounded at 8.0 ns), every clock,
+mode, uncertainty and derate, full scan and clock gating, Metal5 as the top
+signal layer and the 3% drop. The die may be at most 2,980,000 um², a fifth
+below the base's 3,727,496 um², at a width to height of 1.7 to 1.9, and the
+channel may draw at most 29.0 mW on the sustained workload, where the third
+revision draws 28.89 mW. The build is under ``build/compact/``, with the
+settings of ``compact/config.mk`` over the grade's.
+
+Die and core
+~~~~~~~~~~~~
+
+The height comes from the SRAM stacks. A stack is four SRAMs of 219.77 um,
+two channels of 90.72 um (which hold each bank's control, its hold buffers
+and, at the channel's mouth, the request registers) and the 11.34 um
+back-to-back gap: 1,071.86 um. The SRAM's height is not a whole number of
+rows, so with the top SRAM at the core's top each channel holds 23 full
+rows, 21 inside the 4 um halos. Under the stacks the south band holds the
+wide-bus port registers next to their pins, the input stage, the difference
+unit and the outgoing stream over the input pins, the register interface
+beside the west pins with the register file next to it, and the returning
+bus's port registers under the east stack. The table (two copies of 1,024
+flops and the four lanes' 64:1 muxes, about 0.14 mm²) and the classifier do
+not fit under the east stack (685.49 x 194.44 um, 0.13 mm²), so they lie in
+the center column's south-east, over the defect pins, and reach east to
+the returning bus's registers. The width then follows from the aspect and
+the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base
+     - derivative
+   * - core (sites x rows)
+     - 5,336 x 376
+     - 4,774 x 335
+   * - core
+     - 2,561.28 x 1,421.28 um
+     - 2,291.52 x 1,266.30 um
+   * - die
+     - 2,581.44 x 1,443.96 um
+     - 2,311.68 x 1,288.98 um
+   * - die area, width to height
+     - 3,727,496 um², 1.79
+     - 2,979,709 um², 1.79
+   * - south band under the stacks
+     - 349.42 um
+     - 194.44 um
+   * - center column between the stacks' halos
+     - 1,182.30 um
+     - 912.54 um
+   * - cells, from the placed design
+     - about 0.74 mm² (grade)
+     - about 0.71 mm²
+   * - utilization, with spares and without
+     - 53.45%, 53.29% (grade)
+     - about 65.9%, 65.7% at placement
+
+The SRAMs take 1.205 mm² of the 2.902 mm² core, so the cells get 1.70 mm²
+outside the macros at about 42% on average, against about 30% in the base.
+Cells are not what limits: routing is. Every wire between the band and the
+center column passes the stacks' inner corners, and every wire into a
+channel passes its mouth, so the derivative was laid out at the largest die
+that the limit allows, and the band's height was traded against the center
+column's width in placement trials, judged at global route (run record
+"Compact derivative: floorplan and routing trials"). A band of 228 um under
+a center column of 858 um (aspect 1.70) cleared the west corner but
+overflowed the east stack's lower channel mouth by 207 tracks; the 194 um
+band under a 913 um column left one-track overflows at the west stack's
+inner corner only, where the register file's wires turn north. Narrower
+channels (83.16 um) spilled the bank logic out of them and overflowed more,
+and so did holding the register file's configuration flops in a region
+east of the corner.
+No smaller die was tried, since the largest one is already at the routing
+limit there.
+
+Expected congestion, and what the layout does about it:
+
+* The west stack's inner corner over the band, where the register file and
+  its read mux send about 550 wires east along the band. Cells within
+  80 um of each stack's inner corner are held to half density.
+* The channel mouths along the stacks' inner edges, for the bank control
+  and the votes. The channels stay at 90.72 um.
+* The TopMetal1 straps' columns, whose via stacks leave few Metal2 to Metal5
+  tracks. The straps keep the base's 100 um pitch at an offset that puts
+  them 25 um either side of the west stack's inner edge and out of both
+  stacks' vertical corridors (x 20.08 + 50k um from the die's west edge;
+  the west stack's inner edge is at 695.57 um and its corridor at about 693
+  to 708 um, the east stack's inner edge at 1,615.68 um and its corridor at
+  about 1,595 to 1,612 um).
+
+Routing keeps the base's layer capacities (Metal2 0.65, Metal3 0.5 and the
+upper layers 0.15 held back for detailed routing). Global routing of every
+trial at this die left one to four gcell edges one or two tracks over that
+derated capacity at a stack's inner corner, with free tracks on every edge,
+and detailed routing closed them with no violation, so the derivative lets
+up to four such edges through to detailed routing (``ROUTE_OVERFLOW_LIMIT``);
+every other revision lets none through.
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+At 8.333 ns the classes get the base's budgets, with the second stepping's
+4.2 ns on the wide buses. The reference is the third revision's routed
+database at the same constraints (the left column of the grade's table);
+the derivative's wires are shorter, since the die is smaller, and its cells
+are denser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - class
+     - third revision
+     - budget at 8.333 ns
+   * - SRAM read into each bank's capture register
+     - +1.526
+     - 8.333 - 0.25 - 6.91 (the access with the late derate and the pin's
+       load) - 0.32 (setup) plus the SRAM branch's lead of about 1.0 ns at
+       the slow corner, less about 0.18 ns of derates on the lead: about
+       +1.5 ns
+   * - SRAM inputs, setup and hold
+     - +2.163, +0.160 (fast)
+     - the SRAMs capture about 1 ns early: 8.333 - 1.0 - 0.25 = 7.08 ns plus
+       their negative setup; hold takes the lead less the flops'
+       clock-to-output, repaired in the channels at both corners
+   * - increment-and-forward loop
+     - +2.127
+     - 8.333 - 0.25 - 0.33 = 7.75 ns bank register to bank register
+   * - one-cycle stall back to ``pix_ready``
+     - +2.911
+     - ``pix_ready`` from a flop: 8.333 - 4.2 - 0.25 = 3.88 ns for the
+       skew, the flop and the wire to the pin
+   * - table lookup to four lanes
+     - +3.462
+     - one cycle through the 64:1 mux
+   * - register read mux (crossing)
+     - +0.964
+     - ``hold_addr`` to ``read_data`` bounded at 8.0 ns on the data path,
+       less the flop's setup; the mux's inputs lie around the center
+       column, its outputs in the south-west corner
+   * - reset release
+     - +2.810
+     - one ``clk`` period from the synchronizers to every flop and gate
+   * - wide-bus ports
+     - +0.839
+     - 3.88 ns inside the block from the registers' mean clock arrival;
+       every wide-bus bit is registered next to its pin, ``dfr_ready`` from
+       the grade's registered credit
+   * - register port
+     - over 5 ns
+     - 25 - 11 - 0.25 = 13.75 ns
+
+Placed timing at the slow corner after the clock tree must be within about
+5% of the period (0.42 ns) before routing. The hand-off's flat timing, with
+the scaled slow parasitics, must leave +0.10 ns or more on every path, so
+the routed repair runs, as in the grade, with the slow corner's capacitance
+scaled by 1.12 and the fast corner's by 0.88, and keeps going while setup is
+under 0.10 ns.
+
+Power, clock tree and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit of 29.0 mW leaves 0.11 mW (0.4%) over the third revision's
+28.89 mW (clock 6.59 mW, SRAMs 8.25 mW), which was synthesized at the same
+8.333 ns, so nothing is saved on repair cells. The grade's patch adds about
+40 flops to the handshakes (a 32-bit FIFO place and the credit), about
+0.035 mW of clock power at the third revision's 0.88 uW a clock pin, and
+the spares add about 500 cells that never switch (leakage only). What can
+pay for that is the smaller die, whose wires, the clock tree's among them,
+are shorter. Sign-off's power check reads the figure on the routed design
+with the workload's activity; if it is over 29.0 mW, the breakdown says
+where (clock, sequential, combinational, SRAM, leakage), and the fix goes
+into the clock tree's wires, the repair buffers or the wire loads. The tree
+is the base's: fanout 8 at the leaves, skew bounded at 0.15 ns, and the
+SRAMs' branch about 1.0 ns ahead of the registers at the slow corner (about
+0.4 ns at the fast corner).
+
+The grid is the base's: Metal1 rails fed by TopMetal1 straps of 6 um at a
+100 um pitch, four cut columns in each via stack, and Metal5 over the SRAMs
+only. The chip's TopMetal2 straps feed the TopMetal1 straps at four rows,
+y = 180, 540, 900 and 1,260 um, at every strap (the sources of
+``signoff/seamark_dhc_compact.toml``). With the base's 0.54 to 1.18 mV at
+similar power, the drop should stay near 1 mV, far under 3% of 1.2 V.
+
+Spares
+~~~~~~
+
+The grade's clusters (14 cells: a scan flop, twelve gates and a BUF_4,
+with four low ties and a free high tie) sit on a grid of 310 um, the grade's 350 um scaled by the
+die's width (2,311.68 over 2,581.44 um), with the grade's dense points at
+the register file, the classifier and the table, over the wide buses and
+at the channel mouths, and none in the SRAM channels. That gives about 1.4%
+of the logic cells; the spare check reports each kind's reach, held to
+850 um as in the grade, since the channels' far ends lie about 800 um from
+the mouths.
+
+REVISION
+~~~~~~~~
+
+``REVISION`` at 0xFF reads 0x0001_7800: metal stepping 0 in bits [7:0],
+the clock grade 120 MHz (0x78) in bits [15:8] and die 1, the compact die,
+in bits [23:16]. Every other revision reads 0 there, but the grade's first
+metal stepping, which reads 0x0000_9601, so the code tells the derivative
+from all of them. It is built as in the stepping, from the register
+interface's read data register, but in RTL (``compact/rtl.patch``) and
+synthesized with the rest. The bench patch ``compact/tb.patch`` adds the
+``revision`` run with the derivative's code; it fails on the grade's RTL
+(REVISION reads 0) and on the stepping's (0x0000_9601).
+
 Verification runs
 -----------------
 
