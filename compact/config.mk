@@ -51,8 +51,16 @@ STACK_CORNER_SIZE := 80
 ROUTE_OVERFLOW_LIMIT := 4
 
 # Clock trees: the SRAMs' branch leads the registers by about 1 ns at the
-# slow corner, as in the base at the same period
+# slow corner, as in the base at the same period. The register trees aim at
+# 0.2 ns at the registers, not the libraries' 0.09 ns, which took 1.4 mW of
+# tree buffers more than the power limit allows (run record "Compact
+# derivative: closure by path class and power")
 SRAM_CLOCK_ADVANCE := 1.0
+CTS_MAX_SLEW := 0.2
+
+# Fill goes everywhere: the stack corners' density blockages left one-site
+# fill cells at their edges, which break the minimum pSD area
+FILL_SOFT_BLOCKAGES := 1
 
 # Spare cells: the grade's clusters on a grid scaled to the die's width
 SPARE_PITCH := 310

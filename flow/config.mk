@@ -131,7 +131,10 @@ CTS_MAX_SKEW := 0.15
 SRAM_CLOCK_ADVANCE := 1.0
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
-CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN
+# Slew aim of the register trees at the registers; empty keeps the
+# libraries' own aim
+CTS_MAX_SLEW :=
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN
 
 # Routing
 # Capacity left to global routing on each layer; Metal2 and Metal3 keep
@@ -165,7 +168,9 @@ REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN REPAIR_C
 # Fill cells alone, no decap: IHP's decap cells break rule M1.b
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-FINISH_SETTINGS := FILL_CELLS RCX_RULES
+# 1 removes the placement's density blockages before fill
+FILL_SOFT_BLOCKAGES := 0
+FINISH_SETTINGS := FILL_CELLS RCX_RULES FILL_SOFT_BLOCKAGES
 
 # GDS: the flow's KLayout technology and layer map, the cells' and SRAM's layouts
 KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt

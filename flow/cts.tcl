@@ -104,10 +104,15 @@ puts "SRAM clock pins off the tree: [llength $sram_iterms]"
 # Register trees
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so each
 # leaf drives 8 clock pins at most. The skew bound keeps the port registers
-# within sign-off's port skew.
+# within sign-off's port skew. Without CTS_MAX_SLEW the leaves aim at the
+# libraries' own slew, about 0.09 ns.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_aim {}
+if {$::env(CTS_MAX_SLEW) ne ""} {
+  set slew_aim [list -max_slew $::env(CTS_MAX_SLEW)]
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$slew_aim
 
 # A clock of ten registers or fewer can be left without a tree
 foreach clock_port {clk reg_clk} {

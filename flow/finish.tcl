@@ -14,7 +14,19 @@ report_design_area > $reports/area.rpt
 
 # Fill
 # Plain fill cells only: IHP's decap cells break rule M1.b next to the
-# routed Metal1.
+# routed Metal1. Fill leaves out the placement's density blockages; with
+# FILL_SOFT_BLOCKAGES at 1 they go first, because a fill cell of one site
+# left between two of them breaks the minimum pSD area.
+if {$::env(FILL_SOFT_BLOCKAGES)} {
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "Density blockages removed before fill: $removed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -13,8 +13,8 @@ set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
 # starts only from a clean global route. A few edges left over after the
 # router's extra iterations (one track each at a stack corner, for example)
 # are relieved by spreading the cells around them, at most twice. A revision
-# may let ROUTE_OVERFLOW_LIMIT edges through after that, where its run record
-# shows that detailed routing closes them.
+# may let up to ROUTE_OVERFLOW_LIMIT edges through without spreading, where
+# its run record shows that detailed routing closes them.
 proc overflow_boxes {report} {
   set boxes {}
   if {[file exists $report]} {
@@ -60,7 +60,7 @@ proc global_route_clean {report} {
     global_route -congestion_report_file $report -verbose
     set boxes [overflow_boxes $report]
     if {![llength $boxes]} return
-    if {$attempt == 2 && [llength $boxes] <= $::env(ROUTE_OVERFLOW_LIMIT)} {
+    if {[llength $boxes] <= $::env(ROUTE_OVERFLOW_LIMIT)} {
       puts "Overflow accepted for detailed routing: [llength $boxes] gcell edges, at most $::env(ROUTE_OVERFLOW_LIMIT) (see $report)"
       return
     }
