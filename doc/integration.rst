@@ -306,15 +306,54 @@ Its timing views lie within 0.005 ns of the grade's at the ports, since
 the change lies inside ``reg_clk``, behind the port's read data register.
 Software that reads 0 at 0xFF is on an earlier revision.
 
+Compact derivative
+------------------
+
+The cost-reduced chip's channel, ``seamark_dhc_compact`` (``make
+compact_final``, sign-off configuration ``seamark_dhc_compact``), is the
+speed grade's function at 120 MHz in a die of 2,311.68 x 1,288.98 um,
+20% smaller than the base's 2,581.44 x 1,443.96 um. Its behaviour, registers
+and cycle counts are the grade's, including the grade's handshakes
+(``dfr_ready`` may fall for one cycle more in front of a tile's first beat,
+and the defect output holds one beat more), and ``REVISION`` at 0xFF reads
+0x0001_7800. Its constraints are the second stepping's: ``clk`` at 8.333 ns
+with 4.2 ns budgets on the wide buses, ``reg_clk`` at 40 MHz with 11 ns,
+scan shift at 25 MHz.
+
+For the chip, these differ from the base:
+
+* The outline, and with it every pin position. The pins keep the second
+  stepping's order: on the south edge, Metal2, the input, outgoing
+  difference, clock and reset and defect buses from x = 715.68 um at a
+  3.84 um pitch, and the returning bus in reversed bit order at the east
+  end, ending at x = 2,297.76 um; on the west edge, Metal3, the register
+  port and test pins from y = 197.82 um down to 38.22 um. The pin table is
+  ``runs/pins_seamark_dhc_compact.rst``.
+* The supply straps: ``VSS`` at x = 20.08 + 100k um and ``VDD`` at x =
+  70.08 + 100k um, 23 of each, across the whole height. The block's drop
+  is judged from feeds at the same four rows as the base's, y = 180, 540,
+  900 and 1,260 um, so the chip's TopMetal2 straps must cross there or
+  closer.
+* 26 clusters of spare cells (``spare_NN_*``), tied low with open outputs,
+  as in the grade.
+* Detailed routing started from a global route with four gcell edges one
+  track over the router's derated capacity at the west stack's inner
+  corner (specification, "Compact derivative"); it closed with no
+  violation, and the design's DRC and LVS are clean.
+
+Its views are built and read back like the other revisions' (``make
+handoff``, ``build/handoff/seamark_dhc_compact/``) and describe a cell named
+``seamark_dhc`` too.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the five revisions from their routed
+``make handoff`` builds the views of the six revisions from their routed
 databases into ``build/handoff/seamark_dhc/``,
 ``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/``,
-``build/handoff/seamark_dhc_150/`` and ``build/handoff/seamark_dhc_150_m1/``.
-All five describe a cell named ``seamark_dhc``, so the chip takes any
-revision by its files alone.
+``build/handoff/seamark_dhc_150/``, ``build/handoff/seamark_dhc_150_m1/``
+and ``build/handoff/seamark_dhc_compact/``. All six describe a cell named
+``seamark_dhc``, so the chip takes any revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.
 
