@@ -50,6 +50,23 @@ seamark_dhc_150_m1,setup_slack_ns,0.353531
 seamark_dhc_150_m1,synth_cells,26785
 seamark_dhc_150_m1,timed_endpoints,40361
 seamark_dhc_150_m1,wire_length_um,2.82684e+06
+seamark_dhc_compact,bench_defect_latency_cycles,4
+seamark_dhc_compact,bench_pixels_per_kcycle,3990
+seamark_dhc_compact,bench_threshold_pass_cycles,732
+seamark_dhc_compact,cell_area_um2,741934
+seamark_dhc_compact,core_area_um2,2.90175e+06
+seamark_dhc_compact,die_area_um2,2.97971e+06
+seamark_dhc_compact,die_aspect_ratio,1.79342
+seamark_dhc_compact,excepted_endpoints,11957
+seamark_dhc_compact,exceptions,11
+seamark_dhc_compact,hold_slack_ns,0.059106
+seamark_dhc_compact,max_delays_ns,8
+seamark_dhc_compact,period_ns,8.333
+seamark_dhc_compact,power_mw,28.2239
+seamark_dhc_compact,setup_slack_ns,0.881101
+seamark_dhc_compact,synth_cells,26814
+seamark_dhc_compact,timed_endpoints,40361
+seamark_dhc_compact,wire_length_um,3.02691e+06
 seamark_dhc_eco,bench_defect_latency_cycles,4
 seamark_dhc_eco,bench_pixels_per_kcycle,3990
 seamark_dhc_eco,bench_threshold_pass_cycles,732
