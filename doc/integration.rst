@@ -336,10 +336,10 @@ For the chip, these differ from the base:
   closer.
 * 26 clusters of spare cells (``spare_NN_*``), tied low with open outputs,
   as in the grade.
-* Detailed routing started from a global route with four gcell edges one
-  track over the router's derated capacity at the west stack's inner
+* Detailed routing started from global routes with one or two gcell edges
+  one track over the router's derated capacity at the west stack's inner
   corner (specification, "Compact derivative"); it closed with no
-  violation, and the design's DRC and LVS are clean.
+  violation, and the block's DRC and LVS are clean.
 
 Its views are built and read back like the other revisions' (``make
 handoff``, ``build/handoff/seamark_dhc_compact/``) and describe a cell named

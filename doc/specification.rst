@@ -1164,15 +1164,15 @@ the area.
    * - center column between the stacks' halos
      - 1,182.30 um
      - 912.54 um
-   * - cells, from the placed design
+   * - cells, from the routed design
      - about 0.74 mm² (grade)
-     - about 0.71 mm²
+     - about 0.74 mm²
    * - utilization, with spares and without
      - 53.45%, 53.29% (grade)
-     - about 65.9%, 65.7% at placement
+     - 67.10%, 66.90% (65.92%, 65.72% as placed)
 
 The SRAMs take 1.205 mm² of the 2.902 mm² core, so the cells get 1.70 mm²
-outside the macros at about 42% on average, against about 30% in the base.
+outside the macros at about 44% on average, against about 30% in the base.
 Cells are not what limits: routing is. Every wire between the band and the
 center column passes the stacks' inner corners, and every wire into a
 channel passes its mouth, so the derivative was laid out at the largest die
@@ -1209,8 +1209,9 @@ upper layers 0.15 held back for detailed routing). Global routing of every
 trial at this die left one to four gcell edges one or two tracks over that
 derated capacity at a stack's inner corner, with free tracks on every edge,
 and detailed routing closed them with no violation, so the derivative lets
-up to four such edges through to detailed routing (``ROUTE_OVERFLOW_LIMIT``);
-every other revision lets none through.
+up to four such edges through to detailed routing (``ROUTE_OVERFLOW_LIMIT``)
+without spreading the cells around them, which in one build turned two such
+edges into five; every other revision lets none through.
 
 Budgets by path class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1305,10 +1306,11 @@ The grade's clusters (14 cells: a scan flop, twelve gates and a BUF_4,
 with four low ties and a free high tie) sit on a grid of 310 um, the grade's 350 um scaled by the
 die's width (2,311.68 over 2,581.44 um), with the grade's dense points at
 the register file, the classifier and the table, over the wide buses and
-at the channel mouths, and none in the SRAM channels. That gives about 1.4%
-of the logic cells; the spare check reports each kind's reach, held to
+at the channel mouths, and none in the SRAM channels. That gives 26
+clusters, 494 cells (364 gates and flops, 130 ties), 1.37% of the 35,939
+logic cells as routed; the spare check reports each kind's reach, held to
 850 um as in the grade, since the channels' far ends lie about 800 um from
-the mouths.
+the mouths (765 to 810 um, by kind).
 
 REVISION
 ~~~~~~~~

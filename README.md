@@ -17,7 +17,11 @@ synthesis for the chip's faster bin at 150 MHz, with the second stepping's
 pins and budgets in the same die, its own patch on the stream handshakes
 and 27 clusters of spare cells. Its first metal stepping
 (`seamark_dhc_150_m1`) adds a read-only `REVISION` register from those
-spares, on Metal1 to Metal3 alone.
+spares, on Metal1 to Metal3 alone. The compact derivative
+(`seamark_dhc_compact`) is the grade's function with a `REVISION` register
+of its own, laid out anew at 120 MHz for the chip's cost-reduced version in
+a die a fifth smaller than the base's, with the second stepping's pins and
+budgets and spare cells.
 
 ![Routed layout](runs/routed.png)
 
@@ -26,8 +30,10 @@ with their channels at the west and east ends, the logic in the center
 column, the wide buses on the south edge and the register and test pins on
 the west edge. The ECOs' pictures are [runs/routed_eco.png](runs/routed_eco.png)
 and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
-0a3e91c), and the speed grade's with spares
-[runs/routed_150.png](runs/routed_150.png) (a build of commit 65b74f2).*
+0a3e91c), the speed grade's with spares
+[runs/routed_150.png](runs/routed_150.png) (a build of commit 65b74f2), and
+the compact derivative's [runs/routed_compact.png](runs/routed_compact.png)
+(a build of commit bcb6c32).*
 
 ## Release 1.3
 
@@ -229,6 +235,43 @@ the recording run on commit bcc3aa2.
 | power at 150 MHz | reported | 36.5 mW |
 | mutants, coverage | as the grade | 96.7% / 85%, 100% lines, 99.4% branches |
 
+## Targets and results, compact derivative (`seamark_dhc_compact`)
+
+The derivative is the grade's RTL with its own `REVISION` code
+(0x0001_7800), laid out anew from synthesis at 8.333 ns in a smaller die
+with the second stepping's pins and constraints and spare cells
+(specification, "Compact derivative"). Sign-off figures are from the
+recording run on a clean checkout of commit bcb6c32
+([verdict lines](runs/signoff_record.txt)); the flow's, the spare check's
+and the hand-off's figures are from the same checkout. The floorplan trials
+are in [runs/compact_floorplan.rst](runs/compact_floorplan.rst), the
+closure by class and the power fix in
+[runs/compact_closure.rst](runs/compact_closure.rst), and the pins in
+[runs/pins_seamark_dhc_compact.rst](runs/pins_seamark_dhc_compact.rst).
+
+| target | required | measured |
+|---|---|---|
+| die | at most 2,980,000 um², width to height 1.7 to 1.9 | 2,311.68 x 1,288.98 um: 2,979,709 um² (20.1% under the base's 3,727,496 um²), 1.79 |
+| utilization | reported (planned about 66%) | 67.10% with the spares, 66.90% without (core 2,291.52 x 1,266.30 um) |
+| core clock, slow corner with 5% OCV | 8.333 ns (120 MHz) | setup slack +0.881 ns (func), +1.589 ns (shift) |
+| hold, every corner | met | +0.096 ns at the fast corner in func, +0.059 ns in shift; +0.326 ns at the slow corner in func, +0.217 ns in shift |
+| hand-off's flat timing | every path at +0.10 ns or more at the slow corner | worst flat path +0.715 ns (input ports +1.702 ns, output ports +2.365 ns), hold +0.277 ns; at the fast corner hold +0.084 ns; the Liberty model within 0.032 ns of it at the ports |
+| wide-bus ports, register port, crossings | 4.2 ns and 11 ns budgets, `set_max_delay` at most 8.0 ns | met in both modes (sign-off `slack`, `sdc`, `exceptions`, `crossings`) |
+| SRAM branch | leads the registers by about 1 ns at the slow corner | 0.976 ns at the slow corner and 0.400 ns at the fast one (flow's clock report) |
+| power at 120 MHz | at most 29.0 mW on the sustained workload | 28.22 mW: clock network 5.59, sequential 11.40, combinational 2.98, SRAMs 8.25, leakage 0.012 (third revision: 28.89 mW, of it 6.59, 11.12, 2.92, 8.25, 0.012) |
+| static IR drop | 3% per rail (36 mV; the block is designed for 18 mV) | 0.94 mV (0.078%) from the chip's feed rows |
+| throughput, sustained workload | at least 3,500 pixels per 1,000 cycles | 3,990 |
+| defect latency | at most 5 cycles | 4 |
+| threshold pass | at most 1,500 cycles | 732 |
+| spare cells | about 1.5% of the logic cells on a grid scaled to the die, off the tree and the chains, none in the channels | 26 clusters, 494 cells (364 gates and flops, 130 ties), 1.37% of the 35,939 logic cells; 310 um grid; farthest logic cell 765 to 810 um from a spare of its kind, at the channels' far ends (`make GRADE=compact check_spares`) |
+| pins | the second stepping's order on the south and west edges | 226 south pins on Metal2 (3.84 um pitch, the returning bus reversed at the east end), 95 west pins on Metal3; the floorplan check holds the order |
+| size | limits plan 48,600 cells | 36,435 placed without fill, 24,777 logic cells from synthesis |
+| clock tree | as built for 120 MHz | latency 2.03 ns, skew 0.251 ns, port skew 0.126 ns, clock slew 104 ps; leaves aim at 0.2 ns |
+| routing | Metal1 to Metal5 | 0 router, DRC and antenna violations; LVS clean; global routes with one or two edges one track over the derated capacity let through (see below) |
+| scan | full scan, spare flops off the chains | 7 chains of 1,029 or 1,030 flops on `clk` and 1 of 79 on `reg_clk`, 26 spare flops on none; every chain shifts; a scanned-in write does not survive leaving test mode (`make compact_own_checks`) |
+| equivalence | the final netlist equals the RTL register by register | paired proof of the final netlist against the derivative's RTL passes; sign-off `equiv` against its own synthesis |
+| bench, mutants, coverage | the locked bench with the third revision's patch and a `REVISION` patch | all 12 bench entries pass on the RTL and in the gate-level runs, with the `revision` run; the same bench fails on the grade (`REVISION reads 00000000`) and on the stepping (`00009601`); mutants 96.7% / 85% with the grade's four survivors; coverage 100% lines, 99.4% branches |
+
 ## Not done, and what to know
 
 - Sign-off's own `rtl` check still rests 26 of its compare points (the bin
@@ -253,11 +296,29 @@ the recording run on commit bcc3aa2.
   reference model's. The bench checks that the RTL gives exactly the
   model's defect beats, so it gives the same counts, but the counts are not
   measured at the ports by a run of their own.
-- Only the grade's first metal stepping has a revision register. The
-  released revisions and the grade itself read 0 at 0xFF, so software tells
-  the third revision from the second stepping only by writing a `FLOOR`
-  register and reading it back, and cannot tell the grade from the 120 MHz
-  revisions by a register (review SR-10).
+- Only the grade's first metal stepping and the compact derivative have a
+  revision register (0x0000_9601 and 0x0001_7800). The base, the second
+  stepping, the third revision and the grade read 0 at 0xFF, so software
+  tells the third revision from the second stepping only by writing a
+  `FLOOR` register and reading it back, and cannot tell the grade from the
+  120 MHz revisions by a register (review SR-10).
+- The compact derivative starts detailed routing from global routes that
+  leave one or two gcell edges one track over the router's derated
+  capacity at the west stack's inner corner, where the register file's
+  wires turn north in the shorter south band. The flow lets up to four such
+  edges through for this revision alone (every other revision lets none
+  through); detailed routing closes them with no violation, and the
+  sign-off's routing, DRC and LVS checks pass. Some twenty placement and
+  floorplan trials, the design review's proposal among them, did not
+  remove them ([record](runs/compact_floorplan.rst), review CR-2).
+- The compact derivative's register tree aims at a 0.2 ns slew at the
+  registers, not the libraries' 0.09 ns; that took its power from 30.08 to
+  28.22 mW, under the 29.0 mW limit ([record](runs/compact_closure.rst)).
+  Its sequential power is 0.28 mW over the third revision's, from the
+  grade's RTL patch on the handshakes.
+- Releases 1.0 to 1.3 meet only the lock of their own time: beside today's
+  lock, which holds the compact derivative's limits too, their sign-off's
+  `lock` check fails at once. Their builds are unchanged.
 - The third revision's own flow reads about 0.3 ns more setup slack than
   sign-off, which scales the slow corner's capacitance by 1.12; the ECO was
   closed against sign-off's `slack` check (run record "Functional ECO:
@@ -273,11 +334,16 @@ the recording run on commit bcc3aa2.
 - The channels between a stack's SRAMs hold no spares, as planned, so a
   change at a bank's far end takes a spare up to about 800 um away (review
   SR-7).
-- The grade's and the stepping's mutants checks count one more survivor
-  than the third revision's, the input stage's idle-cycle first-beat term,
-  which no test can catch, since the pending pass count is at most 1
-  whenever the next beat is not a tile's first (argument in
-  `doc/design_review.rst`).
+- The grade's, the stepping's and the derivative's mutants checks count
+  one more survivor than the third revision's, the input stage's
+  idle-cycle first-beat term, which no test can catch, since the pending
+  pass count is at most 1 whenever the next beat is not a tile's first
+  (argument in `doc/design_review.rst`). That bound is now an assertion in
+  the grade's input stage, checked in every bench run on the RTL of the
+  three, and `make invariant_check_bad` shows it failing on a copy with two
+  faults that break it, where the bench alone passes; the mutant stays a
+  survivor, because sign-off's mutants check reads the RTL without
+  assertions.
 - Sign-off's `cells_added` figure of the stepping reads 1 though no cell
   was added: it counts cells with connections, and the high tie that the
   stepping uses had none in the grade. Its `base_layers` item finds 0
@@ -297,7 +363,7 @@ the recording run on commit bcc3aa2.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor, the speed grade, its spares and metal stepping, and the verification runs), interface, design review, integration notes |
+| `doc/` | specification (with floorplan, clocking, the sustained workload, the threshold floor, the speed grade, its spares and metal stepping, the compact derivative, and the verification runs), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking top-level testbench and its reference scoreboard |
 | `model/` | the bit-exact reference model, the scheduler throughput model, the workload generator and the case generator |
@@ -306,8 +372,9 @@ the recording run on commit bcc3aa2.
 | `flow/` | the layout scripts by stage, `config.mk` with the sizes and settings, and the hand-off views |
 | `eco/` | the second stepping's ECO: its scripts on the base's routed database, its constraints and make include; `eco/floor/` the third revision's RTL, bench and model patches, its functional patch, its scripts on the second stepping's routed database, design file and make include |
 | `scripts/` | the project's own checks: floorplan and scan targets, spare cells, scan shift and scan exit, four-state simulation, pin tables |
-| `grade150/` | the speed grade 150 MHz: its RTL patch, settings over the flow's, constraints by mode, design file and make include; `grade150/m1/` its first metal stepping: RTL and bench patches, the ECO's scripts, design file and make include |
-| `signoff/` | sign-off configurations of the five revisions, the locked limits, the second stepping's limits and the open items |
+| `grade150/` | the speed grade 150 MHz: its RTL patch, the input stage's pending-pass assertion, settings over the flow's, constraints by mode, design file and make include; `grade150/m1/` its first metal stepping: RTL and bench patches, the ECO's scripts, design file and make include |
+| `compact/` | the compact derivative: its RTL and bench patches, settings over the grade's, design file and make include (its constraints are the second stepping's, in `eco/`) |
+| `signoff/` | sign-off configurations of the six revisions, the locked limits, the second stepping's limits and the open items |
 | `runs/` | records of the runs that decided something, pin tables, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -328,10 +395,14 @@ synthesis at 6.667 ns and the base's stages with `grade150/config.mk`, spare
 cells included, in a sub-make under `build/g150/` (`make g150_final`), and
 then the grade's first metal stepping on the grade's routed database under
 `build/m1/` (`make m1_final`: the patched copy, the spare rounds, routing
-with every other wire held, the checks and GDS). A stage reruns only when
-the content of its inputs changes. It runs the project's own checks on each revision and the long
+with every other wire held, the checks and GDS), and the compact
+derivative from the grade's patched RTL with its own patch: its synthesis
+at 8.333 ns and the base's stages with `grade150/config.mk` and
+`compact/config.mk` in a sub-make under `build/compact/` (`make
+compact_final`). A stage reruns only when the content of its inputs
+changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
-revision is built, the five side by side with three cores each
+revision is built, the six side by side with two cores each
 (`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.3 (commit
 43e6aa2, five revisions with three cores each) took 1,939 s (32 minutes)
 with the machine to itself. The release run of release 1.2 (commit
@@ -354,7 +425,7 @@ that a clean checkout of de394f9 took on 15 cores, against the 36 of the
 release 1.1 run, fall within that spread; no log of that run is here to
 say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
-five revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
+six revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
 under `build/handoff/`; on the release 1.3 checkout, after `make signoff`,
 it took 621 s for the five revisions ([record](runs/handoff.rst)).
 
@@ -366,11 +437,12 @@ It runs the model's self-checks, checks the generated cases against their
 generator, runs the testbench with its mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, does the same for
 the third revision on its patched copy (with the patched model's checks)
-and for the speed grade's RTL, runs the stepping's bench, runs the flow
-through placement for the base and the grade, the floorplan and spare
-checks, the register-by-register equivalence proof of the placed netlists
-and `signoff run --early` on the placed designs and on the stepping's
-synthesized netlist. Each of the project's own checks is also shown to
+and for the speed grade's and the compact derivative's RTL, runs the
+stepping's bench and the grade's pending-pass assertion in its workload
+run, runs the flow through placement for the base, the grade and the
+derivative, the floorplan and spare checks, the register-by-register
+equivalence proof of the placed netlists and `signoff run --early` on the
+placed designs and on the stepping's synthesized netlist. Each of the project's own checks is also shown to
 fail on a bad input. It ends with a line that counts the passed and failed
 steps, in about 13 minutes (766 s for 23 steps on a clean clone of
 f67da48 with the machine to itself, 887 s on f6c1ec1 beside the recording
