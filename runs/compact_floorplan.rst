@@ -131,6 +131,47 @@ tightest area that the router names.
      - 71/99 and 255 edges, stopped
      - (604.8, 0.0) 90% at the input pins; (676.8, 432.0) 134%
 
+Timing was never what limited a trial. After the clock tree (slow corner
+for setup, fast for hold, placement's parasitics), every trial kept hold at
+the repair margin of +0.100 ns (R2 +0.098 ns), and setup as follows, with
+the start of its worst path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - trial
+     - setup (ns)
+     - worst path starts at
+   * - A
+     - +1.598
+     - (not kept)
+   * - B, E
+     - +1.541, +1.430
+     - ``pix_valid``; the threshold search's select register
+   * - C, D, D2, D3
+     - +0.878, +1.102, +1.581, +1.102
+     - a register file edge byte; an SRAM's read data (D, D2, D3)
+   * - F, H, I, J
+     - +0.652, +0.881, +0.979, +1.102
+     - the core reset synchronizer; an input stage beat register; the reset
+       synchronizer; an SRAM's read data
+   * - L, M, N, O
+     - +0.862, +1.102, +0.936, +1.214
+     - the reset synchronizer; an SRAM; a register file edge byte;
+       ``pix_valid``
+   * - Q, Q2, R1, R2
+     - +1.372, +1.408, +1.354, +1.361
+     - the threshold search; ``dfo_ready``; ``def_ready``; ``hold_addr``
+   * - S, S3, T, T2
+     - +1.232, +1.641, +1.500, +1.356
+     - SRAM read data; SRAM read data; an input stage beat register; SRAM
+       read data
+   * - U, U2, V, V2
+     - +1.265, +1.324, +1.055, +1.183
+     - the threshold search; the threshold search; SRAM read data; an input
+       stage beat register
+
 What limits. Every trial at this die ended at the west stack's inner
 corner over the south band, at x 662 to 691 um and y 100 to 200 um, unless
 something else broke first. The cells there are almost all the register
