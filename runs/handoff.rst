@@ -341,3 +341,41 @@ views of all five revisions in 621 s, 4 threads a step, one step at a
 time. The grade's and the stepping's flat slow setup is +0.128 ns and
 fast hold +0.086 ns, as in the build above; the 120 MHz revisions read
 +1.339, +0.784 and +0.445 ns of flat slow setup.
+
+Compact derivative
+------------------
+
+``make handoff_compact handoff_check_compact`` on the clean checkout of
+commit bcb6c32, after its recording run, built and read back the
+derivative's views in 138 s. Worst slack in ns with the hand-off SDC and
+the scaled SPEF (inputs with the derates, outputs without):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - input setup, model / flat
+     - input hold, model / flat
+   * - slow
+     - 0.715
+     - 0.277
+     - 1.729 / 1.702
+     - 0.325 / 0.315
+   * - typ
+     - 2.547
+     - 0.160
+     - 2.573 / 2.547
+     - 0.175 / 0.164
+   * - fast
+     - 3.021
+     - 0.084
+     - 3.043 / 3.021
+     - 0.093 / 0.086
+
+The worst flat path at the slow corner lies inside the block (+0.715 ns,
+against sign-off's +0.881 ns, whose slow parasitics are its own
+extraction's); the ports keep over 1.7 ns. The models lie within 0.032 ns
+of flat timing at every port. The LEF gives the derivative's outline,
+2,311.68 x 1,288.98 um, and its 321 signal pins on Metal2 and Metal3.
