@@ -379,3 +379,14 @@ against sign-off's +0.881 ns, whose slow parasitics are its own
 extraction's); the ports keep over 1.7 ns. The models lie within 0.032 ns
 of flat timing at every port. The LEF gives the derivative's outline,
 2,311.68 x 1,288.98 um, and its 321 signal pins on Metal2 and Metal3.
+
+Release 1.4
+-----------
+
+``make handoff handoff_check`` on the clean checkout of release 1.4
+(commit 2552694), after its ``make signoff`` run, built and read back the
+views of all six revisions in 673 s, 4 threads a step, one step at a time.
+The flat slow setup is +1.339, +0.784 and +0.445 ns for the 120 MHz
+revisions, +0.128 ns for the grade and its stepping, and +0.715 ns for the
+compact derivative, whose figures equal those of the build of bcb6c32
+above.

@@ -35,6 +35,37 @@ and [runs/routed_floor.png](runs/routed_floor.png) (recording run on commit
 the compact derivative's [runs/routed_compact.png](runs/routed_compact.png)
 (a build of commit bcb6c32).*
 
+## Release 1.4
+
+Release 1.4 is commit 2552694: the base, the second stepping, the third
+revision, the speed grade with spares, its first metal stepping and the
+compact derivative. A clean checkout of it was built from the RTL to GDS and
+signed off with the release bars by `make signoff SIGNOFF_FLAGS=--release`,
+which builds the six revisions and runs each one's own checks and sign-off
+side by side, two cores each: **SIGNOFF PASS** for `seamark_dhc` (30
+checks), `seamark_dhc_eco` (31), `seamark_dhc_floor` (31), `seamark_dhc_150`
+(31), `seamark_dhc_150_m1` (31) and `seamark_dhc_compact` (30)
+([verdict lines](runs/signoff_release.txt)). The run took 2,698 s (45
+minutes) with the machine's 15 cores to itself. Its record check holds the
+derivative to its recording run on commit bcb6c32 and the other five to
+theirs, and every recorded figure came out equal to the committed one in
+[runs/signoff.csv](runs/signoff.csv). `signoff/pending` is empty.
+
+The five earlier revisions' final DEF and netlists in this run are byte for
+byte those of the release 1.3 run, so they are unchanged; the grade's and
+the stepping's sources now carry the input stage's pending-pass assertion,
+which synthesis leaves out. Releases 1.0 to 1.3 stay named below and build
+from their own checkouts, but they meet only the lock of their own time:
+beside today's lock, which holds the derivative's limits too, their
+sign-off's `lock` check fails at once. A clean checkout of release 1.3
+(43e6aa2) was built again after this run (`make final eco_final
+floor_final g150_final m1_final`, 275 s), and its five revisions' final DEF
+and netlists are byte for byte those of this run. `make handoff
+handoff_check` on the release 1.4 checkout, after its `make signoff`, built
+and read back the views of the six revisions in 673 s; the derivative's
+flat slow setup is +0.715 ns, the others' as in release 1.3
+([record](runs/handoff.rst)).
+
 ## Release 1.3
 
 Release 1.3 is commit 43e6aa2: the base, the second stepping, the third
@@ -403,7 +434,10 @@ compact_final`). A stage reruns only when the content of its inputs
 changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
 revision is built, the six side by side with two cores each
-(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.3 (commit
+(`SIGNOFF_JOBS`, `SIGNOFF_CORES`). The release run of release 1.4 (commit
+2552694, six revisions with two cores each) took 2,698 s (45 minutes) with
+the machine to itself, and the derivative's recording run, alone with
+eight cores, 1,879 s with its build. The release run of release 1.3 (commit
 43e6aa2, five revisions with three cores each) took 1,939 s (32 minutes)
 with the machine to itself. The release run of release 1.2 (commit
 41b85c2, four revisions with four cores each) took 1,657 s (28 minutes) with
@@ -426,8 +460,8 @@ release 1.1 run, fall within that spread; no log of that run is here to
 say what shared the machine.
 `make handoff handoff_check` builds and reads back the hand-off views of the
 six revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC)
-under `build/handoff/`; on the release 1.3 checkout, after `make signoff`,
-it took 621 s for the five revisions ([record](runs/handoff.rst)).
+under `build/handoff/`; on the release 1.4 checkout, after `make signoff`,
+it took 673 s for the six revisions ([record](runs/handoff.rst)).
 
 The test command, which CI runs on every landing, is:
 
