@@ -478,6 +478,7 @@ derivative, the floorplan and spare checks, the register-by-register
 equivalence proof of the placed netlists and `signoff run --early` on the
 placed designs and on the stepping's synthesized netlist. Each of the project's own checks is also shown to
 fail on a bad input. It ends with a line that counts the passed and failed
-steps, in about 18 minutes (1,047 s for 31 steps on a clean clone of
-4e41603 with an empty `HOME` and the machine to itself; the four runs of
-bench, mutants and coverage take 169 to 200 s each).
+steps, in 14 to 18 minutes (816 s for 31 steps on a clean clone of 6fff3ff
+and 1,047 s on one of 4e41603, each with an empty `HOME` and the machine to
+itself; the four runs of bench, mutants and coverage take 169 to 200 s
+each in the slower run).
