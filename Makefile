@@ -11,6 +11,13 @@ ifeq ($(GRADE),compact)
 include grade150/config.mk
 include compact/config.mk
 endif
+# The 512x16 derivative's settings over the compact derivative's, in its own
+# sub-make (GRADE=x16)
+ifeq ($(GRADE),x16)
+include grade150/config.mk
+include compact/config.mk
+include x16/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -244,6 +251,7 @@ include eco/floor/floor.mk
 include flow/handoff.mk
 include grade150/grade.mk
 include compact/compact.mk
+include x16/x16.mk
 # The grade's first metal stepping, outside the grade's and the derivative's
 # own sub-makes
 ifeq ($(GRADE),)

@@ -348,10 +348,12 @@ register interface.
      - RO
      - see fields
      - ``[7:0]`` metal stepping; ``[15:8]`` clock grade in MHz; ``[23:16]``
-       die, 0 for the base's and 1 for the compact die; ``[31:24]`` read 0.
-       ``seamark_dhc_150_m1`` reads 0x0000_9601 (stepping 1, 150 MHz, base
-       die) and ``seamark_dhc_compact`` reads 0x0001_7800 (stepping 0,
-       120 MHz, compact die). Every other revision reads 0 here, as at any
+       die, 0 for the base's, 1 for the compact die and 2 for the die with
+       512x16 memories; ``[31:24]`` read 0. ``seamark_dhc_150_m1`` reads
+       0x0000_9601 (stepping 1, 150 MHz, base die), ``seamark_dhc_compact``
+       reads 0x0001_7800 (stepping 0, 120 MHz, compact die) and
+       ``seamark_dhc_x16`` reads 0x0002_7800 (stepping 0, 120 MHz, die with
+       512x16 memories). Every other revision reads 0 here, as at any
        reserved address
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
@@ -364,7 +366,8 @@ stores bits ``[6:0]`` and ignores the rest. The grade's first metal stepping
 of 0xFF returns its code, and a write to it is acknowledged and ignored and
 sets no flag, whatever ``CTRL.enable`` is. The compact derivative
 (``seamark_dhc_compact``) is the grade's function with its own ``REVISION``
-code, which behaves in the same way.
+code, which behaves in the same way, and so is the derivative with 512x16
+memories (``seamark_dhc_x16``).
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and

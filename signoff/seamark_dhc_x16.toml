@@ -1,0 +1,78 @@
+# Derivative with 512x16 memories: the compact derivative's function with
+# its banks in 512x16 SRAMs and its own REVISION code, laid out anew from
+# synthesis at 8.333 ns in a die a third smaller than the base's, with the
+# second stepping's pins and constraints and spare cells
+include = "signoff/seamark_dhc_x16.limits.toml"
+name = "seamark_dhc_x16"
+design = "x16/design.json"
+
+# The derivative's own synthesis of its RTL, and its layout
+[files]
+synth = "build/x16/synth/seamark_dhc.v"
+def = "build/x16/level/seamark_dhc_x16.def"
+gds = "build/x16/level/seamark_dhc_x16.gds"
+
+# Modes: the second stepping's constraints, clk at 8.333 ns with 4.2 ns
+# budgets on the wide buses
+[[mode]]
+name = "func"
+sdc = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/shift.sdc"]
+
+# A new die: no [frozen] table, since nothing is held against another layout
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement; functional comparisons hold scan_en and test_mode at 0"
+
+# Scan ports in functional mode: scan_en is held at 0 there, so their paths
+# are functional only through the chain ends; they keep the base's 3.3 ns budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Crossings between clk and reg_clk, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request", "u_reg_file.ack"]
+modes = ["func"]
+reason = "the register port's request and acknowledge levels, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_reg_if.hold_we"]
+modes = ["func"]
+reason = "held from the request's rise until the acknowledge returns; the core uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+modes = ["func"]
+reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "u_reg_if.request", "u_reg_file.ack", "u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_reg_if.hold_we", "u_reg_file.read_data"]
+modes = ["shift"]
+reason = "in scan test the raw reset pins replace the synchronizers' outputs and reach the flops and clock gates directly, and the tester drives clk and reg_clk from one source with the same edges"
+
+# Power and static drop
