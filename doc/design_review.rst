@@ -165,7 +165,7 @@ Plan review
        fed where the chip's straps cross. The integration notes give the
        chip its share, and the locked limit stays at 3%.
      - Sign-off IR check with feed points at four rows 360 um apart: 0.54 mV
-       (0.045%) at 28.5 mW, in the README.
+       (0.045%) at 28.5 mW (``make signoff`` on commit 8d9b6f7).
 
 Further cases
 -------------
@@ -632,7 +632,8 @@ findings, with their fixes:
        flops within the 0.11 mW margin.
      - low
      - The specification states the margin and where a fix would go.
-     - sign-off ``power`` with its breakdown (README table)
+     - sign-off ``power`` with its breakdown (release record,
+       ``runs/releases.rst``)
 
 Known weaknesses
 ----------------

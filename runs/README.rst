@@ -389,20 +389,25 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 740,680 (grade and stepping)
      - ``signoff_release.txt``
 
+``releases.rst`` is the release record. It holds each release's runs, each
+revision's table of targets and results with the run that measured every
+figure, the open items, and the times of the release and recording runs.
+
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
 ``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
 third revision's routed layouts, drawn the same way by
 ``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
-the speed grade's with spares, by ``make g150_final``. ``signoff_first.txt``
+the speed grade's with spares, by ``make g150_final``, and
+``routed_compact.png`` the compact derivative's, by ``make compact_final``. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the five
+those of the release runs, and ``signoff.csv`` the figures of the six
 revisions that the sign-off's record check holds later runs to (written by
 ``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff m1_signoff
 SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
 ``pins_seamark_dhc.rst``, ``pins_seamark_dhc_eco.rst``,
-``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst`` and
-``pins_seamark_dhc_150_m1.rst`` are generated pin tables (``make
+``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst``,
+``pins_seamark_dhc_150_m1.rst`` and ``pins_seamark_dhc_compact.rst`` are generated pin tables (``make
 pin_tables``); the grade's and the stepping's differ only in the DEF they
 name.

@@ -8,8 +8,9 @@ the base's (two SRAM stacks at the ends with their channels, the logic in
 the center column) with the second stepping's pin plan, and the clock
 tree's SRAM branch leads the registers by 1.5 ns at the slow corner. The
 figures below are the flow's own, from the scripts of commit 16668a1 on a
-build of that commit; sign-off's figures are in the README's table of the
-grade, from the recording and release runs.
+build of that commit. Sign-off's figures are in the verdict lines of the
+grade's recording run on commit 3eca08d (``signoff_record.txt``) and of the
+release 1.2 run (``signoff_release.txt``).
 
 Synthesis and size
 ------------------

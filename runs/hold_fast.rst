@@ -47,4 +47,5 @@ bus. The wide buses' inputs have hold cells from the base's repair
 (``sg13g2_dlygate4sd3_1`` on the returning data bits), and the moved bus
 only gains wire and repeaters, which delay its data further. So the ECO does
 not put hold at risk, and the design was not changed for it. The ECO's own
-figures are in the targets table of the README.
+figures are in the second stepping's table of the release record
+(``releases.rst``).
