@@ -1,8 +1,8 @@
 Seamark-DHC design review
 =========================
 
-Before any design work the plan was reviewed against the requirements by
-reviewers who had no part in it. Each finding below comes with a case that
+Before any design work the plan was reviewed against the requirements in
+an independent review that had no part in writing it. Each finding below comes with a case that
 fails under the original plan, and the plan was changed as the fix says. The
 specification and the interface document hold the rules that resulted.
 
@@ -236,8 +236,8 @@ Third revision: threshold floor
 
 The threshold floor changes the architecture, so the changed plan (the
 specification's "Threshold floor" section and the ``FLOOR`` registers of the
-interface document) was reviewed the same way, by a reviewer with no part in
-the change who had the requirements and the changed plan. The findings and
+interface document) was reviewed the same way, independently of the change,
+with the requirements and the changed plan as its only input. The findings and
 the cases that the plan left open are below. The runs named in the last
 column are entries of the third revision's bench list and pass on the
 patched RTL.
@@ -320,8 +320,8 @@ Speed grade 150 MHz
 
 The grade's plan (the specification's "Speed grade 150 MHz" section, the
 grade's constraints and limits, and the first trial layout's reports) was
-reviewed by a reviewer with no part in the plan, who had the requirements
-and the changed plan and ran nothing. The findings are below with their
+reviewed independently of the plan, with the requirements and the changed
+plan as its only input and no runs. The findings are below with their
 fixes. The last column names the run that covers each; path classes are
 those of ``make g150_classes`` (run record "Speed grade 150 MHz: layout and
 closure").
@@ -454,11 +454,11 @@ Spare cells and the first metal stepping
 The changed plan (the architecture's spare cells and first metal stepping,
 with the implementation's decisions: the returning handshake's credit, the
 spare clusters and their insertion, ``REVISION`` and the planned ECO) was
-reviewed by a reviewer with no part in it, who had the requirements, the
-plan and the grade's first layout with spares. The reviewer worked the
-handshake through full and empty FIFO, backpressure, toggling valid, a tile
-boundary with the shadow table empty and the enable falling mid-stream in a
-simulation of their own, and proved the credit bound (at most six beats in
+reviewed independently of it, with the requirements, the plan and the
+grade's first layout with spares as input. The review worked the handshake
+through full and empty FIFO, backpressure, toggling valid, a tile boundary
+with the shadow table empty and the enable falling mid-stream in a
+simulation of its own, and proved the credit bound (at most six beats in
 flight); no fault was found there. The findings, with their fixes:
 
 .. list-table::
@@ -554,9 +554,9 @@ Compact derivative
 
 The changed plan for the compact derivative (the architecture's section
 and the specification's "Compact derivative": die, floorplan, budgets,
-grid, tree, spares and ``REVISION``) was reviewed by a reviewer with no part
-in it, who had the requirements, the plan and the kit's views. The
-reviewer recomputed the die, stack, band and column sizes, the pin count
+grid, tree, spares and ``REVISION``) was reviewed independently of it, with
+the requirements, the plan and the kit's views as input. The review
+recomputed the die, stack, band and column sizes, the pin count
 and pitches, the straps' positions against the corridors and the halos,
 the SRAM's read, setup and hold budgets at 8.333 ns from its Liberty views,
 the drop, the spare count and reach, and ``REVISION``'s fields and
@@ -589,7 +589,7 @@ findings, with their fixes:
        register file wires turn north at the west stack's inner corner
        where the band has about 554 to 624 tracks.
      - medium
-     - The reviewer's fix, the configuration registers held east of the
+     - The review's fix, the configuration registers held east of the
        corner, was tried (trials V and V2) and overflowed far more, as
        did every other placement change. The limit stays at four edges
        of one or two tracks, each with free tracks; detailed routing must
@@ -679,7 +679,8 @@ None breaks a rule of the specification, and each is left as it is.
 * No testbench run reaches the gate that holds a tile's first beat for the
   pass of two tiles earlier. A pass starts late only while the pipeline is
   stalled, which stops the input too, and the tile between them takes at
-  least 4,096 cycles, so we believe no port stimulus can close that gate.
+  least 4,096 cycles. By that argument no port stimulus can close that
+  gate, but neither a proof nor a run checks it.
   The saturation of ``STALLS`` and ``IN_TILES`` is not reached either.
 * A ``FLAGS`` write of 1 in the cycle of its own event is checked at the
   ports, but the event reaches the flag one edge after ``dfr_valid``, so the

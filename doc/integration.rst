@@ -215,8 +215,8 @@ The chip must therefore run its active, poly and metal fill over the whole
 block, Metal1 to TopMetal2, with no keep-out, and then the density rules on
 the chip. Fill shapes over the block's area must keep the usual spacing to
 the block's wires, which the kit's fill script does. The fill adds
-capacitance to the block's nets that its sign-off did not include. We expect
-a few percent more wire capacitance to stay inside the block's setup margin
+capacitance to the block's nets that its sign-off did not include. A few
+percent more wire capacitance should stay inside the block's setup margin
 of about 1 ns, but this was not checked, so the chip's final timing should
 extract the filled layout.
 

@@ -197,14 +197,14 @@ three quarters of them in cells with fewer than 500 pixels a tile.
 
 The third revision's floor is set from the noise alone. The difference has a
 standard deviation of about 2.1 gray levels (2.16 with the rounding of both
-images), so four standard deviations are 8.7 gray levels, and we program the
-smallest floor above that, 9, on all four segments. A noise pixel is then
+images), so four standard deviations are 8.7 gray levels, and the smallest
+floor above that, 9, is programmed on all four segments. A noise pixel is then
 flagged only at a difference of 10 or more, 4.4 standard deviations out,
 which a normal distribution reaches about once in 90,000 pixels, or about
 1.5 times over the image. The weakest defect, at 25 gray levels, stays 16
 levels (7.4 standard deviations) above the floor, so on this image the
-floor hides only defect pixels that clipping has already cut down. We take
-the lowest floor that reaches four standard deviations, because a floor
+floor hides only defect pixels that clipping has already cut down. The
+lowest floor that reaches four standard deviations is taken, because a floor
 applies to every cell, including the well-filled ones whose own thresholds
 would flag a weaker defect.
 

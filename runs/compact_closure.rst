@@ -207,9 +207,9 @@ classifier's 36 more flops (the fifth defect FIFO place and the credit)
 0.18 mW.
 
 The tree builder's leaves aim at the libraries' own slew, 92.5 ps at the
-registers (its log, LPN-0154), at 8.333 ns as at any period. We tried the
-tree's own settings on the placed database, judged by the clock group of a
-power report with default activity (a relative figure; it read 6.72 mW for
+registers (its log, LPN-0154), at 8.333 ns as at any period. Trees built
+with the builder's own settings on the placed database were judged by the
+clock group of a power report with default activity (a relative figure; it read 6.72 mW for
 the first tree and 5.79 mW for the base's tree at the same stage):
 
 .. list-table::
@@ -258,9 +258,9 @@ the first tree and 5.79 mW for the base's tree at the same stage):
      - +0.100
 
 The cluster diameter moved the figure without a trend; the slew aim took
-1.2 to 1.5 mW off at every value from 0.2 to 0.5 ns. We kept the smallest
-of those, 0.2 ns (``CTS_MAX_SLEW`` in ``compact/config.mk``, empty in every
-other revision). The largest slew at a register is then 182 ps, the tree's
+1.2 to 1.5 mW off at every value from 0.2 to 0.5 ns. The smallest of
+those, 0.2 ns, was kept (``CTS_MAX_SLEW`` in ``compact/config.mk``, empty in
+every other revision). The largest slew at a register is then 182 ps, the tree's
 skew 180 ps (119 ps before), and the sequential power did not rise with the
 slower edges (11.40 against 11.48 mW). Sign-off's ``clocks``,
 ``electrical`` and ``slack`` checks pass on it.

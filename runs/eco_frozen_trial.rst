@@ -3,8 +3,8 @@ What the frozen check counts in the pin ECO
 
 The pin ECO has to stay within 1,500 added, removed, resized and moved
 standard cells against the base's routed layout. The base holds 121,368 fill
-cells, so before writing the ECO we needed to know whether sign-off's
-``frozen`` check counts them. Two trial layouts were written from
+cells, and whether sign-off's ``frozen`` check counts them had to be known
+before the ECO was written. Two trial layouts were written from
 ``build/final/seamark_dhc.odb`` in a scratch session and judged with
 ``signoff run signoff/seamark_dhc_eco.toml --only frozen``:
 

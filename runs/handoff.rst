@@ -50,8 +50,8 @@ every capacitance scaled, as sign-off scales it: 1.12 at slow, 1.0 at typical
 and 0.88 at fast. Resistance is nominal at all three. ``flow/handoff_spef.py``
 refuses rules that hold more than one model.
 
-We add up the total capacitance of every ``*D_NET`` in the router's SPEF and
-in sign-off's typical one, both in units of 1 pF. The router's extraction of
+The total capacitance of every ``*D_NET`` was added up in the router's SPEF
+and in sign-off's typical one, both in units of 1 pF. The router's extraction of
 the base (``build/final/seamark_dhc.spef``) gives 397.8 pF in all, 2.1% above
 the 389.8 pF of sign-off's own typical extraction of the same layout, which is
 also the wire capacitance in sign-off's report. The ECO gives 403.9 pF against

@@ -11,9 +11,9 @@ Metal4 and Metal5) ended with overflow:
     Metal2          234772         58246           24.81%             0 /  2 / 122
     [INFO GRT-9011] Tightest area (806.4, 273.6) (835.2, 302.4) um: 106% of what detailed routing can fill
 
-Detailed routing of that database closed with no violation in 14 s, but we
-start detailed routing only from a clean global route, so the cause was
-looked for in the congestion map. Almost all of the overflow was vertical
+Detailed routing of that database closed with no violation in 14 s, but
+detailed routing is started only from a clean global route, so the cause
+was looked for in the congestion map. Almost all of the overflow was vertical
 (Metal2 and Metal4) and sat in two places: above the input pins, where the
 difference unit meets the edge registers of the register file (x 700 to
 900 um, y 200 to 300 um), and in the threshold table near the returning and

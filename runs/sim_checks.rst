@@ -3,7 +3,7 @@ Scan shift and four-state simulation
 
 The routed ``seamark_dhc`` holds 7,223 scan flops (``sg13g2_sdfrbpq_1`` and
 ``_2``) stitched into eight chains, with chains 0 to 6 on ``clk`` and chain 7
-on ``reg_clk``. Sign-off does not trace the chains, so we shift patterns
+on ``reg_clk``. Sign-off does not trace the chains, so patterns are shifted
 through them in simulation, and a second short simulation shows that no
 control output is unknown once the resets have acted. Both run in the
 simulator's default four-state mode, on the kit's cell and SRAM models with
