@@ -10,7 +10,7 @@ X16_LEVEL_DIR := $(X16_BUILD)/level
 X16_MAKE = $(MAKE) --no-print-directory GRADE=x16
 
 X16_SRC := $(X16_BUILD)/src
-X16_PATCHES := x16/rtl.patch $(wildcard x16/tb.patch)
+X16_PATCHES := x16/rtl.patch x16/tb.patch
 
 # Hand-off views, as for the other revisions, in the sub-make, whose kit
 # files name the 512x16 SRAM
