@@ -35,10 +35,10 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(RC_
 export DESIGN GRAY_BINS THREADS TECH_LEF CELL_LEF SRAM_LEF SRAM_NAME SLOW_LIBS FAST_LIBS RC_SETTINGS
 export SYNTH_EFFORT CLOCK_GATE_CELL SITE DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
-export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR
+export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR SCAN_END_REACH
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -151,20 +151,21 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the six revisions, from the synthesized netlist to GDS:
+# Whole sign-off of the seven revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
 # third revision's ECO on the second stepping's, the speed grade's own
 # layout from synthesis with spare cells, the grade's first metal stepping
-# on its routed database, and the compact derivative's own layout. Each
-# revision's sign-off starts once its own files are built, beside the other
-# builds and sign-offs, and all six run even if one fails.
+# on its routed database, and the compact derivative's and the 512x16
+# derivative's own layouts. Each revision's sign-off starts once its own
+# files are built, beside the other builds and sign-offs, and all seven run
+# even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 7
 SIGNOFF_CORES ?= 2
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff \
-	  compact_signoff
+	  compact_signoff x16_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -198,6 +199,15 @@ check_floorplan_bad: $(PLACED_DEF)
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep FAIL $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan rejected the bad floorplan, as it must"
+
+# Where chains end at their pins, the check must reject a copy with one
+# chain's first flop moved to the far corner
+check_scan_ends_bad: $(PLACED_DEF)
+	@if INPUT_DEF=$< PERTURB=tests/cases/scan_ends_bad.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_scan_ends_bad.log 2>&1; then \
+	  echo "check_floorplan passed a chain that starts far from its pin"; exit 1; fi
+	@grep -E "^FAIL scan chain ends: .*chain 0 " $(FLOW_DIR)/check_scan_ends_bad.log || \
+	  { echo "check_floorplan failed, but not on chain 0's end"; grep FAIL $(FLOW_DIR)/check_scan_ends_bad.log; exit 1; }
+	@echo "check_floorplan rejected the far chain end, as it must"
 
 # Constraints and taps before routing
 EARLY_OUT ?= build/signoff/early

@@ -62,9 +62,18 @@ PIN_DEPTH := 1.0
 SOUTH_FREE_SHARE := 0.25
 # 1 puts the returning bus there, as the second stepping's pin plan has it
 RETURN_BUS_EAST := 0
+# SRAM arrangement: stacks (two stacks of four at the west and east edges,
+# in every revision before the 512x16 derivative) or rows (two rows of four
+# along the north edge, ROW_GAP um apart, the south row's pins up to a shared
+# channel with LOWER_ROW_ORIENT = MX or down to the logic with R0). With rows
+# the south pins keep SOUTH_PIN_MARGIN um from the core's corners.
+MACRO_ARRANGEMENT := stacks
+ROW_GAP := 40
+LOWER_ROW_ORIENT := MX
+SOUTH_PIN_MARGIN := 40
 FLOORPLAN_SETTINGS := SITE CORE_SITES CORE_ROWS CORE_MARGIN_X CORE_MARGIN_Y TRACK_PITCH_X TRACK_PITCH_Y \
   MACRO_HALO STACK_CHANNEL STACK_GAP PIN_LAYER_SOUTH PIN_LAYER_WEST PIN_WIDTH PIN_DEPTH \
-  SOUTH_FREE_SHARE RETURN_BUS_EAST SIGNAL_LAYERS DONT_USE
+  SOUTH_FREE_SHARE RETURN_BUS_EAST SIGNAL_LAYERS DONT_USE MACRO_ARRANGEMENT ROW_GAP LOWER_ROW_ORIENT SOUTH_PIN_MARGIN
 
 # Power grid
 RAIL_WIDTH := 0.44
@@ -85,7 +94,15 @@ PDN_SETTINGS := RAIL_WIDTH STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_VIA_COLUMN
 
 # Scan
 SCAN_CHAINS_CORE := 7
-SCAN_SETTINGS := SCAN_CHAINS_CORE
+# Chain order: serpentine (rows of the whole core, shared out among the
+# chains) or ports (each chain out and back from its own pins, in bands of
+# SCAN_BAND um), its first and last flops the free ones nearest its pins
+# after the timing-driven placement. With ports the floorplan check holds
+# them within SCAN_END_REACH um of the pins.
+SCAN_ORDER := serpentine
+SCAN_BAND := 40
+SCAN_END_REACH :=
+SCAN_SETTINGS := SCAN_CHAINS_CORE SCAN_ORDER SCAN_BAND
 
 # Placement
 # Density and the routability target keep global routing free of overflow;

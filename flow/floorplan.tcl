@@ -37,10 +37,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# SRAM stacks
-# Banks are found by master and taken in name order, four to a stack. From
-# the north each stack holds R0 (pins down), a channel, MX (pins up), a
-# back-to-back gap, R0, a second channel and MX.
+# SRAMs
+# Banks are found by master and taken in name order.
 set sram_list {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
@@ -59,38 +57,90 @@ set gap $::env(STACK_GAP)
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
-set stack_top [snap [expr {$core_top - $sram_height}] $grid]
-set levels [list \
-  [list $stack_top R0] \
-  [list [expr {$stack_top - $channel - $sram_height}] MX] \
-  [list [expr {$stack_top - $channel - $gap - 2 * $sram_height}] R0] \
-  [list [expr {$stack_top - 2 * $channel - $gap - 3 * $sram_height}] MX]]
-set west_x $core_left
-set east_x [snap [expr {$core_right - $sram_width}] $site_width]
-set index 0
-foreach entry $sram_list {
-  set inst [lindex $entry 1]
-  set x [expr {$index < 4 ? $west_x : $east_x}]
-  lassign [lindex $levels [expr {$index % 4}]] y orient
-  place_macro -macro_name [$inst getName] -location [list $x [snap $y $grid]] -orientation $orient
-  $inst setPlacementStatus FIRM
-  incr index
-}
-set stack_bottom [snap [lindex $levels 3 0] $grid]
-
-# Keep-outs
-# Rows stop a halo short of every SRAM. The back-to-back gaps and the strip
-# over each stack take no cells; the channels stay open for the bank logic.
 set halo $::env(MACRO_HALO)
-cut_rows -halo_width_x $halo -halo_width_y $halo
-set gap_top [expr {[lindex $levels 1 0]}]
-set gap_bottom [expr {[lindex $levels 2 0] + $sram_height}]
-foreach x [list $west_x $east_x] {
-  set x_high [expr {$x + $sram_width + $halo}]
-  create_blockage -region [list [expr {$x - $halo}] $gap_bottom $x_high $gap_top]
-  if {$core_top - $stack_top - $sram_height > $grid} {
-    create_blockage -region [list [expr {$x - $halo}] [expr {$stack_top + $sram_height}] $x_high $core_top]
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "stacks"}]
+
+if {$arrangement eq "stacks"} {
+  # Two stacks of four, four to a stack. From the north each stack holds R0
+  # (pins down), a channel, MX (pins up), a back-to-back gap, R0, a second
+  # channel and MX.
+  set stack_top [snap [expr {$core_top - $sram_height}] $grid]
+  set levels [list \
+    [list $stack_top R0] \
+    [list [expr {$stack_top - $channel - $sram_height}] MX] \
+    [list [expr {$stack_top - $channel - $gap - 2 * $sram_height}] R0] \
+    [list [expr {$stack_top - 2 * $channel - $gap - 3 * $sram_height}] MX]]
+  set west_x $core_left
+  set east_x [snap [expr {$core_right - $sram_width}] $site_width]
+  set index 0
+  foreach entry $sram_list {
+    set inst [lindex $entry 1]
+    set x [expr {$index < 4 ? $west_x : $east_x}]
+    lassign [lindex $levels [expr {$index % 4}]] y orient
+    place_macro -macro_name [$inst getName] -location [list $x [snap $y $grid]] -orientation $orient
+    $inst setPlacementStatus FIRM
+    incr index
   }
+  set stack_bottom [snap [lindex $levels 3 0] $grid]
+
+  # Keep-outs
+  # Rows stop a halo short of every SRAM. The back-to-back gaps and the strip
+  # over each stack take no cells; the channels stay open for the bank logic.
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+  set gap_top [expr {[lindex $levels 1 0]}]
+  set gap_bottom [expr {[lindex $levels 2 0] + $sram_height}]
+  foreach x [list $west_x $east_x] {
+    set x_high [expr {$x + $sram_width + $halo}]
+    create_blockage -region [list [expr {$x - $halo}] $gap_bottom $x_high $gap_top]
+    if {$core_top - $stack_top - $sram_height > $grid} {
+      create_blockage -region [list [expr {$x - $halo}] [expr {$stack_top + $sram_height}] $x_high $core_top]
+    }
+  }
+  set south_low [expr {$west_x + $sram_width + $halo}]
+  set south_high_limit [expr {$east_x - $halo}]
+} elseif {$arrangement eq "rows"} {
+  # Two rows of four along the north edge, centred, in columns ROW_GAP um
+  # apart. The north row is R0 (pins down) at the core's top; the south row
+  # is MX (pins up, one channel shared with the north row) or, with
+  # LOWER_ROW_ORIENT = R0, pins down to the logic below it, with a channel
+  # of its own under the north row.
+  set row_gap $::env(ROW_GAP)
+  set row_width [expr {4 * $sram_width + 3 * $row_gap}]
+  set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_width]
+  set north_y [snap [expr {$core_top - $sram_height}] $grid]
+  set south_y [snap [expr {$north_y - $channel - $sram_height}] $grid]
+  set lower_orient $::env(LOWER_ROW_ORIENT)
+  set columns {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend columns [snap [expr {$row_left + $column * ($sram_width + $row_gap)}] $site_width]
+  }
+  set index 0
+  foreach entry $sram_list {
+    set inst [lindex $entry 1]
+    set x [lindex $columns [expr {$index % 4}]]
+    if {$index < 4} {
+      place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+    } else {
+      place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation $lower_orient
+    }
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  set stack_bottom $south_y
+
+  # Keep-outs
+  # Rows stop a halo short of every SRAM. The gaps between the north row's
+  # SRAMs end at the core's top and take no cells; the south row's gaps are
+  # the corridors from the channel to the logic.
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+  foreach x [lrange $columns 0 2] {
+    create_blockage -region [list [expr {$x + $sram_width + $halo}] [expr {$north_y - $halo}] \
+      [expr {$x + $sram_width + $row_gap - $halo}] $core_top]
+  }
+  set south_low [expr {$core_left + $::env(SOUTH_PIN_MARGIN)}]
+  set south_high_limit [expr {$core_right - $::env(SOUTH_PIN_MARGIN)}]
+} else {
+  error "unknown MACRO_ARRANGEMENT $arrangement"
 }
 
 # Pins
@@ -127,8 +177,7 @@ set west_groups [list \
   [group_ports $block {scan_en test_mode scan_in* scan_out*}]]
 
 set slots [expr {[llength [concat {*}$south_groups]] + [llength $south_groups] - 1}]
-set south_low [expr {$west_x + $sram_width + $halo}]
-set south_high [expr {min($east_x - $halo, $die_width * (1.0 - $::env(SOUTH_FREE_SHARE)))}]
+set south_high [expr {min($south_high_limit, $die_width * (1.0 - $::env(SOUTH_FREE_SHARE)))}]
 set pitch [snap [expr {($south_high - $south_low) / $slots}] $::env(TRACK_PITCH_X)]
 set x [snap [expr {($south_low + $south_high - ($slots - 1) * $pitch) / 2}] $::env(TRACK_PITCH_X)]
 set pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]

@@ -148,6 +148,9 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 foreach inst $port_register_cells {
   $inst setPlacementStatus PLACED
 }
+if {$::env(SCAN_ORDER) eq "ports"} {
+  repick_chain_ends $block $::env(SCAN_CHAINS_CORE)
+}
 estimate_parasitics -placement
 repair_design
 

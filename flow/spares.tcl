@@ -37,6 +37,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With the SRAMs in rows, the rows, their channel and the corridors between
+# the south row's SRAMs form one keep-out
+set rows [expr {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) eq "rows"}]
+set columns $stacks
+if {$rows} {
+  set stacks [list [list [tcl::mathfunc::min {*}[lmap box $columns { lindex $box 0 }]] \
+    [tcl::mathfunc::min {*}[lmap box $columns { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $columns { lindex $box 2 }]] \
+    [tcl::mathfunc::max {*}[lmap box $columns { lindex $box 3 }]]]]
+}
+
 proc in_stack {x y} {
   foreach stack $::stacks {
     lassign $stack x_low y_low x_high y_high
@@ -98,9 +109,30 @@ foreach bus $::env(SPARE_PORT_BUSES) {
 }
 
 # Bank control: the mouth of each channel between two macros of a stack,
-# on the side that faces the core's centre
+# on the side that faces the core's centre. With rows, the south end of
+# each corridor and both ends of the channel.
 set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
-foreach stack $stacks {
+set depth [expr {$margin + round($::env(SPARE_MOUTH_DEPTH) * $dbu)}]
+if {$rows} {
+  set columns [lsort -integer -index 0 $columns]
+  lassign [lindex $stacks 0] x_low y_low x_high y_high
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set x [expr {([lindex $columns [expr {$i - 1}] 2] + [lindex $columns $i 0]) / 2}]
+    lappend points [list bank $x [expr {$y_low - $depth}]]
+  }
+  set channel_y {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" && [[$inst getBBox] yMax] == $y_high} {
+      set channel_y [expr {[[$inst getBBox] yMin] - round($::env(STACK_CHANNEL) * $dbu) / 2}]
+      break
+    }
+  }
+  lappend points [list bank [expr {$x_low - $depth}] $channel_y] [list bank [expr {$x_high + $depth}] $channel_y]
+  set stacks_with_channels {}
+} else {
+  set stacks_with_channels $stacks
+}
+foreach stack $stacks_with_channels {
   lassign $stack x_low y_low x_high y_high
   set edges {}
   foreach inst [$block getInsts] {

@@ -354,7 +354,7 @@ proc first_stage {inst} {
     if {$source eq "NULL"} {
       return 0
     }
-    if {![string match sg13g2_buf_* [[$source getMaster] getName]]} break
+    if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} break
     set net [[$source findITerm A] getNet]
   }
   if {$net eq "NULL"} {
@@ -409,11 +409,19 @@ foreach inst $cells {
 set chain_count [expr {$::env(SCAN_CHAINS_CORE) + 1}]
 set lengths {}
 set chain_problems {}
+set chain_ends {}
+proc pin_distance {block port inst} {
+  set box [[$block findBTerm $port] getBBox]
+  set cell [$inst getBBox]
+  um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2) +
+            abs(([$box yMin] + [$box yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2)}]
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set expected_clock [expr {$chain < $::env(SCAN_CHAINS_CORE) ? "clk" : "reg_clk"}]
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
+  set first NULL
   set last NULL
   while {$net ne "NULL"} {
     set links [next_link $net]
@@ -439,11 +447,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend chain_problems "chain $chain holds [$link getName] of another clock"
     }
     incr length
+    if {$first eq "NULL"} {
+      set first $link
+    }
     set last $link
     set net [[$link findITerm Q] getNet]
   }
   if {$last ne "NULL" && [first_stage $last]} {
     lappend chain_problems "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  if {$first ne "NULL"} {
+    lappend chain_ends [list $chain [pin_distance $block "scan_in\[$chain\]" $first] \
+      [pin_distance $block "scan_out\[$chain\]" $last]]
   }
   lappend lengths $length
 }
@@ -453,6 +468,22 @@ set balanced [expr {[llength $core_lengths] > 0 &&
   [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
 report [expr {![llength $chain_problems] && !$unchained && $balanced}] "scan chains" \
   "lengths $lengths, [dict size $scan_flops] scan flops, $unchained on no chain, $spare_flops spare flops left off [lrange $chain_problems 0 3]"
+
+# Chain ends beside their own pins, where the revision orders chains by them
+if {[info exists ::env(SCAN_END_REACH)] && $::env(SCAN_END_REACH) ne ""} {
+  set far {}
+  set longest 0.0
+  foreach entry $chain_ends {
+    lassign $entry chain in_distance out_distance
+    set longest [expr {max($longest, $in_distance, $out_distance)}]
+    if {max($in_distance, $out_distance) > $::env(SCAN_END_REACH)} {
+      lappend far [format "chain %d %.0f/%.0f um" $chain $in_distance $out_distance]
+    }
+  }
+  report [expr {[llength $chain_ends] == $chain_count && ![llength $far]}] "scan chain ends" \
+    [format "first and last flops within %.1f um of their scan_in and scan_out pins (limit %s um), %d chains; over: %s" \
+      $longest $::env(SCAN_END_REACH) [llength $chain_ends] $far]
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -76,3 +76,45 @@ modes = ["shift"]
 reason = "in scan test the raw reset pins replace the synchronizers' outputs and reach the flops and clock gates directly, and the tester drives clk and reg_clk from one source with the same edges"
 
 # Power and static drop
+# The chip's TopMetal2 straps feed the block's TopMetal1 straps where they
+# cross, at three rows 360 um apart; the drop inside the block is judged from
+# those points alone, not along the whole length of each strap.
+[power]
+sources.VDD = [
+  ["TopMetal1", 100.08, 180.0], ["TopMetal1", 200.08, 180.0], ["TopMetal1", 300.08, 180.0], ["TopMetal1", 400.08, 180.0],
+  ["TopMetal1", 500.08, 180.0], ["TopMetal1", 600.08, 180.0], ["TopMetal1", 700.08, 180.0], ["TopMetal1", 800.08, 180.0],
+  ["TopMetal1", 900.08, 180.0], ["TopMetal1", 1000.08, 180.0], ["TopMetal1", 1100.08, 180.0], ["TopMetal1", 1200.08, 180.0],
+  ["TopMetal1", 1300.08, 180.0], ["TopMetal1", 1400.08, 180.0], ["TopMetal1", 1500.08, 180.0], ["TopMetal1", 1600.08, 180.0],
+  ["TopMetal1", 1700.08, 180.0], ["TopMetal1", 1800.08, 180.0], ["TopMetal1", 1900.08, 180.0], ["TopMetal1", 100.08, 540.0],
+  ["TopMetal1", 200.08, 540.0], ["TopMetal1", 300.08, 540.0], ["TopMetal1", 400.08, 540.0], ["TopMetal1", 500.08, 540.0],
+  ["TopMetal1", 600.08, 540.0], ["TopMetal1", 700.08, 540.0], ["TopMetal1", 800.08, 540.0], ["TopMetal1", 900.08, 540.0],
+  ["TopMetal1", 1000.08, 540.0], ["TopMetal1", 1100.08, 540.0], ["TopMetal1", 1200.08, 540.0], ["TopMetal1", 1300.08, 540.0],
+  ["TopMetal1", 1400.08, 540.0], ["TopMetal1", 1500.08, 540.0], ["TopMetal1", 1600.08, 540.0], ["TopMetal1", 1700.08, 540.0],
+  ["TopMetal1", 1800.08, 540.0], ["TopMetal1", 1900.08, 540.0], ["TopMetal1", 100.08, 900.0], ["TopMetal1", 200.08, 900.0],
+  ["TopMetal1", 300.08, 900.0], ["TopMetal1", 400.08, 900.0], ["TopMetal1", 500.08, 900.0], ["TopMetal1", 600.08, 900.0],
+  ["TopMetal1", 700.08, 900.0], ["TopMetal1", 800.08, 900.0], ["TopMetal1", 900.08, 900.0], ["TopMetal1", 1000.08, 900.0],
+  ["TopMetal1", 1100.08, 900.0], ["TopMetal1", 1200.08, 900.0], ["TopMetal1", 1300.08, 900.0], ["TopMetal1", 1400.08, 900.0],
+  ["TopMetal1", 1500.08, 900.0], ["TopMetal1", 1600.08, 900.0], ["TopMetal1", 1700.08, 900.0], ["TopMetal1", 1800.08, 900.0],
+  ["TopMetal1", 1900.08, 900.0],
+]
+sources.VSS = [
+  ["TopMetal1", 50.08, 180.0], ["TopMetal1", 150.08, 180.0], ["TopMetal1", 250.08, 180.0], ["TopMetal1", 350.08, 180.0],
+  ["TopMetal1", 450.08, 180.0], ["TopMetal1", 550.08, 180.0], ["TopMetal1", 650.08, 180.0], ["TopMetal1", 750.08, 180.0],
+  ["TopMetal1", 850.08, 180.0], ["TopMetal1", 950.08, 180.0], ["TopMetal1", 1050.08, 180.0], ["TopMetal1", 1150.08, 180.0],
+  ["TopMetal1", 1250.08, 180.0], ["TopMetal1", 1350.08, 180.0], ["TopMetal1", 1450.08, 180.0], ["TopMetal1", 1550.08, 180.0],
+  ["TopMetal1", 1650.08, 180.0], ["TopMetal1", 1750.08, 180.0], ["TopMetal1", 1850.08, 180.0], ["TopMetal1", 50.08, 540.0],
+  ["TopMetal1", 150.08, 540.0], ["TopMetal1", 250.08, 540.0], ["TopMetal1", 350.08, 540.0], ["TopMetal1", 450.08, 540.0],
+  ["TopMetal1", 550.08, 540.0], ["TopMetal1", 650.08, 540.0], ["TopMetal1", 750.08, 540.0], ["TopMetal1", 850.08, 540.0],
+  ["TopMetal1", 950.08, 540.0], ["TopMetal1", 1050.08, 540.0], ["TopMetal1", 1150.08, 540.0], ["TopMetal1", 1250.08, 540.0],
+  ["TopMetal1", 1350.08, 540.0], ["TopMetal1", 1450.08, 540.0], ["TopMetal1", 1550.08, 540.0], ["TopMetal1", 1650.08, 540.0],
+  ["TopMetal1", 1750.08, 540.0], ["TopMetal1", 1850.08, 540.0], ["TopMetal1", 50.08, 900.0], ["TopMetal1", 150.08, 900.0],
+  ["TopMetal1", 250.08, 900.0], ["TopMetal1", 350.08, 900.0], ["TopMetal1", 450.08, 900.0], ["TopMetal1", 550.08, 900.0],
+  ["TopMetal1", 650.08, 900.0], ["TopMetal1", 750.08, 900.0], ["TopMetal1", 850.08, 900.0], ["TopMetal1", 950.08, 900.0],
+  ["TopMetal1", 1050.08, 900.0], ["TopMetal1", 1150.08, 900.0], ["TopMetal1", 1250.08, 900.0], ["TopMetal1", 1350.08, 900.0],
+  ["TopMetal1", 1450.08, 900.0], ["TopMetal1", 1550.08, 900.0], ["TopMetal1", 1650.08, 900.0], ["TopMetal1", 1750.08, 900.0],
+  ["TopMetal1", 1850.08, 900.0],
+]
+
+# Outline: the die and its aspect are goals of the locked limits; the core
+# and utilization are the specification's plan, reported by the project's
+# floorplan check

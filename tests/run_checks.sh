@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Checks run on every landing: the model, the bench through sign-off for the
-# base, the third revision, the speed grade, its stepping and the compact
-# derivative, the flow through placement, equivalence, early sign-off and
+# base, the third revision, the speed grade, its stepping and both
+# derivatives, the flow through placement, equivalence, early sign-off and
 # the floorplan and spare checks, for the base, the speed grade and the
-# derivative.
+# derivatives.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -84,6 +84,19 @@ step compact_floorplan make GRADE=compact check_floorplan
 step compact_spares make GRADE=compact check_spares SPARE_DEF=build/compact/flow/place/seamark_dhc.def
 step compact_equivalence make GRADE=compact equivalence
 step compact_early make compact_early COMPACT_EARLY_OUT="$out/compact_early"
+
+# Derivative with 512x16 memories: its RTL's bench, mutants and coverage,
+# its own synthesis and placement with spare cells and chains ordered by
+# their pins, the floorplan and spare checks, the chain-end check on a
+# perturbed copy, the paired proof of the placed netlist and the early
+# sign-off
+step x16_function make x16_function X16_FUNCTION_OUT="$out/x16_function"
+step x16_place make x16_place
+step x16_floorplan make GRADE=x16 check_floorplan
+step x16_scan_ends_bad make GRADE=x16 check_scan_ends_bad
+step x16_spares make GRADE=x16 check_spares SPARE_DEF=build/x16/flow/place/seamark_dhc.def
+step x16_equivalence make GRADE=x16 equivalence
+step x16_early make x16_early X16_EARLY_OUT="$out/x16_early"
 
 # The grade's first metal stepping: its bench, and its constraints on its
 # synthesized netlist (its layout is an ECO on the grade's routed database)

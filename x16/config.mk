@@ -29,14 +29,32 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/
 RTL_SOURCES := $(addprefix build/x16/src/,$(sort $(filter-out rtl/dhc_sram_512x32.sv,$(wildcard rtl/*.sv)) rtl/dhc_sram_512x16.sv))
 
 # Floorplan
-# Core of 302 rows (1,141.56 um) and 4,342 sites (2,084.16 um), 1.83:1;
-# die 2,104.32 x 1,164.24 um (2,449,934 um2, 1.81:1)
-CORE_SITES := 4342
-CORE_ROWS := 302
+# Two stacks of four 512x16 SRAMs at the west and east edges, as in the
+# compact derivative. The stacks with their channels and gap are 1,071.86 um
+# tall, and the 95 register and test pins at the least pitch of 0.42 um take
+# the band under the west stack, so the core is 298 rows (1,126.44 um) tall;
+# 4,028 sites (1,933.44 um) make the die the least width of 1.7:1.
+# Die 1,953.60 x 1,149.12 um (2,244,922 um2, 1.70:1).
+CORE_SITES := 4028
+CORE_ROWS := 298
+MACRO_ARRANGEMENT := stacks
+
+# Power grid: the straps' pitch stays; the offset puts them at x = 50.08 +
+# 50k um, clear of the vertical corridors along both stacks' inner edges
+# (x of about 410 to 425 and 1,526 to 1,543 um in this core)
+STRAP_OFFSET := 40.0
 
 # Routing: detailed routing starts with no global overflow
 ROUTE_OVERFLOW_LIMIT := 0
 STACK_CORNER_SIZE := 40
+FILL_SOFT_BLOCKAGES := 0
+
+# Scan: each chain runs out and back from its own pins. The band under the
+# west stack, where the test pins are, holds the register interface on
+# reg_clk, so the clk flops nearest the pins (the register file's read data
+# and the input stage's skid registers) lie 150 to 300 um from them.
+SCAN_ORDER := ports
+SCAN_END_REACH := 350
 
 # Spare cells: the grade's clusters on a grid scaled to the die's width
 SPARE_PITCH := 290
