@@ -38,7 +38,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR SCAN_END_REACH
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad scan_ports early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -179,6 +179,12 @@ own_checks: check_routed scan_check scan_exit_check four_state_check equivalence
 
 check_routed: $(FINAL_DIR)/$(DESIGN).def
 	INPUT_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Routed length of each scan port's net and of its path to the chain's end
+scan_ports: $(FINAL_DIR)/scan_ports.rpt
+$(FINAL_DIR)/scan_ports.rpt: $(FINAL_DIR)/$(DESIGN).odb flow/scan_ports.tcl
+	INPUT_DB=$< OUTPUT_REPORT=$@ $(PNR_COMMAND) flow/scan_ports.tcl > $(FINAL_DIR)/scan_ports.log 2>&1 || { tail -20 $(FINAL_DIR)/scan_ports.log; exit 1; }
+	@cat $@
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/place/placed.png

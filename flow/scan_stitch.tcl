@@ -308,7 +308,38 @@ proc swap_members {block first_chain first_index second_chain second_index} {
   dict set ::scan_chains $second_chain [lreplace $second_members $second_index $second_index $x_item]
 }
 
+# Distance from a pin to a flop, around an SRAM stack: a flop in a channel
+# is reached through the channel's mouth on the stack's inner edge
+proc stack_boxes {block} {
+  set stacks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $stacks [$box xMin]]} {
+      lassign [dict get $stacks [$box xMin]] x_low y_low x_high y_high
+      dict set stacks [$box xMin] [list $x_low [expr {min($y_low, [$box yMin])}] $x_high [expr {max($y_high, [$box yMax])}]]
+    } else {
+      dict set stacks [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict values $stacks
+}
+
+proc reach {pin_x pin_y x y stacks center} {
+  foreach stack $stacks {
+    lassign $stack x_low y_low x_high y_high
+    if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+      set mouth [expr {$x_low > $center ? $x_low : $x_high}]
+      return [expr {abs($pin_x - $mouth) + abs($pin_y - $y) + abs($mouth - $x)}]
+    }
+  }
+  expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}
+
 proc repick_chain_ends {block core_chains} {
+  set stacks [stack_boxes $block]
+  set core [$block getCoreArea]
+  set center [expr {([$core xMin] + [$core xMax]) / 2}]
   set ends {}
   dict for {chain members} $::scan_chains {
     lappend ends [lindex $members 0 0] [lindex $members end 0]
@@ -319,7 +350,7 @@ proc repick_chain_ends {block core_chains} {
       set members [dict get $::scan_chains $chain]
       set current [lindex $members $position 0]
       lassign [$current getLocation] x y
-      set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set best_distance [reach $pin_x $pin_y $x $y $stacks $center]
       set best {}
       for {set other 0} {$other < $core_chains} {incr other} {
         set other_members [dict get $::scan_chains $other]
@@ -328,7 +359,7 @@ proc repick_chain_ends {block core_chains} {
           set inst [lindex $other_members $index 0]
           if {$other == $chain && abs($index - ($position eq "end" ? $last : 0)) <= 1} continue
           lassign [$inst getLocation] x y
-          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          set distance [reach $pin_x $pin_y $x $y $stacks $center]
           if {$distance < $best_distance && ![first_stage $inst] && $inst ni $ends} {
             set best [list $other $index]
             set best_distance $distance

@@ -410,11 +410,36 @@ set chain_count [expr {$::env(SCAN_CHAINS_CORE) + 1}]
 set lengths {}
 set chain_problems {}
 set chain_ends {}
+# Distance from a pin to a flop; a flop inside a stack's box (a channel) is
+# reached through the channel's mouth on the stack's inner edge
+set stack_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set key [$box xMin]
+  if {[dict exists $stack_boxes $key]} {
+    lassign [dict get $stack_boxes $key] x0 y0 x1 y1
+    dict set stack_boxes $key [list $x0 [expr {min($y0, [$box yMin])}] $x1 [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set stack_boxes $key [box $box]
+  }
+}
 proc pin_distance {block port inst} {
   set box [[$block findBTerm $port] getBBox]
   set cell [$inst getBBox]
-  um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2) +
-            abs(([$box yMin] + [$box yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2)}]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  set core [$block getCoreArea]
+  set center [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach stack [dict values $::stack_boxes] {
+    lassign $stack x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set mouth [expr {$x0 > $center ? $x0 : $x1}]
+      return [um [expr {abs($pin_x - $mouth) + abs($pin_y - $y) + abs($mouth - $x)}]]
+    }
+  }
+  um [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set expected_clock [expr {$chain < $::env(SCAN_CHAINS_CORE) ? "clk" : "reg_clk"}]
@@ -481,7 +506,7 @@ if {[info exists ::env(SCAN_END_REACH)] && $::env(SCAN_END_REACH) ne ""} {
     }
   }
   report [expr {[llength $chain_ends] == $chain_count && ![llength $far]}] "scan chain ends" \
-    [format "first and last flops within %.1f um of their scan_in and scan_out pins (limit %s um), %d chains; over: %s" \
+    [format "first and last flops within %.1f um of their scan_in and scan_out pins, around the stacks (limit %s um), %d chains; over: %s" \
       $longest $::env(SCAN_END_REACH) [llength $chain_ends] $far]
 }
 

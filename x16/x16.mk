@@ -49,9 +49,10 @@ $(X16_LEVEL_DIR)/files.done: $(X16_SRC)/sources.done FORCE
 	@touch $@
 $(X16_LEVEL_FILES): $(X16_LEVEL_DIR)/files.done ;
 
-# The project's own checks on the routed derivative, the spare check with them
+# The project's own checks on the routed derivative, the spare check and the
+# scan ports' lengths with them
 x16_own_checks: x16_final
-	$(X16_MAKE) own_checks check_spares
+	$(X16_MAKE) own_checks check_spares scan_ports
 
 # Worst path of each path class at each stage: placed (ideal clocks), after
 # the clock tree, routed before repair, and final
