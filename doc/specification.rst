@@ -1325,6 +1325,256 @@ synthesized with the rest. The bench patch ``compact/tb.patch`` adds the
 ``revision`` run with the derivative's code; it fails on the grade's RTL
 (REVISION reads 0) and on the stepping's (0x0000_9601).
 
+Derivative with 512x16 memories
+-------------------------------
+
+A histogram count is 14 bits wide and saturates at 16,383, so a 512x32 bank
+leaves 18 bits of every word unused. The chip's next cost-reduced version
+puts its banks in the kit's two-port 512x16 SRAM
+(``RM_IHPSG13_2P_512x16_c2_bm_bist``), which holds a count with two bits to
+spare. Its channel, the level ``seamark_dhc_x16``, is the compact
+derivative's function with the eight banks behind a wrapper of that size
+(``dhc_sram_512x16``) and a ``REVISION`` code of its own, laid out anew from
+synthesis at 120 MHz. Banks, scheduler, transport, pass, table and
+classifier are unchanged, so throughput, latency and pass length are the
+compact derivative's (3,990 pixels per 1,000 cycles, 4 cycles, 732 cycles).
+It keeps the second stepping's pins and constraints (``eco/func.sdc`` and
+``eco/shift.sdc``), every clock, mode, uncertainty and derate, full scan,
+clock gating, spares, Metal5 as the top signal layer and the 3% drop. The
+die may be at most 2,450,000 um² at a width to height of 1.7 to 1.9, and
+the channel may draw at most 25.0 mW on the sustained workload. The build is
+under ``build/x16/``, with the settings of ``x16/config.mk`` over the
+compact derivative's.
+
+The 512x16 SRAM
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (Liberty views and LEF)
+     - 512x32
+     - 512x16
+   * - outline
+     - 685.49 x 219.77 um
+     - 402.61 x 219.77 um
+   * - eight macros
+     - 1,205,201 um²
+     - 707,853 um²
+   * - read access, slow corner, from ``A_CLK``
+     - 6.56 to 6.70 ns
+     - 6.36 to 6.50 ns
+   * - address setup and hold, slow corner
+     - -0.74 to -0.20 ns, +0.31 to +0.85 ns
+     - the same
+   * - energy per clock edge, typical corner
+     - about 45 pJ
+     - about 24 pJ
+
+The pins lie on one long edge on Metal2, as in the 512x32, and the supply
+pins run upright on Metal4, so the stacks, channels and the Metal5 grid over
+the macros carry over. The wrapper ties the pins that the design does not
+use:
+
+* The top two bits of every word are spare. Port B writes them as 0 with
+  every count (``{2'b00, count}``) and port A writes 0 in the clear, so a
+  word never holds an unknown value, and the bank takes only bits [13:0] of
+  the read data. Nothing else in the channel needs per-word storage.
+* Both bit masks are tied high, since every write carries a whole word.
+* The BIST ports are tied inactive, with ``A_BIST_EN`` and ``B_BIST_EN`` at
+  0 selecting the functional ports, as in every revision: the block has no
+  memory test controller, and the chip tests the banks through the
+  register map and the histogram's read-out, as before.
+* ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet asks.
+
+Arrangement of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs take 0.708 mm² and the cells about 0.72 mm² as routed, so a core
+of about 2,080 x 1,145 um (the largest die at 1.8:1) would be 61% full.
+Two arrangements were built through global routing at that die, from the
+same netlist, and judged by the congestion report, the placed picture and
+the path classes (run record "Derivative with 512x16 memories: floorplan
+trials"):
+
+* Rows. Two rows of four along the north edge, the north row pins down and
+  the south row pins up, so that all eight pin edges face one channel of
+  90.72 um, with 40 um corridors between the south row's SRAMs down to the
+  logic. Every vote, pass read and control wire of a bank then passes a
+  corridor, and global routing overflowed 549 gcell edges, all in and at
+  the south mouths of the corridors. Corridors of 100 um left 4 edges at
+  the middle corridor's mouth, and the south row turned pins down (its
+  banks' logic under it, the north row's in the channel) 98.
+* Stacks. Two stacks of four at the west and east edges, as in the compact
+  derivative, each a pair of stacks of two with its own channel mouths
+  facing the logic. Their 1,071.86 um leave a band of only 55 to 70 um
+  under them, but the narrower macros leave a center column of 1,120 to
+  1,270 um between the stacks, wider than the compact derivative's 913 um,
+  and the wide-bus logic fits in it over the south pins. Global routing was
+  clean at the largest die, with 4,207 tracks over on the first routes
+  against 11,086 for rows, and detailed routing closed with no violation.
+
+Timing limited neither: every trial had +0.9 ns or more of setup after the
+clock tree. The stacks were kept, since every bank's control then sits at a
+channel mouth next to the logic it talks to, the bus logic lies over the
+south pins between the stacks, and the register file sits in the south-west
+corner by the west pins.
+
+Die and core
+~~~~~~~~~~~~
+
+With stacks the die was then made as small as the arrangement allows. The
+height is set by the stacks (1,071.86 um with the top SRAM at the core's
+top) and by the 95 register and test pins under the west stack, which at
+the least pitch of 0.42 um on Metal3 take 40 um; 298 rows leave 54.58 um
+under the stacks. The width is then the least that the aspect allows, 1.70.
+That die, 8.4% under the limit, was clean at global route in three builds,
+with the same slack as the largest die. A die of the same height and 1.78:1
+(2,350,272 um²) once overflowed three edges at the west pins and was clean
+in the next build with another scan order, so the pins' band is the
+tightest place, and the flow spreads cells there if it overflows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - compact derivative
+     - 512x16 derivative
+   * - core (sites x rows)
+     - 4,774 x 335
+     - 4,028 x 298
+   * - core
+     - 2,291.52 x 1,266.30 um
+     - 1,933.44 x 1,126.44 um
+   * - die
+     - 2,311.68 x 1,288.98 um
+     - 1,953.60 x 1,149.12 um
+   * - die area, width to height
+     - 2,979,709 um², 1.79
+     - 2,244,922 um², 1.70
+   * - band under the stacks
+     - 194.44 um
+     - 54.58 um
+   * - center column between the stacks' halos
+     - 912.54 um
+     - 1,120.11 um
+   * - channels
+     - 90.72 um, 23 rows
+     - 90.72 um, 23 rows
+   * - utilization, with spares and without
+     - 67.10%, 66.90%
+     - 65.62%, 65.34%
+
+The channels keep 90.72 um: each holds a pair of banks' control, their
+capture registers and the hold buffers at the SRAM inputs (about 950 cells
+a channel as routed). The west stack's band holds the register interface
+and its pins, the south pins run between the stacks, and the returning
+bus's pins lie in the east quarter as the second stepping has them, under
+the east stack's south-west corner.
+
+Expected congestion:
+
+* The west pins' band, 95 pins at 0.42 um in 40 um, where the register
+  interface and the test pins turn east.
+* The stacks' inner corners over the band, held to half density over 40 um
+  as in the grade.
+* The channel mouths along the stacks' inner edges. The TopMetal1 straps
+  keep the base's 100 um pitch at an offset that puts them at
+  x = 50.08 + 50k um, clear of the vertical corridors along the inner
+  edges (x of about 410 to 425 and 1,526 to 1,543 um).
+
+Routing keeps the base's layer capacities, and detailed routing starts only
+from a global route with no overflow (``ROUTE_OVERFLOW_LIMIT`` 0).
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+The classes get the compact derivative's budgets at 8.333 ns. The 512x16's
+read is 0.2 ns faster and its inputs' setup and hold are the 512x32's, so
+the SRAM branch keeps its lead of about 1.0 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - class
+     - compact, final
+     - budget at 8.333 ns
+   * - SRAM read into each bank's capture register
+     - +1.190
+     - 8.333 - 0.25 - 6.7 (the access with the late derate and the pin's
+       load) - 0.32 (setup) plus the lead of about 1.0 ns, less the
+       derates on the lead and the wire to the capture register: about
+       0.2 ns more than the compact derivative's
+   * - SRAM inputs, setup and hold
+     - +1.349, +0.219
+     - 8.333 - 1.0 - 0.25 = 7.08 ns plus the negative setup; hold takes the
+       lead less the flops' clock-to-output against up to 0.85 ns at the
+       slow corner, repaired in the channels at both corners
+   * - increment-and-forward loop
+     - +1.995
+     - 7.75 ns bank register to bank register
+   * - vote transport and pass read
+     - in ``all``
+     - one cycle each; the channel mouths are at most about 1,100 um from
+       the scheduler and the pass buffer in the center column
+   * - wide-bus ports
+     - +1.840
+     - 3.88 ns inside the block from the registers' mean clock arrival
+   * - register read (crossing) and register port
+     - +1.803
+     - 8.0 ns on the bounded crossing, 13.75 ns on the register port
+
+Placed timing after the clock tree must be within 0.42 ns of the period,
+and the hand-off's flat timing with the scaled slow parasitics must leave
++0.10 ns on every path; the routed repair scales the slow corner's
+capacitance by 1.12 and the fast corner's by 0.88, as in the grade.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The compact derivative drew 28.22 mW: clock 5.59, sequential 11.40,
+combinational 2.98, SRAMs 8.25 and leakage 0.012 mW. The 512x16 takes about
+half the energy per access, so the SRAMs should draw about 4.4 mW, and the
+smaller die shortens the clock tree's wires, which gives about 24 mW
+against the limit of 25.0 mW. The register trees keep the compact
+derivative's slew aim of 0.2 ns. The grid is the base's (TopMetal1 straps
+of 6 um at 100 um, Metal5 over the SRAMs only); the chip's TopMetal2 straps
+feed it at three rows, y = 180, 540 and 900 um, at every strap.
+
+Scan
+~~~~
+
+Each chain starts and ends near its own pins. The clk flops are shared out
+in seven sectors about the centre of the test pins, and each chain runs out
+from its scan input in bands of 40 um and back to its scan output. Since the
+timing-driven placement moves the flops again, each chain's first and last
+flop then trade places in the chains with the free flop nearest the pin.
+The band under the west stack holds the register interface on ``reg_clk``,
+so the nearest clk flops (the register file's read data and the input
+stage's skid registers) lie 150 to 300 um from the pins; the floorplan check
+holds every chain end within 350 um of its pin. The compact derivative's
+``scan_in[6]`` reached its first flop 1,200 um away.
+
+Spares
+~~~~~~
+
+The grade's clusters sit on a grid of 290 um, about the grade's 350 um
+scaled by the die's width, with the dense points, one over each wide bus
+and one at each channel mouth, and none in the channels: 28 clusters and
+532 cells (392 gates and flops, 140 ties), 1.54% of the 34,544 cells as
+routed. The spare check holds each kind's reach to the grade's 850 um.
+
+REVISION
+~~~~~~~~
+
+``REVISION`` reads 0x0002_7800: stepping 0, 120 MHz and die 2, the die with
+512x16 memories (interface, "Register map"). ``x16/tb.patch`` makes the
+bench expect it; the bench then fails on the compact derivative's RTL and
+on the stepping's.
+
 Verification runs
 -----------------
 
