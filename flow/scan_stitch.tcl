@@ -38,7 +38,7 @@ proc data_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]

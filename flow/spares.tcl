@@ -155,6 +155,18 @@ foreach stack $stacks_with_channels {
   }
 }
 
+# A centroid that falls on a stack moves out to the stack's inner side, since
+# no spare may sit in a channel
+proc off_stack {x y depth center} {
+  foreach stack $::stacks {
+    lassign $stack x_low y_low x_high y_high
+    if {$x > $x_low - $::margin && $x < $x_high + $::margin && $y > $y_low - $::margin && $y < $y_high + $::margin} {
+      return [expr {$x_low > $center ? $x_low - $depth : $x_high + $depth}]
+    }
+  }
+  return $x
+}
+
 # Points closer than SPARE_MIN_DISTANCE to an earlier one are dropped, the
 # grid first
 set kept {}
@@ -163,6 +175,13 @@ foreach kind {dense port bank grid} {
   foreach point $points {
     lassign $point point_kind x y
     if {$point_kind ne $kind} continue
+    set moved [off_stack $x $y $depth $core_center]
+    if {$moved != $x} {
+      puts [format "Spare point (%s) at %.1f %.1f um moved off a stack to x = %.1f um" $kind [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {$moved / double($dbu)}]]
+      set x $moved
+      set point [list $point_kind $x $y]
+    }
     set near 0
     foreach other $kept {
       if {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2]) < $min_distance} {

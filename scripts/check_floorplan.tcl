@@ -354,7 +354,7 @@ proc first_stage {inst} {
     if {$source eq "NULL"} {
       return 0
     }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} break
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]} break
     set net [[$source findITerm A] getNet]
   }
   if {$net eq "NULL"} {

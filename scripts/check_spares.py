@@ -286,6 +286,8 @@ def main():
     parser.add_argument("--used-allowed", action="store_true",
                         help="report spares that drive loads or take non-tie nets as used")
     parser.add_argument("--report", help="file to write the report to as well")
+    parser.add_argument("--stacks-free", action="store_true",
+                        help="fail on a spare inside an SRAM stack's box, channels included")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -522,6 +524,29 @@ def main():
         findings.fail("no logic cells in the DEF")
     if not arguments.clusters[0] <= len(clusters) <= arguments.clusters[1]:
         findings.fail(f"clusters: {len(clusters)}, outside {arguments.clusters[0]} to {arguments.clusters[1]}")
+
+    # No spare inside an SRAM stack, channels included: the stacks are the
+    # boxes of the macros that share an x
+    stacks = {}
+    for name, (master, (x, y, orientation), _) in components.items():
+        if masters[master]["class"] != "BLOCK":
+            continue
+        width, height = masters[master]["size"]
+        left = x / units
+        low, high = y / units, y / units + height
+        if left in stacks:
+            low, high = min(low, stacks[left][1]), max(high, stacks[left][3])
+        stacks[left] = (left, low, left + width, high)
+    in_stacks = []
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        x, y = centre(name)
+        if any(x_low < x < x_high and y_low < y < y_high for x_low, y_low, x_high, y_high in stacks.values()):
+            in_stacks.append(f"{name} at {x:.1f} {y:.1f} um")
+    lines.append(f"Spares inside the {len(stacks)} SRAM stacks and their channels: {len(in_stacks)} {', '.join(in_stacks[:4])}")
+    if in_stacks and arguments.stacks_free:
+        findings.fail(f"spare in a stack: {', '.join(in_stacks[:4])}{' and more' if len(in_stacks) > 4 else ''}")
 
     # Reach of each kind's free spares
     lines.append("")

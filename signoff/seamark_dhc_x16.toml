@@ -81,38 +81,38 @@ reason = "in scan test the raw reset pins replace the synchronizers' outputs and
 # those points alone, not along the whole length of each strap.
 [power]
 sources.VDD = [
-  ["TopMetal1", 100.08, 180.0], ["TopMetal1", 200.08, 180.0], ["TopMetal1", 300.08, 180.0], ["TopMetal1", 400.08, 180.0],
-  ["TopMetal1", 500.08, 180.0], ["TopMetal1", 600.08, 180.0], ["TopMetal1", 700.08, 180.0], ["TopMetal1", 800.08, 180.0],
-  ["TopMetal1", 900.08, 180.0], ["TopMetal1", 1000.08, 180.0], ["TopMetal1", 1100.08, 180.0], ["TopMetal1", 1200.08, 180.0],
-  ["TopMetal1", 1300.08, 180.0], ["TopMetal1", 1400.08, 180.0], ["TopMetal1", 1500.08, 180.0], ["TopMetal1", 1600.08, 180.0],
-  ["TopMetal1", 1700.08, 180.0], ["TopMetal1", 1800.08, 180.0], ["TopMetal1", 1900.08, 180.0], ["TopMetal1", 100.08, 540.0],
-  ["TopMetal1", 200.08, 540.0], ["TopMetal1", 300.08, 540.0], ["TopMetal1", 400.08, 540.0], ["TopMetal1", 500.08, 540.0],
-  ["TopMetal1", 600.08, 540.0], ["TopMetal1", 700.08, 540.0], ["TopMetal1", 800.08, 540.0], ["TopMetal1", 900.08, 540.0],
-  ["TopMetal1", 1000.08, 540.0], ["TopMetal1", 1100.08, 540.0], ["TopMetal1", 1200.08, 540.0], ["TopMetal1", 1300.08, 540.0],
-  ["TopMetal1", 1400.08, 540.0], ["TopMetal1", 1500.08, 540.0], ["TopMetal1", 1600.08, 540.0], ["TopMetal1", 1700.08, 540.0],
-  ["TopMetal1", 1800.08, 540.0], ["TopMetal1", 1900.08, 540.0], ["TopMetal1", 100.08, 900.0], ["TopMetal1", 200.08, 900.0],
-  ["TopMetal1", 300.08, 900.0], ["TopMetal1", 400.08, 900.0], ["TopMetal1", 500.08, 900.0], ["TopMetal1", 600.08, 900.0],
-  ["TopMetal1", 700.08, 900.0], ["TopMetal1", 800.08, 900.0], ["TopMetal1", 900.08, 900.0], ["TopMetal1", 1000.08, 900.0],
-  ["TopMetal1", 1100.08, 900.0], ["TopMetal1", 1200.08, 900.0], ["TopMetal1", 1300.08, 900.0], ["TopMetal1", 1400.08, 900.0],
-  ["TopMetal1", 1500.08, 900.0], ["TopMetal1", 1600.08, 900.0], ["TopMetal1", 1700.08, 900.0], ["TopMetal1", 1800.08, 900.0],
-  ["TopMetal1", 1900.08, 900.0],
+  ["TopMetal1", 86.08, 180.0], ["TopMetal1", 186.08, 180.0], ["TopMetal1", 286.08, 180.0], ["TopMetal1", 386.08, 180.0],
+  ["TopMetal1", 486.08, 180.0], ["TopMetal1", 586.08, 180.0], ["TopMetal1", 686.08, 180.0], ["TopMetal1", 786.08, 180.0],
+  ["TopMetal1", 886.08, 180.0], ["TopMetal1", 986.08, 180.0], ["TopMetal1", 1086.08, 180.0], ["TopMetal1", 1186.08, 180.0],
+  ["TopMetal1", 1286.08, 180.0], ["TopMetal1", 1386.08, 180.0], ["TopMetal1", 1486.08, 180.0], ["TopMetal1", 1586.08, 180.0],
+  ["TopMetal1", 1686.08, 180.0], ["TopMetal1", 1786.08, 180.0], ["TopMetal1", 1886.08, 180.0], ["TopMetal1", 86.08, 540.0],
+  ["TopMetal1", 186.08, 540.0], ["TopMetal1", 286.08, 540.0], ["TopMetal1", 386.08, 540.0], ["TopMetal1", 486.08, 540.0],
+  ["TopMetal1", 586.08, 540.0], ["TopMetal1", 686.08, 540.0], ["TopMetal1", 786.08, 540.0], ["TopMetal1", 886.08, 540.0],
+  ["TopMetal1", 986.08, 540.0], ["TopMetal1", 1086.08, 540.0], ["TopMetal1", 1186.08, 540.0], ["TopMetal1", 1286.08, 540.0],
+  ["TopMetal1", 1386.08, 540.0], ["TopMetal1", 1486.08, 540.0], ["TopMetal1", 1586.08, 540.0], ["TopMetal1", 1686.08, 540.0],
+  ["TopMetal1", 1786.08, 540.0], ["TopMetal1", 1886.08, 540.0], ["TopMetal1", 86.08, 900.0], ["TopMetal1", 186.08, 900.0],
+  ["TopMetal1", 286.08, 900.0], ["TopMetal1", 386.08, 900.0], ["TopMetal1", 486.08, 900.0], ["TopMetal1", 586.08, 900.0],
+  ["TopMetal1", 686.08, 900.0], ["TopMetal1", 786.08, 900.0], ["TopMetal1", 886.08, 900.0], ["TopMetal1", 986.08, 900.0],
+  ["TopMetal1", 1086.08, 900.0], ["TopMetal1", 1186.08, 900.0], ["TopMetal1", 1286.08, 900.0], ["TopMetal1", 1386.08, 900.0],
+  ["TopMetal1", 1486.08, 900.0], ["TopMetal1", 1586.08, 900.0], ["TopMetal1", 1686.08, 900.0], ["TopMetal1", 1786.08, 900.0],
+  ["TopMetal1", 1886.08, 900.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 50.08, 180.0], ["TopMetal1", 150.08, 180.0], ["TopMetal1", 250.08, 180.0], ["TopMetal1", 350.08, 180.0],
-  ["TopMetal1", 450.08, 180.0], ["TopMetal1", 550.08, 180.0], ["TopMetal1", 650.08, 180.0], ["TopMetal1", 750.08, 180.0],
-  ["TopMetal1", 850.08, 180.0], ["TopMetal1", 950.08, 180.0], ["TopMetal1", 1050.08, 180.0], ["TopMetal1", 1150.08, 180.0],
-  ["TopMetal1", 1250.08, 180.0], ["TopMetal1", 1350.08, 180.0], ["TopMetal1", 1450.08, 180.0], ["TopMetal1", 1550.08, 180.0],
-  ["TopMetal1", 1650.08, 180.0], ["TopMetal1", 1750.08, 180.0], ["TopMetal1", 1850.08, 180.0], ["TopMetal1", 50.08, 540.0],
-  ["TopMetal1", 150.08, 540.0], ["TopMetal1", 250.08, 540.0], ["TopMetal1", 350.08, 540.0], ["TopMetal1", 450.08, 540.0],
-  ["TopMetal1", 550.08, 540.0], ["TopMetal1", 650.08, 540.0], ["TopMetal1", 750.08, 540.0], ["TopMetal1", 850.08, 540.0],
-  ["TopMetal1", 950.08, 540.0], ["TopMetal1", 1050.08, 540.0], ["TopMetal1", 1150.08, 540.0], ["TopMetal1", 1250.08, 540.0],
-  ["TopMetal1", 1350.08, 540.0], ["TopMetal1", 1450.08, 540.0], ["TopMetal1", 1550.08, 540.0], ["TopMetal1", 1650.08, 540.0],
-  ["TopMetal1", 1750.08, 540.0], ["TopMetal1", 1850.08, 540.0], ["TopMetal1", 50.08, 900.0], ["TopMetal1", 150.08, 900.0],
-  ["TopMetal1", 250.08, 900.0], ["TopMetal1", 350.08, 900.0], ["TopMetal1", 450.08, 900.0], ["TopMetal1", 550.08, 900.0],
-  ["TopMetal1", 650.08, 900.0], ["TopMetal1", 750.08, 900.0], ["TopMetal1", 850.08, 900.0], ["TopMetal1", 950.08, 900.0],
-  ["TopMetal1", 1050.08, 900.0], ["TopMetal1", 1150.08, 900.0], ["TopMetal1", 1250.08, 900.0], ["TopMetal1", 1350.08, 900.0],
-  ["TopMetal1", 1450.08, 900.0], ["TopMetal1", 1550.08, 900.0], ["TopMetal1", 1650.08, 900.0], ["TopMetal1", 1750.08, 900.0],
-  ["TopMetal1", 1850.08, 900.0],
+  ["TopMetal1", 36.08, 180.0], ["TopMetal1", 136.08, 180.0], ["TopMetal1", 236.08, 180.0], ["TopMetal1", 336.08, 180.0],
+  ["TopMetal1", 436.08, 180.0], ["TopMetal1", 536.08, 180.0], ["TopMetal1", 636.08, 180.0], ["TopMetal1", 736.08, 180.0],
+  ["TopMetal1", 836.08, 180.0], ["TopMetal1", 936.08, 180.0], ["TopMetal1", 1036.08, 180.0], ["TopMetal1", 1136.08, 180.0],
+  ["TopMetal1", 1236.08, 180.0], ["TopMetal1", 1336.08, 180.0], ["TopMetal1", 1436.08, 180.0], ["TopMetal1", 1536.08, 180.0],
+  ["TopMetal1", 1636.08, 180.0], ["TopMetal1", 1736.08, 180.0], ["TopMetal1", 1836.08, 180.0], ["TopMetal1", 1936.08, 180.0],
+  ["TopMetal1", 36.08, 540.0], ["TopMetal1", 136.08, 540.0], ["TopMetal1", 236.08, 540.0], ["TopMetal1", 336.08, 540.0],
+  ["TopMetal1", 436.08, 540.0], ["TopMetal1", 536.08, 540.0], ["TopMetal1", 636.08, 540.0], ["TopMetal1", 736.08, 540.0],
+  ["TopMetal1", 836.08, 540.0], ["TopMetal1", 936.08, 540.0], ["TopMetal1", 1036.08, 540.0], ["TopMetal1", 1136.08, 540.0],
+  ["TopMetal1", 1236.08, 540.0], ["TopMetal1", 1336.08, 540.0], ["TopMetal1", 1436.08, 540.0], ["TopMetal1", 1536.08, 540.0],
+  ["TopMetal1", 1636.08, 540.0], ["TopMetal1", 1736.08, 540.0], ["TopMetal1", 1836.08, 540.0], ["TopMetal1", 1936.08, 540.0],
+  ["TopMetal1", 36.08, 900.0], ["TopMetal1", 136.08, 900.0], ["TopMetal1", 236.08, 900.0], ["TopMetal1", 336.08, 900.0],
+  ["TopMetal1", 436.08, 900.0], ["TopMetal1", 536.08, 900.0], ["TopMetal1", 636.08, 900.0], ["TopMetal1", 736.08, 900.0],
+  ["TopMetal1", 836.08, 900.0], ["TopMetal1", 936.08, 900.0], ["TopMetal1", 1036.08, 900.0], ["TopMetal1", 1136.08, 900.0],
+  ["TopMetal1", 1236.08, 900.0], ["TopMetal1", 1336.08, 900.0], ["TopMetal1", 1436.08, 900.0], ["TopMetal1", 1536.08, 900.0],
+  ["TopMetal1", 1636.08, 900.0], ["TopMetal1", 1736.08, 900.0], ["TopMetal1", 1836.08, 900.0], ["TopMetal1", 1936.08, 900.0],
 ]
 
 # Outline: the die and its aspect are goals of the locked limits; the core

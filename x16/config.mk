@@ -32,17 +32,18 @@ RTL_SOURCES := $(addprefix build/x16/src/,$(sort $(filter-out rtl/dhc_sram_512x3
 # Two stacks of four 512x16 SRAMs at the west and east edges, as in the
 # compact derivative. The stacks with their channels and gap are 1,071.86 um
 # tall, and the 95 register and test pins at the least pitch of 0.42 um take
-# the band under the west stack, so the core is 298 rows (1,126.44 um) tall;
-# 4,028 sites (1,933.44 um) make the die the least width of 1.7:1.
-# Die 1,953.60 x 1,149.12 um (2,244,922 um2, 1.70:1).
-CORE_SITES := 4028
-CORE_ROWS := 298
+# 40 um of the band under the west stack; 302 rows (1,141.56 um) leave the
+# pins 23 um of escape under the stack's corner. 4,082 sites (1,959.36 um)
+# make the die the least width of 1.7:1.
+# Die 1,979.52 x 1,164.24 um (2,304,636 um2, 1.70:1).
+CORE_SITES := 4082
+CORE_ROWS := 302
 MACRO_ARRANGEMENT := stacks
 
-# Power grid: the straps' pitch stays; the offset puts them at x = 50.08 +
+# Power grid: the straps' pitch stays; the offset puts them at x = 36.08 +
 # 50k um, clear of the vertical corridors along both stacks' inner edges
-# (x of about 410 to 425 and 1,526 to 1,543 um in this core)
-STRAP_OFFSET := 40.0
+# (x of about 410 to 425 and 1,552 to 1,569 um in this core)
+STRAP_OFFSET := 26.0
 
 # Routing: detailed routing starts with no global overflow
 ROUTE_OVERFLOW_LIMIT := 0
@@ -56,8 +57,12 @@ FILL_SOFT_BLOCKAGES := 0
 SCAN_ORDER := ports
 SCAN_END_REACH := 350
 
-# Spare cells: the grade's clusters on a grid scaled to the die's width
+# Spare cells: the grade's clusters on a grid of 290 um, which gives about
+# 1.5% of the cells; clusters keep 30 um from the stacks, so that
+# legalization moves none into a channel
 SPARE_PITCH := 290
+SPARE_STACK_MARGIN := 30
+SPARE_STACKS_FREE := 1
 
 # Picture of the routed derivative, committed under runs/
 ROUTED_PICTURE := runs/routed_x16.png

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a DEF with two faults in one spare cluster, for check_spares."""
+"""Copy of a DEF with three faults in one spare cluster, for check_spares."""
 
 import argparse
 import re
@@ -39,6 +39,14 @@ def main():
     if len(removed) != 2:
         sys.exit(f"spares_bad: {cluster} has {len(removed)} nand2_1 spares, not 2")
     components = nand.sub("", components)
+
+    # One XOR2 spare moved onto the first SRAM
+    sram = re.search(r"^[ \t]*-[ \t]+\S+[ \t]+RM_\S+[^;]*?\(\s*(\d+)\s+(\d+)\s*\)", components, re.M)
+    xor = re.search(rf"^([ \t]*-[ \t]+{cluster}_xor2_1_\d+[ \t]+\S+[^;]*?\(\s*)(\d+)\s+(\d+)(\s*\))", components, re.M)
+    if not sram or not xor:
+        sys.exit(f"spares_bad: no SRAM or no xor2_1 spare of {cluster}")
+    x, y = int(sram.group(1)) + 100000, int(sram.group(2)) + 100000
+    components = components[:xor.start(2)] + f"{x} {y}" + components[xor.end(3):]
     count = int(text[head:start].split()[1]) - len(removed)
     text = text[:head] + f"COMPONENTS {count} ;\n" + components + text[end:]
 
@@ -64,7 +72,8 @@ def main():
 
     with open(arguments.output, "w") as handle:
         handle.write(text)
-    print(f"spares_bad: removed {' and '.join(removed)}; moved {pin.group(1)}/{pin.group(2)} onto net {net.group(1)}")
+    print(f"spares_bad: removed {' and '.join(removed)}; moved {pin.group(1)}/{pin.group(2)} onto net {net.group(1)}; "
+          f"moved {cluster}'s xor2_1 onto an SRAM")
 
 
 if __name__ == "__main__":
