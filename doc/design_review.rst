@@ -635,6 +635,141 @@ findings, with their fixes:
      - sign-off ``power`` with its breakdown (release record,
        ``runs/releases.rst``)
 
+The changed plan for the 512x16 derivative (the architecture's section and
+the specification's "Derivative with 512x16 memories") was reviewed
+independently of it, with the requirements, the plan, the kit's views, the
+trial builds and a first routed build and sign-off run of the derivative as
+input. That run was made from commit f85ea6e with the die then chosen
+(1,953.60 x 1,149.12 um). The review ran no tool of its own and checked,
+with no fault found, ``REVISION``'s code and fields, the SRAM branch's lead
+(1.037 ns slow, 0.434 ns fast) against the read and the input hold, the
+vote transport's and the pass's slack, the straps against the stacks'
+corridors, the drop and the wrapper's ties. The findings, with their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - XR-1
+     - A chain ended on the core reset synchronizer's first stage, and
+       sign-off's ``crossings`` check failed: the chain-end pick traced the
+       flop's data input back to its tie through buffers only, and the
+       placement had put inverters on that net.
+     - high
+     - The trace now passes buffers, inverters and delay cells in both the
+       chain stitching and the floorplan check. The floorplan check, run on
+       the failing build's DEF, reports the chain ending on the first
+       stage.
+     - floorplan check (``scan chains``); sign-off ``crossings`` in the
+       recording and release runs
+   * - XR-2
+     - One tie cell holds 6,203 reset pins of flops without a reset through
+       a tree of 1,088 buffers and inverters, 16 levels deep; the compact
+       derivative has the same tree (1,101 cells). An upset cell in it
+       resets many flops at once.
+     - medium
+     - Open: ties split near their loads before placement
+       (``repair_tie_fanout``) would remove the tree in every revision
+       built from synthesis. Not tried; listed under known weaknesses.
+     - none yet
+   * - XR-3
+     - The rows trials ran with the straps through the corridors.
+     - medium
+     - Both rows trials ran again with the straps' offset that crosses the
+       fewest corridors (two with 40 um corridors; with 100 um corridors
+       two straps fall in each whatever the offset): 481 edges over with
+       40 um corridors, and one edge after spreading twice with 100 um,
+       with 7,079 tracks over on the first routes against the stacks'
+       4,207. The stacks stay.
+     - run record "Derivative with 512x16 memories: floorplan trials"
+       (trials Ax and A100x)
+   * - XR-4
+     - At 298 rows the 95 west pins take every Metal3 track in the band,
+       and a build of the same height overflowed three edges at the die's
+       west edge above them, where no cell can be spread.
+     - medium
+     - The die is 302 rows tall (1,979.52 x 1,164.24 um, 2,304,636 um²,
+       1.70:1), which leaves the pins 23 um of escape under the stack's
+       corner; two earlier trials of that size routed clean, as did the
+       build that was signed off.
+     - the route stage's log; run record "Derivative with 512x16
+       memories: floorplan trials"
+   * - XR-5
+     - The channels hold no hold buffers (the routed repair put none on
+       the SRAM inputs), so the specification's reason for 90.72 um was
+       wrong; about 290 of each channel's 950 cells are the wrapper's tie
+       cells. A narrower channel might allow a smaller die.
+     - medium
+     - The specification gives the channels' real contents. Narrower
+       channels were not tried here (the compact derivative's 83.16 um
+       channels spilled the bank logic and overflowed more), nor were
+       shared ties.
+     - the floorplan check's channel counts
+   * - XR-6
+     - A spare cluster placed at the register file's centroid lay on the
+       west stack and was legalized into a channel: only grid points were
+       kept off the stacks.
+     - medium
+     - Every point that falls on a stack moves to its inner side, the
+       clusters keep 30 um from the stacks, and the spare check reports
+       spares inside a stack's box and fails on them for this revision;
+       it catches one planted on an SRAM. In the speed grade's released
+       layout (and its stepping's) one XOR2 spare sits 0.5 um inside the
+       east stack at a channel mouth; that is reported, not failed.
+     - spare check (CI, ``check_spares_bad``)
+   * - XR-7
+     - The specification said that the chip tests the banks through the
+       register map and the histogram's read-out; no register reads a bank
+       word, so with BIST tied off the arrays have no manufacturing test of
+       their own.
+     - medium
+     - The specification says so plainly; listed under known weaknesses
+       for every revision.
+     - none
+   * - XR-8
+     - The returning bus's pins lie under the middle and east of the east
+       stack, not its south-west corner; ``dfr_ready``'s flop is about
+       900 um from its pin.
+     - low
+     - Specification corrected; the path keeps over +2.5 ns.
+     - path classes (``return_outputs``)
+   * - XR-9
+     - The 512x16's data and bit-mask setup and hold differ from the
+       512x32's; only the address pins' are the same.
+     - low
+     - Specification corrected.
+     - path classes (``sram_inputs``)
+   * - XR-10
+     - The aspect is 1.7001 to 1.7003, one site from the limit.
+     - low
+     - Kept: the die is the least width that the aspect allows, and
+       sign-off's ``goals`` check holds it.
+     - sign-off ``goals``
+   * - XR-11
+     - Power is within 0.8 mW of the limit, and sign-off's figure leaves
+       out glitch power.
+     - low
+     - Stated in the closure record with the breakdown.
+     - sign-off ``power``
+   * - XR-12
+     - The run record left out six development builds, and the figures
+       came from a build before the scan fix.
+     - low
+     - The run record lists them; the figures are the recording run's.
+     - ``runs/signoff.csv``
+   * - XR-13
+     - The densest gcells at global route were in the center column's
+       east, at the threshold table, not where the specification expected
+       congestion.
+     - low
+     - The specification names it.
+     - the route stage's log
+
 Known weaknesses
 ----------------
 
@@ -648,13 +783,28 @@ None breaks a rule of the specification, and each is left as it is.
   revision's floor of 9 leaves 1 noise pixel and 457 defect pixels flagged
   by the reference model; the base and the second stepping keep the
   weakness.
-* Only two revisions have a revision register: the grade's first metal
+* Only three revisions have a revision register: the grade's first metal
   stepping reads 0x0000_9601 at 0xFF (run record "First metal stepping of
-  the 150 MHz grade: REVISION from spares") and the compact derivative
-  reads 0x0001_7800 there (the ``revision`` run of its bench). The base,
+  the 150 MHz grade: REVISION from spares"), the compact derivative reads
+  0x0001_7800 and the 512x16 derivative 0x0002_7800 there (the
+  ``revision`` run of their benches). The base,
   the second stepping, the third revision and the grade read 0 at 0xFF, so
   software tells the third revision from the second stepping only by
   writing a ``FLOOR`` register with the enable at 0 and reading it back.
+* Flops without a reset have their reset pin held by one tie cell through
+  a tree of about 1,100 buffers and inverters that placement and repair
+  build for the fanout limit (6,203 pins in the 512x16 derivative, review
+  XR-2). An upset cell in that tree would reset many flops at once. Ties
+  split near their loads before placement would remove it; that was not
+  tried in any revision.
+* The SRAMs' BIST ports are tied off and no register reads a bank word, so
+  the arrays have no manufacturing test of their own in any revision; the
+  bench and the threshold pass exercise them functionally only (review
+  XR-7).
+* In the speed grade's layout, and so in its stepping's, one XOR2 spare
+  lies 0.5 um inside the east stack's box at a channel mouth (the spare
+  check's report); the spare points of those layouts were kept off the
+  stacks only on the grid.
 * A tile whose pixels all fall in one bin sends one vote a beat to one bank,
   and the pass then holds the scheduler for 256 to 257 cycles, just over the
   250-cycle share but inside the 585 that the throughput target allows.

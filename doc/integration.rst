@@ -345,14 +345,55 @@ Its views are built and read back like the other revisions' (``make
 handoff``, ``build/handoff/seamark_dhc_compact/``) and describe a cell named
 ``seamark_dhc`` too.
 
+Derivative with 512x16 memories
+-------------------------------
+
+The next cost-reduced chip's channel, ``seamark_dhc_x16`` (``make
+x16_final``, sign-off configuration ``seamark_dhc_x16``), is the compact
+derivative's function with its banks in 512x16 SRAMs, in a die of
+1,979.52 x 1,164.24 um (2,304,636 um², 38% under the base's). Its
+behaviour, registers and cycle counts are the compact derivative's, and
+``REVISION`` at 0xFF reads 0x0002_7800. Its constraints are the second
+stepping's, as for the compact derivative.
+
+For the chip, these differ from the compact derivative:
+
+* The SRAMs are ``RM_IHPSG13_2P_512x16_c2_bm_bist``, in two stacks of four
+  at the west and east edges (from the north: pins down, a 90.72 um
+  channel, pins up, an 11.34 um gap, pins down, a channel, pins up), the
+  stacks' tops at the core's top. The chip's GDS merge and LVS need that
+  macro's GDS and netlist, not the 512x32's.
+* The outline, and with it every pin position. The pins keep the second
+  stepping's order: on the south edge, Metal2, the input, outgoing
+  difference, clock and reset and defect buses from x = 456.00 um at a
+  4.32 um pitch, and the returning bus in reversed bit order at the east
+  end, from x = 1,718.88 um to 1,965.12 um; on the west edge, Metal3, the
+  register port and test pins from y = 73.08 um down to 33.18 um at
+  0.42 um, the least pitch. The pin table is
+  ``runs/pins_seamark_dhc_x16.rst``.
+* The supply straps: ``VSS`` at x = 36.08 + 100k um (20) and ``VDD`` at
+  x = 86.08 + 100k um (19), across the whole height. The block's drop
+  is judged from feeds at three rows, y = 180, 540 and 900 um, so the
+  chip's TopMetal2 straps must cross there or closer.
+* 27 clusters of spare cells (``spare_NN_*``), tied low with open outputs,
+  none inside a stack.
+* Each scan chain starts and ends within 350 um of its own pins, so the
+  chip's test wiring to the west pins is short; the longest routed path
+  from a scan pin to its chain's end is 448 um (``make scan_ports``).
+
+Its views are built and read back like the other revisions' (``make
+handoff``, ``build/handoff/seamark_dhc_x16/``); its Liberty models name the
+512x16 SRAM's views, and the cell is named ``seamark_dhc`` too.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the six revisions from their routed
+``make handoff`` builds the views of the seven revisions from their routed
 databases into ``build/handoff/seamark_dhc/``,
 ``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/``,
-``build/handoff/seamark_dhc_150/``, ``build/handoff/seamark_dhc_150_m1/``
-and ``build/handoff/seamark_dhc_compact/``. All six describe a cell named
+``build/handoff/seamark_dhc_150/``, ``build/handoff/seamark_dhc_150_m1/``,
+``build/handoff/seamark_dhc_compact/`` and ``build/handoff/seamark_dhc_x16/``.
+All seven describe a cell named
 ``seamark_dhc``, so the chip takes any revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.

@@ -1367,7 +1367,7 @@ The 512x16 SRAM
      - 6.36 to 6.50 ns
    * - address setup and hold, slow corner
      - -0.74 to -0.20 ns, +0.31 to +0.85 ns
-     - the same
+     - the same (the data and bit-mask pins' differ)
    * - energy per clock edge, typical corner
      - about 45 pJ
      - about 24 pJ
@@ -1383,15 +1383,16 @@ use:
   the read data. Nothing else in the channel needs per-word storage.
 * Both bit masks are tied high, since every write carries a whole word.
 * The BIST ports are tied inactive, with ``A_BIST_EN`` and ``B_BIST_EN`` at
-  0 selecting the functional ports, as in every revision: the block has no
-  memory test controller, and the chip tests the banks through the
-  register map and the histogram's read-out, as before.
+  0 selecting the functional ports, as in every revision. The block has no
+  memory test controller and no register reads a bank word, so the arrays
+  have no manufacturing test of their own here; scan covers the logic
+  around them, with the SRAMs as black boxes (design review, XR-7).
 * ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet asks.
 
 Arrangement of the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs take 0.708 mm² and the cells about 0.72 mm² as routed, so a core
+The SRAMs take 0.708 mm² and the cells about 0.73 mm² as routed, so a core
 of about 2,080 x 1,145 um (the largest die at 1.8:1) would be 61% full.
 Two arrangements were built through global routing at that die, from the
 same netlist, and judged by the congestion report, the placed picture and
@@ -1403,9 +1404,10 @@ trials"):
   90.72 um, with 40 um corridors between the south row's SRAMs down to the
   logic. Every vote, pass read and control wire of a bank then passes a
   corridor, and global routing overflowed 549 gcell edges, all in and at
-  the south mouths of the corridors. Corridors of 100 um left 4 edges at
-  the middle corridor's mouth, and the south row turned pins down (its
-  banks' logic under it, the north row's in the channel) 98.
+  the south mouths of the corridors, and 481 with the straps moved out of
+  them as far as their pitch allows. Corridors of 100 um left one to four
+  edges after spreading, and the south row turned pins down (its banks'
+  logic under it, the north row's in the channel) 98.
 * Stacks. Two stacks of four at the west and east edges, as in the compact
   derivative, each a pair of stacks of two with its own channel mouths
   facing the logic. Their 1,071.86 um leave a band of only 55 to 70 um
@@ -1424,16 +1426,17 @@ corner by the west pins.
 Die and core
 ~~~~~~~~~~~~
 
-With stacks the die was then made as small as the arrangement allows. The
-height is set by the stacks (1,071.86 um with the top SRAM at the core's
-top) and by the 95 register and test pins under the west stack, which at
-the least pitch of 0.42 um on Metal3 take 40 um; 298 rows leave 54.58 um
-under the stacks. The width is then the least that the aspect allows, 1.70.
-That die, 8.4% under the limit, was clean at global route in three builds,
-with the same slack as the largest die. A die of the same height and 1.78:1
-(2,350,272 um²) once overflowed three edges at the west pins and was clean
-in the next build with another scan order, so the pins' band is the
-tightest place, and the flow spreads cells there if it overflows.
+With stacks the die was then made as small as the arrangement allows with
+room at the west pins. The height is set by the stacks (1,071.86 um with
+the top SRAM at the core's top) and by the 95 register and test pins under
+the west stack, which at the least pitch of 0.42 um on Metal3 take 40 um.
+At 298 rows (54.58 um under the stacks) every build of the least width
+routed clean, but one of the same height and 1.78:1 overflowed three edges
+at the die's west edge just above the pins, where no cell can be spread
+away (design review, XR-4). 302 rows leave 69.70 um under the stacks and
+the pins 23 um of escape under the west stack's corner. The width is then
+the least that the aspect allows, 1.70, and the die is 5.9% under the
+limit. Rows from 299 to 301 were not tried.
 
 .. list-table::
    :header-rows: 1
@@ -1444,46 +1447,49 @@ tightest place, and the flow spreads cells there if it overflows.
      - 512x16 derivative
    * - core (sites x rows)
      - 4,774 x 335
-     - 4,028 x 298
+     - 4,082 x 302
    * - core
      - 2,291.52 x 1,266.30 um
-     - 1,933.44 x 1,126.44 um
+     - 1,959.36 x 1,141.56 um
    * - die
      - 2,311.68 x 1,288.98 um
-     - 1,953.60 x 1,149.12 um
+     - 1,979.52 x 1,164.24 um
    * - die area, width to height
      - 2,979,709 um², 1.79
-     - 2,244,922 um², 1.70
+     - 2,304,636 um², 1.70
    * - band under the stacks
      - 194.44 um
-     - 54.58 um
+     - 69.70 um
    * - center column between the stacks' halos
      - 912.54 um
-     - 1,120.11 um
+     - 1,146.03 um
    * - channels
-     - 90.72 um, 23 rows
-     - 90.72 um, 23 rows
+     - 90.72 um, 23 rows (21 inside the halos)
+     - 90.72 um, 23 rows (21 inside the halos)
    * - utilization, with spares and without
      - 67.10%, 66.90%
-     - 65.62%, 65.34%
+     - 64.27%, 64.00%
 
-The channels keep 90.72 um: each holds a pair of banks' control, their
-capture registers and the hold buffers at the SRAM inputs (about 950 cells
-a channel as routed). The west stack's band holds the register interface
-and its pins, the south pins run between the stacks, and the returning
-bus's pins lie in the east quarter as the second stepping has them, under
-the east stack's south-west corner.
+The channels keep the compact derivative's 90.72 um. Each holds a pair of
+banks' control and capture registers and the wrapper's tie cells, about
+290 of its some 950 cells as routed; the routed repair put no hold buffer
+on the SRAM inputs. Narrower channels were not tried. The west stack's
+band holds the register interface and its pins, the south pins run between
+the stacks, and the returning bus's pins lie in the east quarter as the
+second stepping has them, under the middle and east of the east stack.
 
-Expected congestion:
+Expected congestion, and where it was found:
 
 * The west pins' band, 95 pins at 0.42 um in 40 um, where the register
-  interface and the test pins turn east.
+  interface and the test pins turn east, and the die's edge above them.
+* The center column's east, at the threshold table, where the densest
+  gcells of global routing lay in the builds at this die.
 * The stacks' inner corners over the band, held to half density over 40 um
   as in the grade.
 * The channel mouths along the stacks' inner edges. The TopMetal1 straps
   keep the base's 100 um pitch at an offset that puts them at
-  x = 50.08 + 50k um, clear of the vertical corridors along the inner
-  edges (x of about 410 to 425 and 1,526 to 1,543 um).
+  x = 36.08 + 50k um, clear of the vertical corridors along the inner
+  edges (x of about 410 to 425 and 1,552 to 1,569 um).
 
 Routing keeps the base's layer capacities, and detailed routing starts only
 from a global route with no overflow (``ROUTE_OVERFLOW_LIMIT`` 0).
@@ -1512,13 +1518,14 @@ the SRAM branch keeps its lead of about 1.0 ns at the slow corner.
      - +1.349, +0.219
      - 8.333 - 1.0 - 0.25 = 7.08 ns plus the negative setup; hold takes the
        lead less the flops' clock-to-output against up to 0.85 ns at the
-       slow corner, repaired in the channels at both corners
+       slow corner (address), repaired in the channels where it falls
+       short
    * - increment-and-forward loop
      - +1.995
      - 7.75 ns bank register to bank register
    * - vote transport and pass read
      - in ``all``
-     - one cycle each; the channel mouths are at most about 1,100 um from
+     - one cycle each; the channel mouths are at most about 1,150 um from
        the scheduler and the pass buffer in the center column
    * - wide-bus ports
      - +1.840
@@ -1542,7 +1549,9 @@ smaller die shortens the clock tree's wires, which gives about 24 mW
 against the limit of 25.0 mW. The register trees keep the compact
 derivative's slew aim of 0.2 ns. The grid is the base's (TopMetal1 straps
 of 6 um at 100 um, Metal5 over the SRAMs only); the chip's TopMetal2 straps
-feed it at three rows, y = 180, 540 and 900 um, at every strap.
+feed it at three rows, y = 180, 540 and 900 um, at every strap. Sign-off's
+figures are in the run record "Derivative with 512x16 memories: closure by
+path class and power".
 
 Scan
 ~~~~
@@ -1554,18 +1563,26 @@ timing-driven placement moves the flops again, each chain's first and last
 flop then trade places in the chains with the free flop nearest the pin.
 The band under the west stack holds the register interface on ``reg_clk``,
 so the nearest clk flops (the register file's read data and the input
-stage's skid registers) lie 150 to 300 um from the pins; the floorplan check
-holds every chain end within 350 um of its pin. The compact derivative's
-``scan_in[6]`` reached its first flop 1,200 um away.
+stage's skid registers) lie 150 to 300 um from the pins. A flop in a
+channel counts at its distance through the channel's mouth, so no chain
+ends deep in a stack, and a chain never ends on a synchronizer's first
+stage, traced through buffers, inverters and delay cells. The floorplan
+check holds every chain end within 350 um of its pin, and ``make
+scan_ports`` reports the routed length from each scan pin to its chain's
+end. The compact derivative's ``scan_in[6]`` reached its first flop
+1,200 um away.
 
 Spares
 ~~~~~~
 
-The grade's clusters sit on a grid of 290 um, about the grade's 350 um
-scaled by the die's width, with the dense points, one over each wide bus
-and one at each channel mouth, and none in the channels: 28 clusters and
-532 cells (392 gates and flops, 140 ties), 1.54% of the 34,544 cells as
-routed. The spare check holds each kind's reach to the grade's 850 um.
+The grade's clusters sit on a grid of 290 um, which gives about 1.5% of the
+cells (the grade's 350 um scaled by the die's width, 265 um, would give
+more), with the dense points, one over each wide bus and one at each
+channel mouth. A point that falls on a stack moves to the stack's inner
+side, and clusters keep 30 um from the stacks, so none lies in a channel;
+the spare check fails on a spare inside a stack's box. That gives 27
+clusters and 513 cells, about 1.5% of the cells as routed, and the spare
+check holds each kind's reach to the grade's 850 um.
 
 REVISION
 ~~~~~~~~

@@ -1,7 +1,7 @@
 Derivative with 512x16 memories: floorplan trials
 =================================================
 
-Nine builds of ``seamark_dhc_x16`` compared two arrangements of the eight
+Eleven builds of ``seamark_dhc_x16`` compared two arrangements of the eight
 512x16 SRAMs and then the die's size, from one synthesized netlist of the
 derivative (24,815 logic cells, 707,853 um² of SRAM). Each went through
 placement, the clock tree and global routing in a folder of its own
@@ -10,9 +10,10 @@ the settings in the table on the command line, at 4 threads, and at 8 for
 E2s and E3s), and those that routed globally without overflow went on
 through detailed routing. Trials A to E2 ran with the scan chains in the
 serpentine order, E2s and E3s with the chains ordered by their pins (the
-specification, "Derivative with 512x16 memories"), and every trial ran on
+specification, "Derivative with 512x16 memories"). Every trial ran on
 commits between a0f692f and c46fffd with the straps at the compact
-derivative's offset.
+derivative's offset, but Ax and A100x, which ran on c46fffd's flow with the
+straps at the offset that puts the fewest in the corridors.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +43,18 @@ derivative's offset.
      - 59.7%
      - 7,712 tracks, 4 edges after spreading twice
      - overflow at the middle corridor's mouth
+   * - Ax
+     - as A, two straps in corridors (offset 21.2 um)
+     - as A
+     - 59.8%
+     - 9,618 tracks, 481 edges
+     - overflow in the corridors
+   * - A100x
+     - as A100, two straps in each corridor (offset 0)
+     - as A
+     - 59.7%
+     - 7,079 tracks, 1 edge after spreading twice
+     - overflow at the east end of the south row
    * - E
      - stacks
      - as A
@@ -88,10 +101,17 @@ row ends. Trial A's 549 overflowing edges all lie between y = 612 and
 842 um, the height of the south row, at the corridors (x of about 600,
 1,040 and 1,490 um) and their south mouths; the congestion report names
 the pass buffer's words, the banks' read data and votes, and the clock
-tree's leaves in them. Widening the corridors to 100 um (A100) took the
+tree's leaves in them. In A the straps ran through the corridors, and 483
+of the 549 edges lay within 10 um of one; with the straps' offset chosen to
+put the fewest in the corridors (two of them, since the corridors lie at
+different places in the 50 um pitch), Ax still overflowed 481 edges in the
+same corridors. Widening the corridors to 100 um (A100) took the
 row to 1,910 of the core's 2,084 um and still left 4 edges at the middle
 corridor's mouth after two rounds of spreading, with 7,712 tracks over on
-the first routes. Turning the south row's pins down to the logic (A3)
+the first routes; with the straps moved (A100x, two straps in each corridor
+whatever the offset) one edge at the row's east end stayed over, from
+7,079 tracks over on the first routes. Such a row does not fit the
+narrower dies that the stacks allow. Turning the south row's pins down to the logic (A3)
 halved the corridors' load, but the north row's four banks still reach the
 logic through them. The placed picture of A
 (`x16_trial_rows.png <x16_trial_rows.png>`_) shows the corridors full of
@@ -167,17 +187,27 @@ Die size
 --------
 
 At the largest die (E) the stacks routed with room to spare, so the die was
-made as small as the arrangement allows. The height cannot shrink, since the
-stacks take 1,071.86 um and the 95 west pins at their least pitch take the
-band under the west stack, which 298 rows leave at 54.58 um; the width is
-then the least at 1.70:1. That die (E2, E2s) and the one of 302 rows at
-1.70 (E3p, E3s) routed clean every time. E1, at the same height and 1.78:1,
-overflowed three edges at the die's west edge between y = 65 and 86 um,
-where the register and test pins leave the band, and spreading did not clear
-them; the same edges were clean in E2, whose netlist and pins are the same.
-That place is the tightest in the floorplan, and the route stage spreads
-the cells there should it overflow. E2's die, 2,244,922 um² (8.4% under the
-limit of 2,450,000 um²), was kept.
+made as small as the arrangement allows. The height cannot shrink much,
+since the stacks take 1,071.86 um and the 95 west pins at their least pitch
+take 40 um of the band under the west stack; the width is then the least at
+1.70:1. The least height, 298 rows, leaves a band of 54.58 um. That die (E2,
+E2s) and the one of 302 rows at 1.70 (E3p, E3s) routed clean every time.
+E1, at 298 rows and 1.78:1, overflowed three edges at the die's west edge
+between y = 65 and 86 um, just above the pins and under the west stack's
+corner, where there is no cell to spread, and spreading did not clear them;
+the same edges were clean in E2, whose netlist and pins are the same. At
+298 rows the pins therefore have no margin there (design review, XR-4), so
+the die was taken at 302 rows, which leave the pins 23 um under the stack's
+corner: 1,979.52 x 1,164.24 um, 2,304,636 um² (5.9% under the limit of
+2,450,000 um²), as in E3p and E3s. The signed-off build of that die routed
+clean as well. Rows from 299 to 301 were not tried.
+
+Six more builds at these two dies developed the scan chain order and are
+not part of the comparison: E2p, E2q, E2r and E3q, E3r (chains out and back
+from the pins, with first and last flops picked before the timing-driven
+placement and, in E2r and E3r, from the register file's read data only,
+which left the ends 150 to 660 um from the pins), and F (the ends picked
+again after it, at the 298-row die). All of them routed clean.
 
 Not tried: a taller band with the west pins at a wider pitch, and stacks of
 two with a corridor at mid-height.
