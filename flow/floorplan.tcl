@@ -30,6 +30,13 @@ puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height 
 # Synthesis buffers go; repair buffers again once cells have places
 remove_buffers
 
+# With TIE_SEPARATION above 0 every constant input gets a tie cell of its
+# own, so that no buffer tree carries a constant (the flops without a reset
+# hold their reset pins high)
+if {$::env(TIE_SEPARATION) > 0} {
+  repair_tie_fanout -separation $::env(TIE_SEPARATION)
+}
+
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)

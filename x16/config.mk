@@ -40,6 +40,10 @@ CORE_SITES := 4082
 CORE_ROWS := 302
 MACRO_ARRANGEMENT := stacks
 
+# Each constant input gets its own tie cell, 5 um from it, so that the
+# 6,203 reset pins of the flops without a reset hang on no buffer tree
+TIE_SEPARATION := 5
+
 # Power grid: the straps' pitch stays; the offset puts them at x = 36.08 +
 # 50k um, clear of the vertical corridors along both stacks' inner edges
 # (x of about 410 to 425 and 1,552 to 1,569 um in this core)
@@ -60,7 +64,7 @@ SCAN_END_REACH := 350
 # Spare cells: the grade's clusters on a grid of 290 um, which gives about
 # 1.5% of the cells; clusters keep 30 um from the stacks, so that
 # legalization moves none into a channel
-SPARE_PITCH := 290
+SPARE_PITCH := 250
 SPARE_STACK_MARGIN := 30
 SPARE_STACKS_FREE := 1
 
