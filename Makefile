@@ -38,7 +38,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR SCAN_END_REACH
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad scan_ports early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad check_ties_bad scan_ports early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -214,6 +214,15 @@ check_scan_ends_bad: $(PLACED_DEF)
 	@grep -E "^FAIL scan chain ends: .*chain 0 " $(FLOW_DIR)/check_scan_ends_bad.log || \
 	  { echo "check_floorplan failed, but not on chain 0's end"; grep FAIL $(FLOW_DIR)/check_scan_ends_bad.log; exit 1; }
 	@echo "check_floorplan rejected the far chain end, as it must"
+
+# Where ties are split, the check must reject a copy with a buffer between
+# a tie cell and its load
+check_ties_bad: $(PLACED_DEF)
+	@if INPUT_DEF=$< PERTURB=tests/cases/tie_tree_bad.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_ties_bad.log 2>&1; then \
+	  echo "check_floorplan passed a buffer on a tie net"; exit 1; fi
+	@grep -E "^FAIL constant inputs: .*buffers on tie nets: 1 tie_tree_bad_buffer" $(FLOW_DIR)/check_ties_bad.log || \
+	  { echo "check_floorplan failed, but not on the buffer on a tie net"; grep FAIL $(FLOW_DIR)/check_ties_bad.log; exit 1; }
+	@echo "check_floorplan rejected the buffer on a tie net, as it must"
 
 # Constraints and taps before routing
 EARLY_OUT ?= build/signoff/early

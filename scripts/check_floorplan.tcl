@@ -494,6 +494,33 @@ set balanced [expr {[llength $core_lengths] > 0 &&
 report [expr {![llength $chain_problems] && !$unchained && $balanced}] "scan chains" \
   "lengths $lengths, [dict size $scan_flops] scan flops, $unchained on no chain, $spare_flops spare flops left off [lrange $chain_problems 0 3]"
 
+# Constant inputs each on a tie cell of their own, where the revision splits
+# the ties: no buffer or inverter carries a constant, spare clusters' own
+# ties aside
+if {[info exists ::env(TIE_SEPARATION)] && $::env(TIE_SEPARATION) > 0} {
+  set ties 0
+  set shared {}
+  set buffered {}
+  foreach inst $cells {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] || [regexp {^spare_\d+_} [$inst getName]]} continue
+    incr ties
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+      if {[llength $loads] > 1} {
+        lappend shared [$inst getName]
+      }
+      foreach load $loads {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]} {
+          lappend buffered [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  report [expr {$ties > 0 && ![llength $shared] && ![llength $buffered]}] "constant inputs" \
+    "$ties ties outside the spare clusters; shared by more than one input: [llength $shared] [lrange $shared 0 2]; buffers on tie nets: [llength $buffered] [lrange $buffered 0 2]"
+}
+
 # Chain ends beside their own pins, where the revision orders chains by them
 if {[info exists ::env(SCAN_END_REACH)] && $::env(SCAN_END_REACH) ne ""} {
   set far {}

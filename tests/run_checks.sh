@@ -86,14 +86,15 @@ step compact_equivalence make GRADE=compact equivalence
 step compact_early make compact_early COMPACT_EARLY_OUT="$out/compact_early"
 
 # Derivative with 512x16 memories: its RTL's bench, mutants and coverage,
-# its own synthesis and placement with spare cells and chains ordered by
-# their pins, the floorplan and spare checks, the chain-end check on a
-# perturbed copy, the paired proof of the placed netlist and the early
-# sign-off
+# its own synthesis and placement with spare cells, split ties and chains
+# ordered by their pins, the floorplan and spare checks, the chain-end and
+# tie checks on perturbed copies, the paired proof of the placed netlist and
+# the early sign-off
 step x16_function make x16_function X16_FUNCTION_OUT="$out/x16_function"
 step x16_place make x16_place
 step x16_floorplan make GRADE=x16 check_floorplan
 step x16_scan_ends_bad make GRADE=x16 check_scan_ends_bad
+step x16_ties_bad make GRADE=x16 check_ties_bad
 step x16_spares make GRADE=x16 check_spares SPARE_DEF=build/x16/flow/place/seamark_dhc.def
 step x16_equivalence make GRADE=x16 equivalence
 step x16_early make x16_early X16_EARLY_OUT="$out/x16_early"
