@@ -673,10 +673,13 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
        derivative has the same tree (1,101 cells). An upset cell in it
        resets many flops at once.
      - medium
-     - Open: ties split near their loads before placement
-       (``repair_tie_fanout``) would remove the tree in every revision
-       built from synthesis. Not tried; listed under known weaknesses.
-     - none yet
+     - Every constant input gets a tie cell of its own before placement,
+       5 um from it, in this revision (7,377 ties outside the spare
+       clusters); the earlier revisions keep their trees, since their
+       layouts are released, and that is listed under known weaknesses.
+     - floorplan check (``constant inputs``), which fails on a copy with
+       a buffer between a tie and its load (CI) and on the build before
+       the split
    * - XR-3
      - The rows trials ran with the straps through the corridors.
      - medium
@@ -695,8 +698,8 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
      - medium
      - The die is 302 rows tall (1,979.52 x 1,164.24 um, 2,304,636 um²,
        1.70:1), which leaves the pins 23 um of escape under the stack's
-       corner; two earlier trials of that size routed clean, as did the
-       build that was signed off.
+       corner; every build of that size routed clean (E3p, E3s and T1 to
+       T1s in the trials, and the build that was signed off).
      - the route stage's log; run record "Derivative with 512x16
        memories: floorplan trials"
    * - XR-5
@@ -705,11 +708,13 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
        wrong; about 290 of each channel's 950 cells are the wrapper's tie
        cells. A narrower channel might allow a smaller die.
      - medium
-     - The specification gives the channels' real contents. Narrower
-       channels were not tried here (the compact derivative's 83.16 um
-       channels spilled the bank logic and overflowed more), nor were
-       shared ties.
-     - the floorplan check's channel counts
+     - The specification gives the channels' real contents. Channels of
+       75.6 um and 68.04 um were built with split ties: the first
+       overflowed at the east stack's lower channel mouth, and the second
+       routed clean once and overflowed there when the scan chains' bands
+       changed, so the channels stay at 90.72 um.
+     - run record "Derivative with 512x16 memories: floorplan trials"
+       (T1, C75, C68)
    * - XR-6
      - A spare cluster placed at the register file's centroid lay on the
        west stack and was legalized into a channel: only grid points were
@@ -791,12 +796,12 @@ None breaks a rule of the specification, and each is left as it is.
   the second stepping, the third revision and the grade read 0 at 0xFF, so
   software tells the third revision from the second stepping only by
   writing a ``FLOOR`` register with the enable at 0 and reading it back.
-* Flops without a reset have their reset pin held by one tie cell through
-  a tree of about 1,100 buffers and inverters that placement and repair
-  build for the fanout limit (6,203 pins in the 512x16 derivative, review
-  XR-2). An upset cell in that tree would reset many flops at once. Ties
-  split near their loads before placement would remove it; that was not
-  tried in any revision.
+* In every revision but the 512x16 derivative, flops without a reset have
+  their reset pin held by one tie cell through a tree of about 1,100
+  buffers and inverters that placement and repair build for the fanout
+  limit (review XR-2). An upset cell in that tree would reset many flops at
+  once. The 512x16 derivative gives every constant input its own tie; the
+  released layouts keep their trees.
 * The SRAMs' BIST ports are tied off and no register reads a bank word, so
   the arrays have no manufacturing test of their own in any revision; the
   bench and the threshold pass exercise them functionally only (review

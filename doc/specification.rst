@@ -1392,7 +1392,7 @@ use:
 Arrangement of the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs take 0.708 mm² and the cells about 0.73 mm² as routed, so a core
+The SRAMs take 0.708 mm² and the cells about 0.77 mm² as routed, so a core
 of about 2,080 x 1,145 um (the largest die at 1.8:1) would be 61% full.
 Two arrangements were built through global routing at that die, from the
 same netlist, and judged by the congestion report, the placed picture and
@@ -1468,12 +1468,18 @@ limit. Rows from 299 to 301 were not tried.
      - 90.72 um, 23 rows (21 inside the halos)
    * - utilization, with spares and without
      - 67.10%, 66.90%
-     - 64.27%, 64.00%
+     - 65.92%, 65.61%
 
 The channels keep the compact derivative's 90.72 um. Each holds a pair of
-banks' control and capture registers and the wrapper's tie cells, about
-290 of its some 950 cells as routed; the routed repair put no hold buffer
-on the SRAM inputs. Narrower channels were not tried. The west stack's
+banks' control and capture registers and the tie cells of the SRAMs'
+unused pins; the routed repair put no hold buffer on the SRAM inputs.
+Channels of 75.6 um (294 rows, 2,186,533 um²) and 68.04 um (290 rows,
+2,128,381 um²) were built too: the first overflowed one edge at the east
+stack's lower channel mouth after spreading, and the second routed clean
+but overflowed four edges at the same channel when only the scan chains'
+bands changed, so neither has margin and
+the channels stay at 90.72 um (run record "Derivative with 512x16
+memories: floorplan trials"). The west stack's
 band holds the register interface and its pins, the south pins run between
 the stacks, and the returning bus's pins lie in the east quarter as the
 second stepping has them, under the middle and east of the east stack.
@@ -1493,6 +1499,15 @@ Expected congestion, and where it was found:
 
 Routing keeps the base's layer capacities, and detailed routing starts only
 from a global route with no overflow (``ROUTE_OVERFLOW_LIMIT`` 0).
+
+Constant inputs get a tie cell each, 5 um from the input, before placement
+(``TIE_SEPARATION``). The library's only flip-flops have a reset pin, so
+the 6,203 flops without a reset hold it high; with the synthesized ties
+shared, placement and repair hung those pins on one tie through a tree of
+about 1,100 buffers and inverters, in which one upset cell would reset
+many flops at once (design review, XR-2). The floorplan check holds every
+constant input outside the spare clusters on a tie of its own with no
+buffer between.
 
 Budgets by path class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1575,14 +1590,15 @@ end. The compact derivative's ``scan_in[6]`` reached its first flop
 Spares
 ~~~~~~
 
-The grade's clusters sit on a grid of 290 um, which gives about 1.5% of the
-cells (the grade's 350 um scaled by the die's width, 265 um, would give
-more), with the dense points, one over each wide bus and one at each
-channel mouth. A point that falls on a stack moves to the stack's inner
-side, and clusters keep 30 um from the stacks, so none lies in a channel;
-the spare check fails on a spare inside a stack's box. That gives 27
-clusters and 513 cells, about 1.5% of the cells as routed, and the spare
-check holds each kind's reach to the grade's 850 um.
+The grade's clusters sit on a grid of 250 um, which gives about 1.5% of the
+logic cells now that every constant input has its own tie (the grade's
+350 um scaled by the die's width would be 265 um), with the dense points,
+one over each wide bus and one at each channel mouth. A point that falls on
+a stack moves to the stack's inner side, and clusters keep 30 um from the
+stacks, so none lies in a channel; the spare check fails on a spare inside
+a stack's box. That gives 31 clusters and 589 cells, 1.49% of the logic
+cells as routed, and the spare check holds each kind's reach to the
+grade's 850 um.
 
 REVISION
 ~~~~~~~~

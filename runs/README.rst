@@ -398,16 +398,21 @@ figure, the open items, and the times of the release and recording runs.
 ``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
 third revision's routed layouts, drawn the same way by
 ``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
-the speed grade's with spares, by ``make g150_final``, and
-``routed_compact.png`` the compact derivative's, by ``make compact_final``. ``signoff_first.txt``
+the speed grade's with spares, by ``make g150_final``,
+``routed_compact.png`` the compact derivative's, by ``make compact_final``,
+and ``routed_x16.png`` the 512x16 derivative's, by ``make x16_final``.
+``x16_trial_rows.png`` and ``x16_trial_stacks.png`` are the placed trials A
+and E2s of that derivative's floorplan record, drawn by ``flow/picture.py``
+at 900 pixels. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the six
+those of the release runs, and ``signoff.csv`` the figures of the seven
 revisions that the sign-off's record check holds later runs to (written by
 ``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff m1_signoff
 SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
 ``pins_seamark_dhc.rst``, ``pins_seamark_dhc_eco.rst``,
 ``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst``,
-``pins_seamark_dhc_150_m1.rst`` and ``pins_seamark_dhc_compact.rst`` are generated pin tables (``make
+``pins_seamark_dhc_150_m1.rst``, ``pins_seamark_dhc_compact.rst`` and
+``pins_seamark_dhc_x16.rst`` are generated pin tables (``make
 pin_tables``); the grade's and the stepping's differ only in the DEF they
 name.

@@ -2,7 +2,8 @@ Derivative with 512x16 memories: floorplan trials
 =================================================
 
 Eleven builds of ``seamark_dhc_x16`` compared two arrangements of the eight
-512x16 SRAMs and then the die's size, from one synthesized netlist of the
+512x16 SRAMs and then the die's size, and six more the channels' height,
+from one synthesized netlist of the
 derivative (24,815 logic cells, 707,853 um² of SRAM). Each went through
 placement, the clock tree and global routing in a folder of its own
 (``make GRADE=x16 FLOW_DIR=build/x16/trials/NAME/flow place route`` with
@@ -211,3 +212,73 @@ again after it, at the 298-row die). All of them routed clean.
 
 Not tried: a taller band with the west pins at a wider pitch, and stacks of
 two with a corridor at mid-height.
+
+Ties and narrower channels
+--------------------------
+
+The design review found the 6,203 reset pins of the flops without a reset
+hung on one tie through a tree of about 1,100 buffers and inverters (XR-2),
+and channels that hold no hold buffers (XR-5). With a tie cell for every
+constant input (``TIE_SEPARATION`` 5 um, 7,385 ties added before placement)
+the 302-row die was built three times, and two dies with narrower channels
+twice each, on commit b728631's flow with the settings on the command line.
+Each trial's second and third builds change one setting that does not
+concern the floorplan (the placement density, or the scan chains' band of
+30 um in place of 40 um), to see whether a clean route holds when the
+placement moves a little. The same builds at 4 and 8 threads gave the same
+reports, so the thread count is no such test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 28 10 14 12
+
+   * - trial
+     - channels, rows
+     - die
+     - placed
+     - first routes over
+     - result
+   * - T1
+     - 90.72 um, 302
+     - 1,979.52 x 1,164.24 um, 2,304,636 um²
+     - 64.9%
+     - 4,223 tracks
+     - clean
+   * - T1d
+     - as T1, density 0.52
+     - as T1
+     - 64.9%
+     - 3,265 tracks
+     - clean
+   * - T1s
+     - as T1, scan band 30 um
+     - as T1
+     - 64.9%
+     - 4,394 tracks
+     - clean
+   * - C75
+     - 75.6 um, 294
+     - 1,928.16 x 1,134.00 um, 2,186,533 um²
+     - 68.5%
+     - 4,420 tracks
+     - 1 edge after spreading twice
+   * - C68
+     - 68.04 um, 290
+     - 1,902.24 x 1,118.88 um, 2,128,381 um²
+     - 70.3%
+     - 4,210 tracks
+     - clean
+   * - C68s
+     - as C68, scan band 30 um
+     - as C68
+     - 70.3%
+     - 4,143 tracks
+     - 4 edges after spreading twice
+
+C75 and C68s overflowed at the east stack's lower channel and its mouth
+(x of about 1,483 to 1,570 um, y of 310 to 382 um), where the channel's
+two banks meet the center column. (A build of C68 with the density at 0.52
+placed exactly as C68 and is not counted.) A die that overflows when the
+scan chains' bands change has no margin, so the channels stay at 90.72 um
+and the die at 302 rows, which routed clean in all three builds; the split
+ties were kept.
