@@ -106,17 +106,17 @@ seamark_dhc_floor,wire_length_um,2.85136e+06
 seamark_dhc_x16,bench_defect_latency_cycles,4
 seamark_dhc_x16,bench_pixels_per_kcycle,3990
 seamark_dhc_x16,bench_threshold_pass_cycles,732
-seamark_dhc_x16,cell_area_um2,729677
+seamark_dhc_x16,cell_area_um2,766653
 seamark_dhc_x16,core_area_um2,2.23673e+06
 seamark_dhc_x16,die_area_um2,2.30464e+06
 seamark_dhc_x16,die_aspect_ratio,1.70027
 seamark_dhc_x16,excepted_endpoints,11957
 seamark_dhc_x16,exceptions,11
-seamark_dhc_x16,hold_slack_ns,0.105789
+seamark_dhc_x16,hold_slack_ns,0.094065
 seamark_dhc_x16,max_delays_ns,8
 seamark_dhc_x16,period_ns,8.333
-seamark_dhc_x16,power_mw,24.1076
-seamark_dhc_x16,setup_slack_ns,1.68334
+seamark_dhc_x16,power_mw,24.0586
+seamark_dhc_x16,setup_slack_ns,1.80641
 seamark_dhc_x16,synth_cells,26870
 seamark_dhc_x16,timed_endpoints,40361
-seamark_dhc_x16,wire_length_um,2.70828e+06
+seamark_dhc_x16,wire_length_um,2.70991e+06
