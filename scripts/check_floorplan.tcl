@@ -494,6 +494,32 @@ set balanced [expr {[llength $core_lengths] > 0 &&
 report [expr {![llength $chain_problems] && !$unchained && $balanced}] "scan chains" \
   "lengths $lengths, [dict size $scan_flops] scan flops, $unchained on no chain, $spare_flops spare flops left off [lrange $chain_problems 0 3]"
 
+# Buffers and inverters that carry a constant from a tie outside the spare
+# clusters, and the pins they reach
+set tree_cells 0
+set tree_pins 0
+foreach inst $cells {
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] || [regexp {^spare_\d+_} [$inst getName]]} continue
+  set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        incr tree_cells
+        set output [[$load getInst] findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        incr tree_pins
+      }
+    }
+  }
+}
+puts "REPORT constant nets: $tree_cells buffers and inverters between the ties and their loads; $tree_pins input pins tied"
+
 # Constant inputs each on a tie cell of their own, where the revision splits
 # the ties: no buffer or inverter carries a constant, spare clusters' own
 # ties aside
