@@ -670,8 +670,10 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
    * - XR-2
      - One tie cell holds 6,203 reset pins of flops without a reset through
        a tree of 1,088 buffers and inverters, 16 levels deep; the compact
-       derivative has the same tree (1,101 cells). An upset cell in it
-       resets many flops at once.
+       derivative has the same tree, and so do the base and the grade
+       (1,106, 1,096 and 1,095 buffers and inverters on constant nets in
+       the floorplan check's report). An upset cell in it resets many
+       flops at once.
      - medium
      - Every constant input gets a tie cell of its own before placement,
        5 um from it, in this revision (7,377 ties outside the spare
@@ -799,9 +801,12 @@ None breaks a rule of the specification, and each is left as it is.
 * In every revision but the 512x16 derivative, flops without a reset have
   their reset pin held by one tie cell through a tree of about 1,100
   buffers and inverters that placement and repair build for the fanout
-  limit (review XR-2). An upset cell in that tree would reset many flops at
-  once. The 512x16 derivative gives every constant input its own tie; the
-  released layouts keep their trees.
+  limit (1,096 buffers and inverters on constant nets in the base's
+  routed design, 1,095 in the grade's and 1,106 in the compact
+  derivative's, by the floorplan check's report; review XR-2). An upset cell
+  in that tree would reset many flops at once. The 512x16 derivative gives
+  every constant input its own tie; the released layouts keep their
+  trees.
 * The SRAMs' BIST ports are tied off and no register reads a bank word, so
   the arrays have no manufacturing test of their own in any revision; the
   bench and the threshold pass exercise them functionally only (review

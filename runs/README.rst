@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something; its record is beside this file.
 Slack is at the slow corner for setup and over both corners for hold, in ns.
-Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
+Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
+707,853 um2 for the 512x16 derivative).
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +389,56 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2).
      - 0
      - 740,680 (grade and stepping)
      - ``signoff_release.txt``
+   * - compact derivative, floorplan and routing trials
+     - recorded in 33de3c8 and 2552694
+     - global route, some detailed route
+     -
+     -
+     -
+     - 1 to 2 edges at every trial of the final die
+     -
+     -
+     - ``compact_floorplan.rst``
+   * - compact derivative, recording run
+     - bcb6c32
+     - sign-off
+     - +0.881, +1.589
+     - 0
+     - +0.096, +0.059
+     - 1 to 2 edges let through
+     - 0
+     - 741,934
+     - ``compact_closure.rst``, ``signoff_record.txt``
+   * - release 1.4, six revisions
+     - 2552694
+     - sign-off
+     - as recorded
+     - 0
+     - as recorded
+     - as recorded
+     - 0
+     - as recorded
+     - ``signoff_release.txt``
+   * - 512x16 derivative, floorplan and channel trials
+     - a0f692f to b728631
+     - global route, detailed route where clean
+     -
+     -
+     -
+     - 0 to 549 edges by trial
+     - 0 where routed
+     -
+     - ``x16_floorplan.rst``
+   * - 512x16 derivative, recording run
+     - b728631
+     - sign-off
+     - +1.806, +3.032
+     - 0
+     - +0.094, +0.094
+     - 0
+     - 0
+     - 766,653
+     - ``x16_closure.rst``, ``signoff_record.txt``
 
 ``releases.rst`` is the release record. It holds each release's runs, each
 revision's table of targets and results with the run that measured every

@@ -13,13 +13,15 @@ die. The speed grade (`seamark_dhc_150`) is the third revision laid out anew
 at 150 MHz with spare cells, and its first metal stepping
 (`seamark_dhc_150_m1`) adds a `REVISION` register from those spares. The
 compact derivative (`seamark_dhc_compact`) is the grade's function at
-120 MHz in a die a fifth smaller. The seventh, `seamark_dhc_x16`, is being
-built now: the compact derivative's function with its banks in 512x16
-two-port SRAMs, in a die of at most 2,450,000 um² at most 25.0 mW.
+120 MHz in a die a fifth smaller, and the 512x16 derivative
+(`seamark_dhc_x16`) is the compact derivative's function with its banks in
+512x16 two-port SRAMs, in a die 38% smaller than the base's at 24.06 mW.
 
-![Routed compact derivative](runs/routed_compact.png)
+![Routed 512x16 derivative](runs/routed_x16.png)
 
-*Routed compact derivative without fill, from a build of commit bcb6c32.*
+*Routed 512x16 derivative without fill, from a build of commit b728631: the
+two stacks of four SRAMs at the west and east edges, the logic between
+them. The other revisions' pictures are under [runs/](runs/README.rst).*
 
 ## Targets and results
 
@@ -29,23 +31,23 @@ not give.
 
 | target | `seamark_dhc` | `seamark_dhc_eco` | `seamark_dhc_floor` | `seamark_dhc_150` | `seamark_dhc_150_m1` | `seamark_dhc_compact` | `seamark_dhc_x16` |
 |---|---|---|---|---|---|---|---|
-| measured by the run on commit | release 1.0, 708de2e | release 1.0, 708de2e | recording, 0a3e91c | recording, bcc3aa2 | recording, bcc3aa2 | recording, clean checkout of bcb6c32 | open |
-| clock period | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns | 6.667 ns | 8.333 ns | open |
-| wide-bus budget | 3.3 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | open |
-| die area and aspect (1.7 to 1.9) | 3,727,496 um², 1.79:1 (at most 3,730,000 um²) | the base's | the base's | the base's | the base's | 2,979,709 um², 1.79 (at most 2,980,000 um²) | open |
-| utilization | 52.98% | – | – | 53.45% | – | 67.10% | open |
-| setup slack | +1.410 / +1.332 | +0.921 / +1.332 | +0.543 / +1.289 | +0.354 / +0.854 | +0.354 / +0.854 | +0.881 / +1.589 | open |
-| hold slack, fast corner | +0.074 | +0.075 | +0.075 | +0.103 / +0.095 | +0.095 | +0.096 / +0.059 | open |
-| hold slack, slow corner | +0.284 | – | – | +0.338 | +0.339 | +0.326 / +0.217 | open |
-| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | open |
-| power, sustained workload | 28.4 mW | 28.7 mW | 28.9 mW | 36.5 mW | 36.5 mW | 28.22 mW (at most 29.0 mW) | open |
-| static IR drop, at most 3% (36 mV) | 0.95 mV | 1.93 mV | 1.94 mV | 1.18 mV | 1.18 mV | 0.94 mV | open |
-| cells placed without fill / synthesized | 34,610 / 24,414 | – | – | 36,259 / 24,957 | – | 36,435 / 24,777 | open |
-| ECO changed cells (at most 1,500) | – | 140 | 243 | – | 0 (sign-off reads 1) | – | open |
-| spare cells | – | – | – | 27 clusters, 513 cells | 14 of 513 used | 26 clusters, 494 cells | open |
-| pixels per 1,000 cycles / defect latency / pass cycles (3,500 / 5 / 1,500) | 3,990 / 4 / 732 | as the base (same RTL) | 3,990 / 4 / 732 | 3,990 / 4 / 732 | – | 3,990 / 4 / 732 | open |
-| mutants (85% / 70%), lines, branches | 97% / 90%, 100%, 99.3% | – | 96.7% / 90%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | open |
-| router, DRC and antenna violations, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | open |
+| measured by the run on commit | release 1.0, 708de2e | release 1.0, 708de2e | recording, 0a3e91c | recording, bcc3aa2 | recording, bcc3aa2 | recording, clean checkout of bcb6c32 | recording, clean checkout of b728631 |
+| clock period | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns | 6.667 ns | 8.333 ns | 8.333 ns |
+| wide-bus budget | 3.3 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns |
+| die area and aspect (1.7 to 1.9) | 3,727,496 um², 1.79:1 (at most 3,730,000 um²) | the base's | the base's | the base's | the base's | 2,979,709 um², 1.79 (at most 2,980,000 um²) | 2,304,636 um², 1.70 (at most 2,450,000 um²) |
+| utilization | 52.98% | – | – | 53.45% | – | 67.10% | 65.92% |
+| setup slack | +1.410 / +1.332 | +0.921 / +1.332 | +0.543 / +1.289 | +0.354 / +0.854 | +0.354 / +0.854 | +0.881 / +1.589 | +1.806 / +3.032 |
+| hold slack, fast corner | +0.074 | +0.075 | +0.075 | +0.103 / +0.095 | +0.095 | +0.096 / +0.059 | +0.094 / +0.094 |
+| hold slack, slow corner | +0.284 | – | – | +0.338 | +0.339 | +0.326 / +0.217 | +0.332 / +0.332 |
+| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | HANDOFF |
+| power, sustained workload | 28.4 mW | 28.7 mW | 28.9 mW | 36.5 mW | 36.5 mW | 28.22 mW (at most 29.0 mW) | 24.06 mW (at most 25.0 mW) |
+| static IR drop, at most 3% (36 mV) | 0.95 mV | 1.93 mV | 1.94 mV | 1.18 mV | 1.18 mV | 0.94 mV | 1.77 mV |
+| cells placed without fill / synthesized | 34,610 / 24,414 | – | – | 36,259 / 24,957 | – | 36,435 / 24,777 | 39,890 / 24,815 |
+| ECO changed cells (at most 1,500) | – | 140 | 243 | – | 0 (sign-off reads 1) | – | – |
+| spare cells | – | – | – | 27 clusters, 513 cells | 14 of 513 used | 26 clusters, 494 cells | 31 clusters, 589 cells |
+| pixels per 1,000 cycles / defect latency / pass cycles (3,500 / 5 / 1,500) | 3,990 / 4 / 732 | as the base (same RTL) | 3,990 / 4 / 732 | 3,990 / 4 / 732 | – | 3,990 / 4 / 732 | 3,990 / 4 / 732 |
+| mutants (85% / 70%), lines, branches | 97% / 90%, 100%, 99.3% | – | 96.7% / 90%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% |
+| router, DRC and antenna violations, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | sign-off, release 1.4 on 2552694 (checks) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (30) | open |
 
 The base's cell counts are the specification's ("Size", synthesis of commit
@@ -66,17 +68,16 @@ results, and the open items in full.
 
 These items stay open:
 
-- `seamark_dhc_x16` is being built, and none of its targets is measured.
 - Sign-off's `rtl` check rests 26 compare points (the bin counts) on 20,000
   random cycles. The project's paired proof decides them.
 - The block carries no fill, so it fails the density rules alone by design
   and the chip's fill must cover it ([record](runs/density.rst)).
 - The mutants check counts three survivors in the base and the third
-  revision, and a fourth in the grade, its stepping and the derivative,
+  revision, and a fourth in the grade, its stepping and both derivatives,
   which no port can show (`doc/design_review.rst`).
 - The third revision's counts of 1 and 457 flagged pixels are the
   reference model's, not measured at the ports.
-- Only the stepping and the compact derivative have a `REVISION` register
+- Only the stepping and the two derivatives have a `REVISION` register
   (review SR-10).
 - The compact derivative passes up to four one-track global-route
   overflows to detailed routing, which closes them
@@ -100,6 +101,19 @@ These items stay open:
   (GR-8).
 - The grade's bench, mutants and coverage run on the third revision's RTL
   with `grade150/rtl.patch`.
+- The 512x16 derivative's die is the least that its arrangement allows with
+  room at the west pins (2,304,636 um², 5.9% under its limit); narrower
+  channels and the 298-row die routed clean in some builds and not in
+  others, so they were not kept ([record](runs/x16_floorplan.rst)).
+- Its power is 0.94 mW under the 25.0 mW limit, and sign-off's figure
+  leaves out glitch power ([record](runs/x16_closure.rst)).
+- The SRAMs' BIST ports are tied off and no register reads a bank word, so
+  the arrays have no manufacturing test of their own (review XR-7).
+- Every revision but the 512x16 derivative holds the reset pins of its
+  flops without a reset through one tie and a tree of about 1,100 buffers
+  and inverters (1,096 in the base, 1,095 in the grade and 1,106 in the
+  compact derivative, by the floorplan check's report on their routed
+  designs; review XR-2); the released layouts keep it.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Building and testing
