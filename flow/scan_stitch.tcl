@@ -33,12 +33,16 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The cell behind a data pin, through buffers and inverters
+# The cell behind a data pin, through buffers, and with chains ordered by
+# their pins through inverters and delay cells too. The serpentine order
+# keeps the buffers-only trace of the released layouts, whose chains it
+# decides.
 proc data_source {iterm} {
+  set passed [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "ports" ? {^sg13g2_(buf|inv|dlygate)} : {^sg13g2_buf_}}]
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp $passed [[$driver getMaster] getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]

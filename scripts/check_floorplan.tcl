@@ -347,6 +347,10 @@ proc clock_root {iterm} {
   }
   return ""
 }
+# A chain end's data input is traced back through buffers, and where the
+# chains are ordered by their pins through inverters and delay cells too, as
+# the stitching does
+set stage_trace [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "ports" ? {^sg13g2_(buf|inv|dlygate)} : {^sg13g2_buf_}}]
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
@@ -354,7 +358,7 @@ proc first_stage {inst} {
     if {$source eq "NULL"} {
       return 0
     }
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$source getMaster] getName]]} break
+    if {![regexp $::stage_trace [[$source getMaster] getName]]} break
     set net [[$source findITerm A] getNet]
   }
   if {$net eq "NULL"} {
