@@ -639,8 +639,9 @@ The changed plan for the 512x16 derivative (the architecture's section and
 the specification's "Derivative with 512x16 memories") was reviewed
 independently of it, with the requirements, the plan, the kit's views, the
 trial builds and a first routed build and sign-off run of the derivative as
-input. That run was made from commit f85ea6e with the die then chosen
-(1,953.60 x 1,149.12 um). The review ran no tool of its own and checked,
+input. That build was made on commit f85ea6e with most of the flow changes
+that commit c46fffd then took in, before the inverter trace of XR-1, and
+with the die then chosen (1,953.60 x 1,149.12 um). The review ran no tool of its own and checked,
 with no fault found, ``REVISION``'s code and fields, the SRAM branch's lead
 (1.037 ns slow, 0.434 ns fast) against the read and the input hold, the
 vote transport's and the pass's slack, the straps against the stacks'
@@ -662,9 +663,13 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
        placement had put inverters on that net.
      - high
      - The trace now passes buffers, inverters and delay cells in both the
-       chain stitching and the floorplan check. The floorplan check, run on
-       the failing build's DEF, reports the chain ending on the first
-       stage.
+       chain stitching and the floorplan check, where chains are ordered by
+       their pins; the released revisions keep the buffers-only trace, which
+       decided their chains and which their layouts pass (the wider trace
+       would flag a constant-input flop at the end of the grade's chain 1,
+       which sign-off's ``crossings`` check passes). The floorplan check,
+       run on the failing build's DEF, reports the chain ending on the
+       first stage.
      - floorplan check (``scan chains``); sign-off ``crossings`` in the
        recording and release runs
    * - XR-2

@@ -217,11 +217,14 @@ Scan and spares
 Every chain starts and ends within 257 um of its pins, counted around the
 stacks, and the longest routed path from a scan pin to its chain's end is
 261 um (``make scan_ports``), against 2,512 um in the compact derivative.
-The first build at the 298-row die (commit f85ea6e) ended chain 1 on the
+The first build at the 298-row die (on commit f85ea6e with most of the
+flow changes of c46fffd, before its inverter trace) ended chain 1 on the
 core reset synchronizer's first stage, which sign-off's ``crossings`` check
 failed; its data input reached the tie through inverters that placement had
 added, which the chain stitching's trace did not pass. The trace now passes
-buffers, inverters and delay cells, and the floorplan check, run on that
+buffers, inverters and delay cells where chains are ordered by their pins
+(the released revisions keep the buffers-only trace that decided their
+chains), and the floorplan check, run on that
 build's DEF, fails with "chain 1 ends on the synchronizer stage
 u_core_reset.stage1". A later build put one chain's first flop in the west
 stack's lower channel, 297 um from its pin in a straight line but 1,121 um
