@@ -157,11 +157,12 @@ $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 # layout from synthesis with spare cells, the grade's first metal stepping
 # on its routed database, and the compact derivative's and the 512x16
 # derivative's own layouts. Each revision's sign-off starts once its own
-# files are built, beside the other builds and sign-offs, and all seven run
-# even if one fails.
+# files are built, beside the other builds and sign-offs, six at a time
+# (seven at once ran out of the machine's 48 GB), and all seven run even if
+# one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 6
 SIGNOFF_CORES ?= 2
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff \
