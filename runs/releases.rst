@@ -491,11 +491,101 @@ closure by class and the power fix in
      - the locked bench with the third revision's patch and a ``REVISION`` patch
      - all 12 bench entries pass on the RTL and in the gate-level runs, with the ``revision`` run; the same bench fails on the grade (``REVISION reads 00000000``) and on the stepping (``00009601``); mutants 96.7% / 85% with the grade's four survivors; coverage 100% lines, 99.4% branches
 
+Targets and results, 512x16 derivative (``seamark_dhc_x16``)
+------------------------------------------------------------
+
+The derivative is the compact derivative's RTL with its banks in 512x16
+SRAMs and its own ``REVISION`` code (0x0002_7800), laid out anew from
+synthesis at 8.333 ns with the second stepping's pins and constraints,
+spare cells, chains ordered by their pins and a tie cell for every constant
+input (specification, "Derivative with 512x16 memories"). Sign-off figures
+are from the recording run on a clean checkout of commit b728631
+(`verdict lines <signoff_record.txt>`__). The flow's, the spare check's and
+the scan ports' figures are from the same build. The floorplan trials are
+in `runs/x16_floorplan.rst <x16_floorplan.rst>`__, the closure by class
+and power in `runs/x16_closure.rst <x16_closure.rst>`__, and the pins in
+`runs/pins_seamark_dhc_x16.rst <pins_seamark_dhc_x16.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - target
+     - required
+     - measured
+   * - die
+     - at most 2,450,000 um², width to height 1.7 to 1.9
+     - 1,979.52 x 1,164.24 um: 2,304,636 um² (38.2% under the base's 3,727,496 um², 5.9% under the limit), 1.70
+   * - SRAM arrangement
+     - from the data flow, two arrangements compared
+     - two stacks of four at the west and east edges; rows along the north edge overflowed at global route in every trial
+   * - utilization
+     - reported (planned about 61% at the largest die)
+     - 65.92% with the spares, 65.61% without (core 1,959.36 x 1,141.56 um)
+   * - core clock, slow corner with 5% OCV
+     - 8.333 ns (120 MHz)
+     - setup slack +1.806 ns (func), +3.032 ns (shift)
+   * - hold, every corner
+     - met
+     - +0.094 ns at the fast corner in both modes; +0.332 ns at the slow corner
+   * - hand-off's flat timing
+     - every path at +0.10 ns or more at the slow corner
+     - HANDOFF_ROW
+   * - SRAM branch
+     - leads the registers by about 1 ns at the slow corner
+     - 0.998 ns at the slow corner and 0.437 ns at the fast one (flow's clock report)
+   * - power at 120 MHz
+     - at most 25.0 mW on the sustained workload
+     - 24.06 mW: clock network 5.43, sequential 11.46, combinational 2.55, SRAMs 4.62, leakage 0.010 (compact derivative: 28.22 mW, of it 5.59, 11.40, 2.98, 8.25, 0.012)
+   * - static IR drop
+     - 3% per rail
+     - 1.77 mV (0.15%) on ``VDD`` and 1.16 mV on ``VSS``, from the chip's three feed rows
+   * - throughput, defect latency, threshold pass
+     - at least 3,500 pixels per 1,000 cycles, at most 5 and 1,500 cycles
+     - 3,990, 4, 732
+   * - spare cells
+     - about 1.5% of the logic cells on a grid scaled to the die, off the tree and the chains, none in the channels
+     - 31 clusters, 589 cells, 1.49% of the 39,396 logic cells; 250 um grid; none inside a stack; farthest logic cell 608.9 um from a spare of its kind (``make GRADE=x16 check_spares``)
+   * - pins
+     - the second stepping's order on the south and west edges
+     - 226 south pins on Metal2 (4.32 um pitch, the returning bus reversed at the east end), 95 west pins on Metal3 at 0.42 um; the floorplan check holds the order
+   * - size
+     - limits plan 48,600 cells
+     - 39,890 placed without fill (7,377 of them ties), 24,815 logic cells from synthesis
+   * - clock tree
+     - as built for 120 MHz
+     - registers' mean arrival at the ports 1.848 ns, port skew 0.110 ns at the slow corner, clock slew 112 ps; leaves aim at 0.2 ns
+   * - routing
+     - Metal1 to Metal5, detailed routing from a global route with no overflow
+     - 0 global-route overflow, 0 router, DRC and antenna violations; LVS clean
+   * - scan
+     - full scan, each chain starting and ending near its own pins
+     - 7 chains of 1,029 or 1,030 flops on ``clk`` and 1 of 79 on ``reg_clk``, 31 spare flops on none; every chain end within 257 um of its pin around the stacks, longest routed pin-to-chain path 261 um; every chain shifts; a scanned-in write does not survive leaving test mode (``make x16_own_checks``)
+   * - equivalence
+     - paired proof of the placed and final netlists against the derivative's RTL; sign-off ``equiv`` against its own synthesis
+     - both pass
+   * - bench, mutants, coverage
+     - the locked bench with the third revision's patch and the derivative's ``REVISION`` patch
+     - all 12 bench entries pass on the RTL and in the gate-level runs; the same bench fails on the compact derivative (``REVISION reads 00017800``) and on the grade's stepping (``00009601``); mutants 96.7% / 85% with the compact derivative's four survivors; coverage 100% lines, 99.4% branches
+
 Open items
 ----------
 
-- The seventh revision, ``seamark_dhc_x16``, is being built for release
-  1.5. None of its targets is measured yet.
+- The 512x16 derivative's die is the least that its arrangement allows
+  with room at the west pins. Channels of 75.6 and 68.04 um and the
+  298-row die routed clean in some builds and not in others, so they were
+  not kept (`record <x16_floorplan.rst>`__, review XR-4 and XR-5).
+- Its power is 0.94 mW under the 25.0 mW limit, and sign-off's figure
+  leaves out glitch power (review XR-11).
+- The SRAMs' BIST ports are tied off and no register reads a bank word, so
+  the arrays have no manufacturing test of their own in any revision
+  (review XR-7).
+- Every revision but the 512x16 derivative holds the reset pins of its
+  flops without a reset through one tie and a tree of about 1,100 buffers
+  and inverters (review XR-2); the released layouts keep it.
+- In the speed grade's layout and its stepping's, one XOR2 spare lies
+  0.5 um inside the east stack's box at a channel mouth; the spare check
+  reports it there and fails on such a spare only in the 512x16 derivative.
 - Sign-off's own ``rtl`` check still rests 26 of its compare points (the bin
   counts; 24,290 in the base, 24,374 in the third revision) on 20,000
   random cycles, as it says in a note. The project's paired proof decides
@@ -601,11 +691,14 @@ with every other wire held, the checks and GDS), and the compact
 derivative from the grade's patched RTL with its own patch: its synthesis
 at 8.333 ns and the base's stages with ``grade150/config.mk`` and
 ``compact/config.mk`` in a sub-make under ``build/compact/`` (``make
-compact_final``). A stage reruns only when the content of its inputs
+compact_final``), and the 512x16 derivative likewise from the compact
+derivative's patched RTL with its own patches, under ``build/x16/``
+(``make x16_final``). A stage reruns only when the content of its inputs
 changes. It runs the project's own checks on each revision and the long
 testbench run, and the sign-off command on each revision as soon as that
-revision is built, the six side by side with two cores each
-(``SIGNOFF_JOBS``, ``SIGNOFF_CORES``).
+revision is built, six at a time with two cores each (``SIGNOFF_JOBS``,
+``SIGNOFF_CORES``); with all seven at once one sign-off ran out of the
+machine's 48 GB.
 
 .. list-table::
    :header-rows: 1
