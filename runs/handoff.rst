@@ -390,3 +390,53 @@ The flat slow setup is +1.339, +0.784 and +0.445 ns for the 120 MHz
 revisions, +0.128 ns for the grade and its stepping, and +0.715 ns for the
 compact derivative, whose figures equal those of the build of bcb6c32
 above.
+
+512x16 derivative
+-----------------
+
+``make handoff handoff_check`` on the clean checkout of release 1.5 (commit
+df519cf), after its ``make signoff`` run, built and read back the
+derivative's views with the others'; its Liberty models name the 512x16
+SRAM's views. Worst slack in ns with the hand-off SDC and the scaled SPEF
+(inputs with the derates, outputs without):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - input setup, model / flat
+     - input hold, model / flat
+   * - slow
+     - 1.569
+     - 0.288
+     - 1.829 / 1.800
+     - 0.318 / 0.306
+   * - typ
+     - 2.615
+     - 0.166
+     - 2.639 / 2.615
+     - 0.180 / 0.172
+   * - fast
+     - 3.063
+     - 0.087
+     - 3.082 / 3.063
+     - 0.100 / 0.093
+
+The worst flat path at the slow corner lies inside the block (+1.569 ns,
+against sign-off's +1.806 ns, whose slow parasitics are its own
+extraction's); the input ports keep +1.800 ns and the output ports
++2.763 ns. The models lie within 0.035 ns of flat timing at every port. The
+LEF gives the derivative's outline, 1,979.52 x 1,164.24 um, and its 321
+signal pins on Metal2 and Metal3.
+
+Release 1.5
+-----------
+
+``make handoff handoff_check`` on the clean checkout of release 1.5 (commit
+df519cf), after its ``make signoff`` run, built and read back the views of
+all seven revisions in 691 s, 4 threads a step, one step at a time. The
+flat slow setup is +1.339, +0.784 and +0.445 ns for the 120 MHz revisions,
++0.128 ns for the grade and its stepping, +0.715 ns for the compact
+derivative, as in release 1.4, and +1.569 ns for the 512x16 derivative.

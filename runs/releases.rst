@@ -7,6 +7,46 @@ This record keeps each release's runs and each revision's table of targets
 and results, every figure with the run that measured it. The README carries
 the summary table.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit df519cf: the base, the second stepping, the third
+revision, the speed grade with spares, its first metal stepping, the compact
+derivative and the 512x16 derivative. A clean checkout of it was built from
+the RTL to GDS and signed off with the release bars by ``make signoff
+SIGNOFF_FLAGS=--release``, which builds the seven revisions and runs each
+one's own checks and sign-off six at a time, two cores each: **SIGNOFF
+PASS** for ``seamark_dhc`` (30 checks), ``seamark_dhc_eco`` (31),
+``seamark_dhc_floor`` (31), ``seamark_dhc_150`` (31), ``seamark_dhc_150_m1``
+(31), ``seamark_dhc_compact`` (30) and ``seamark_dhc_x16`` (30)
+(`verdict lines <signoff_release.txt>`__). The run took 3,385 s (56
+minutes) with the machine's 15 cores to itself. Its record check holds the
+512x16 derivative to its recording run on commit b728631 and the other six
+to theirs, and every recorded figure came out equal to the committed one in
+`runs/signoff.csv <signoff.csv>`__. ``signoff/pending`` is empty.
+
+Earlier attempts did not complete. One on commit bf815dc was stopped to
+take in the design review's fixes. On commit 2bc3f42 the grade's chains had
+changed with the wider chain-end trace, so its layout differed from release
+1.4's and its record check failed on setup slack (+0.211 ns against
++0.354 ns); the serpentine order now keeps the buffers-only trace. On
+commit 7b7565a, with all seven revisions at once, the grade's sign-off was
+killed when the machine ran out of memory, so the release now runs six at
+a time. A first run on df519cf ended when the disk filled with the clean
+checkouts of earlier runs.
+
+The six earlier revisions' final DEF and netlists in this run are byte for
+byte those of release 1.4. A clean checkout of release 1.4 (2552694) was
+built again after this run (``make final eco_final floor_final g150_final
+m1_final compact_final``, 370 s), and its six revisions' final DEF and
+netlists are byte for byte those of this run, so releases 1.0 to 1.4 stay
+buildable as recorded below; like releases 1.0 to 1.3, release 1.4 now
+meets only the lock of its own time, since today's lock holds the 512x16
+derivative's limits too. ``make handoff handoff_check`` on this checkout,
+after its ``make signoff``, built and read back the views of the seven
+revisions in 691 s. The 512x16 derivative's flat slow setup is +1.569 ns,
+the others' as in release 1.4 (`record <handoff.rst>`__).
+
 Release 1.4
 -----------
 
@@ -530,7 +570,7 @@ and power in `runs/x16_closure.rst <x16_closure.rst>`__, and the pins in
      - +0.094 ns at the fast corner in both modes; +0.332 ns at the slow corner
    * - hand-off's flat timing
      - every path at +0.10 ns or more at the slow corner
-     - HANDOFF_ROW
+     - worst flat path +1.569 ns (input ports +1.800 ns, output ports +2.763 ns), hold +0.288 ns; at the fast corner hold +0.087 ns; the Liberty model within 0.035 ns of it at the ports (release 1.5's checkout)
    * - SRAM branch
      - leads the registers by about 1 ns at the slow corner
      - 0.998 ns at the slow corner and 0.437 ns at the fast one (flow's clock report)
@@ -707,6 +747,12 @@ machine's 48 GB.
    * - run
      - conditions
      - time
+   * - release 1.5, commit df519cf, seven revisions
+     - two cores each, six at a time, the machine to itself
+     - 3,385 s (56 minutes)
+   * - recording run of the 512x16 derivative, commit b728631
+     - twelve cores, alone
+     - 848 s with its build
    * - release 1.4, commit 2552694, six revisions
      - two cores each, the machine to itself
      - 2,698 s (45 minutes)

@@ -39,7 +39,7 @@ not give.
 | setup slack | +1.410 / +1.332 | +0.921 / +1.332 | +0.543 / +1.289 | +0.354 / +0.854 | +0.354 / +0.854 | +0.881 / +1.589 | +1.806 / +3.032 |
 | hold slack, fast corner | +0.074 | +0.075 | +0.075 | +0.103 / +0.095 | +0.095 | +0.096 / +0.059 | +0.094 / +0.094 |
 | hold slack, slow corner | +0.284 | – | – | +0.338 | +0.339 | +0.326 / +0.217 | +0.332 / +0.332 |
-| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | HANDOFF |
+| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | +1.569 (release 1.5 checkout) |
 | power, sustained workload | 28.4 mW | 28.7 mW | 28.9 mW | 36.5 mW | 36.5 mW | 28.22 mW (at most 29.0 mW) | 24.06 mW (at most 25.0 mW) |
 | static IR drop, at most 3% (36 mV) | 0.95 mV | 1.93 mV | 1.94 mV | 1.18 mV | 1.18 mV | 0.94 mV | 1.77 mV |
 | cells placed without fill / synthesized | 34,610 / 24,414 | – | – | 36,259 / 24,957 | – | 36,435 / 24,777 | 39,890 / 24,815 |
@@ -48,7 +48,7 @@ not give.
 | pixels per 1,000 cycles / defect latency / pass cycles (3,500 / 5 / 1,500) | 3,990 / 4 / 732 | as the base (same RTL) | 3,990 / 4 / 732 | 3,990 / 4 / 732 | – | 3,990 / 4 / 732 | 3,990 / 4 / 732 |
 | mutants (85% / 70%), lines, branches | 97% / 90%, 100%, 99.3% | – | 96.7% / 90%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% |
 | router, DRC and antenna violations, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| sign-off, release 1.4 on 2552694 (checks) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (30) | open |
+| sign-off, release 1.5 on df519cf (checks) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (30) | SIGNOFF PASS (30) |
 
 The base's cell counts are the specification's ("Size", synthesis of commit
 6f216d3 and layout of commit 6d63689), and the grade's utilization, cell
@@ -57,14 +57,16 @@ release 1.1 run on 6d828f4 repeated the third revision's recording run.
 
 ## Release and open items
 
-The current release is 1.4, commit 2552694. Its release run signed off the
-six revisions with the release bars, every recorded figure equal to the one
-in [runs/signoff.csv](runs/signoff.csv), and `signoff/pending` is empty.
-Their hand-off views were built and read back ([record](runs/handoff.rst)).
-Release 1.5 will follow with `seamark_dhc_x16`. Releases 1.0 to 1.3 stay
-named and buildable. The release record [runs/releases.rst](runs/releases.rst)
-keeps every release's run, each revision's full table of targets and
-results, and the open items in full.
+The current release is 1.5, commit df519cf. Its release run signed off the
+seven revisions with the release bars in 3,385 s, every recorded figure
+equal to the one in [runs/signoff.csv](runs/signoff.csv), and
+`signoff/pending` is empty. Their hand-off views were built and read back
+([record](runs/handoff.rst)). The six earlier revisions are byte for byte
+those of release 1.4, and a clean checkout of release 1.4 still builds to
+the same files; releases 1.0 to 1.4 stay named and buildable. The release
+record [runs/releases.rst](runs/releases.rst) keeps every release's run,
+each revision's full table of targets and results, and the open items in
+full.
 
 These items stay open:
 
@@ -84,7 +86,7 @@ These items stay open:
   ([record](runs/compact_floorplan.rst), review CR-2).
 - Its register tree aims at a 0.2 ns slew, not the libraries' 0.09 ns, to
   meet its power limit ([record](runs/compact_closure.rst)).
-- Releases 1.0 to 1.3 fail today's `lock` check, which postdates them.
+- Releases 1.0 to 1.4 fail today's `lock` check, which postdates them.
 - The third revision's own flow reads about 0.3 ns more setup slack than
   sign-off, so its ECO was closed against sign-off.
 - The hand-off SPEFs of the slow and fast corners are scaled from one
@@ -129,14 +131,14 @@ It runs the model's self-checks, the testbench with its mutants and
 coverage for every revision's RTL, the flow through placement with the
 floorplan and spare checks, the equivalence proof of the placed netlists
 and sign-off's early checks. It ends with a line that counts the passed and
-failed steps, in 14 to 18 minutes (816 s for 31 steps on a clean clone of
-6fff3ff and 1,047 s on one of 4e41603, each with an empty `HOME` and the
-machine to itself).
+failed steps, in about 18 minutes (39 steps in 1,082 s on a clean clone of
+d3fc653 with an empty `HOME`, with the release 1.5 hand-off and a rebuild of
+release 1.4 running beside it for about 12 of those minutes).
 
 `make signoff` builds every revision from a clean checkout to GDS, runs the
 project's own checks and the long testbench run, and runs the sign-off
-command on each revision as soon as it is built. The release 1.4 run took
-2,698 s. `make handoff handoff_check` builds and reads back the hand-off
+command on each revision as soon as it is built, six at a time. The release
+1.5 run took 3,385 s. `make handoff handoff_check` builds and reads back the hand-off
 views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) under
 `build/handoff/`.
 
