@@ -217,6 +217,71 @@ Scan and spares
 Every chain starts and ends within 257 um of its pins, counted around the
 stacks, and the longest routed path from a scan pin to its chain's end is
 261 um (``make scan_ports``), against 2,512 um in the compact derivative.
+The routed lengths, in um, of each scan port's own net (pin to port
+buffer) and of the whole path to the chain's end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 16 12 12
+
+   * - port
+     - net
+     - path
+     - port
+     - net
+     - path
+   * - ``scan_in[0]``
+     - 52.3
+     - 112.2
+     - ``scan_out[0]``
+     - 25.4
+     - 126.8
+   * - ``scan_in[1]``
+     - 22.9
+     - 138.0
+     - ``scan_out[1]``
+     - 44.5
+     - 140.5
+   * - ``scan_in[2]``
+     - 32.6
+     - 143.7
+     - ``scan_out[2]``
+     - 19.6
+     - 147.7
+   * - ``scan_in[3]``
+     - 161.4
+     - 211.8
+     - ``scan_out[3]``
+     - 81.4
+     - 233.5
+   * - ``scan_in[4]``
+     - 170.4
+     - 230.0
+     - ``scan_out[4]``
+     - 23.7
+     - 248.3
+   * - ``scan_in[5]``
+     - 245.4
+     - 260.6
+     - ``scan_out[5]``
+     - 32.5
+     - 251.0
+   * - ``scan_in[6]``
+     - 132.5
+     - 205.5
+     - ``scan_out[6]``
+     - 23.8
+     - 200.4
+   * - ``scan_in[7]``
+     - 13.4
+     - 25.5
+     - ``scan_out[7]``
+     - 14.6
+     - 90.0
+
+The core chains start and end on the register file's read-data flops,
+which the register interface in the band under the west stack takes in;
+chain 7 runs on ``reg_clk`` within that interface.
 The first build at the 298-row die (on commit f85ea6e with most of the
 flow changes of c46fffd, before its inverter trace) ended chain 1 on the
 core reset synchronizer's first stage, which sign-off's ``crossings`` check
