@@ -375,11 +375,13 @@ For the chip, these differ from the compact derivative:
   x = 86.08 + 100k um (19), across the whole height. The block's drop
   is judged from feeds at three rows, y = 180, 540 and 900 um, so the
   chip's TopMetal2 straps must cross there or closer.
-* 27 clusters of spare cells (``spare_NN_*``), tied low with open outputs,
+* 31 clusters of spare cells (``spare_NN_*``), tied low with open outputs,
   none inside a stack.
 * Each scan chain starts and ends within 350 um of its own pins, so the
   chip's test wiring to the west pins is short; the longest routed path
-  from a scan pin to its chain's end is 448 um (``make scan_ports``).
+  from a scan pin to its chain's end is 261 um (``make scan_ports``).
+* Every constant input has a tie cell of its own, so no buffer carries a
+  constant (7,377 ties outside the spare clusters).
 
 Its views are built and read back like the other revisions' (``make
 handoff``, ``build/handoff/seamark_dhc_x16/``); its Liberty models name the
