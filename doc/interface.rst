@@ -349,12 +349,14 @@ register interface.
      - see fields
      - ``[7:0]`` metal stepping; ``[15:8]`` clock grade in MHz; ``[23:16]``
        die, 0 for the base's, 1 for the compact die and 2 for the die with
-       512x16 memories; ``[31:24]`` read 0. ``seamark_dhc_150_m1`` reads
+       512x16 memories; ``[31:24]`` base-layer revision of the die, 0 for
+       its first base layers. ``seamark_dhc_150_m1`` reads
        0x0000_9601 (stepping 1, 150 MHz, base die), ``seamark_dhc_compact``
-       reads 0x0001_7800 (stepping 0, 120 MHz, compact die) and
+       reads 0x0001_7800 (stepping 0, 120 MHz, compact die),
        ``seamark_dhc_x16`` reads 0x0002_7800 (stepping 0, 120 MHz, die with
-       512x16 memories). Every other revision reads 0 here, as at any
-       reserved address
+       512x16 memories) and ``seamark_dhc_x16_mbist`` reads 0x0102_7800
+       (the same die's second base layers). Every other revision reads 0
+       here, as at any reserved address
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
@@ -367,7 +369,8 @@ of 0xFF returns its code, and a write to it is acknowledged and ignored and
 sets no flag, whatever ``CTRL.enable`` is. The compact derivative
 (``seamark_dhc_compact``) is the grade's function with its own ``REVISION``
 code, which behaves in the same way, and so is the derivative with 512x16
-memories (``seamark_dhc_x16``).
+memories (``seamark_dhc_x16``). Its second base-layer revision
+(``seamark_dhc_x16_mbist``) adds the memory test registers below.
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and
@@ -400,6 +403,108 @@ Reset values of the edges (``e[0]`` to ``e[30]``):
 -100, -80, -64, -52, -42, -34, -28, -22, -17, -13, -10, -7, -5, -3, -1,
 2, 4, 6, 8, 11, 14, 18, 23, 29, 35, 43, 53, 65, 81, 101, 127.
 The zero bin is then bin 15, which holds -1 to +1.
+
+Memory test
+-----------
+
+Only ``seamark_dhc_x16_mbist`` has these registers; in every other revision
+0x30 to 0x34 are reserved. The specification gives the algorithm, the
+expected words and the groups ("Memory test in the 512x16 derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x30
+     - ``MBIST_CMD``
+     - WO
+     - 
+     - ``[0]`` start, ``[1]`` stop, ``[31:16]`` key, which must be 0x4D42;
+       reads 0
+   * - 0x31
+     - ``MBIST_BANKS``
+     - RW
+     - 0xFF
+     - ``[7:0]`` banks to test, bit ``k`` for bank ``k``; ``[31:8]`` read 0
+   * - 0x32
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - ``[0]`` busy, ``[1]`` done (the last test ran to its end), ``[2]``
+       fail (a mismatch in the last test), ``[3]`` stopped, ``[4]``
+       rejected, ``[15:8]`` fail flag of bank 0 to 7; ``[7:5]`` and
+       ``[31:16]`` read 0
+   * - 0x33
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - first failing read of the last test: ``[8:0]`` word address,
+       ``[11:9]`` bank, ``[12]`` port that wrote the expected word (0 for
+       A, 1 for B), ``[13]`` both ports active (element 7), ``[19:16]``
+       element; other bits read 0. Valid while ``fail`` is 1, else 0
+   * - 0x34
+     - ``MBIST_BITS``
+     - RO
+     - 0
+     - ``[15:0]`` failing bits of that read (read word XOR expected word);
+       ``[31:16]`` read 0. Valid while ``fail`` is 1, else 0
+
+A write of ``MBIST_CMD`` acts only when ``[31:16]`` holds the key, and
+then as the table below gives. A start is a keyed write with ``[0]`` at 1
+and ``[1]`` at 0; a stop is a keyed write with ``[1]`` at 1. A write of
+``MBIST_STATUS``, ``MBIST_FAIL`` or ``MBIST_BITS`` is acknowledged and
+ignored. ``rejected`` stays set until the next accepted start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - request
+     - outcome
+   * - start, with ``CTRL.enable`` 0, no clear and no test running
+     - accepted: ``busy`` 1, and ``done``, ``fail``, ``stopped``,
+       ``rejected``, the bank flags, ``MBIST_FAIL`` and ``MBIST_BITS``
+       are cleared before the next access is performed
+   * - start while ``CTRL.enable`` is 1, which covers a start during the
+       clear, in mid-tile and during a pass
+     - ignored, ``rejected`` set; the run goes on unchanged
+   * - start while a test runs
+     - ignored, ``rejected`` set; the test goes on
+   * - start or stop without the key
+     - ignored, nothing set
+   * - stop while a test runs
+     - the test ends within 8 cycles: ``busy`` 0, ``stopped`` 1, ``done``
+       0; ``fail``, the flags and the first failure keep what was found
+   * - stop with no test running
+     - ignored, nothing set
+   * - write of ``CTRL`` while a test runs
+     - ignored (``CTRL.enable`` stays 0), ``FLAGS.locked_write`` set
+   * - write of ``MBIST_BANKS`` while a test runs
+     - ignored, ``rejected`` set
+   * - write of a configuration register while a test runs
+     - performed, as always with the enable at 0
+   * - read of any register while a test runs
+     - performed; ``MBIST_STATUS.busy`` reads 1
+   * - ``rst_n`` asserted during a test
+     - the test ends at once and every test register takes its reset value
+   * - ``reg_rst_n`` alone asserted during a test
+     - the test runs on
+
+During a test ``pix_ready`` and ``dfr_ready`` stay low and ``dfo_valid``
+and ``def_valid`` stay low, since ``CTRL.enable`` is 0. After a test that
+ran to its end, every tested word holds 0. The next write of 1 to
+``CTRL.enable`` runs the usual clear of both sets, so the first tile's
+counts and thresholds equal those after a reset. The test changes no other
+register and no threshold table entry.
+
+A test of the default eight banks takes at most 15,440 ``clk`` cycles from
+the start's acknowledgement to the fall of ``busy``; each group of up to
+four banks takes at most 7,720.
 
 Enable
 ------

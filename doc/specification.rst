@@ -1608,6 +1608,310 @@ REVISION
 bench expect it; the bench then fails on the compact derivative's RTL and
 on the stepping's.
 
+Memory test in the 512x16 derivative
+------------------------------------
+
+No earlier revision can test its SRAM arrays: the BIST ports are tied off
+and no register reads a bank word (design review, XR-7), so a channel with
+a bad bit cell leaves the tester as a good part and miscounts in the field.
+The 512x16 derivative has not gone to masks, so its second base-layer
+revision, level ``seamark_dhc_x16_mbist``, adds a memory built-in self-test
+(MBIST) of the eight arrays. It is the 512x16 derivative's function with
+the test added, laid out anew from synthesis in the derivative's die with
+its pins, pin order, outline and SRAM places unchanged, so that the chip
+takes it without a change at the channel's boundary. Every clock, mode,
+port, budget, uncertainty and derate, full scan, clock gating, spares, the
+3% drop, Metal5 as the top signal layer and the derivative's locked limits
+stay. The build is under ``build/x16m/``, with the settings of
+``x16/mbist/config.mk`` over the derivative's; the new units are
+``rtl/mbist/``, and ``x16/mbist/rtl.patch`` connects them.
+
+With the test idle the revision behaves exactly as the 512x16 derivative,
+apart from ``REVISION`` and the five test registers at 0x30 to 0x34
+(interface, "Memory test").
+
+Test algorithm
+~~~~~~~~~~~~~~
+
+The test is March C- over every word and bit of each tested bank, followed
+by a second data background, at the functional clock (8.333 ns). Each
+element visits all 512 words in ascending (up) or descending (down) address
+order and performs its operations on one word before it moves to the next.
+A read compares all 16 bits with the expected word. The bit masks stay all
+ones, as in the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 40 18 12
+
+   * - element
+     - order
+     - operations on word ``i``
+     - write port
+     - cycles
+   * - 0
+     - up
+     - write 0x0000
+     - A
+     - 512
+   * - 1
+     - up
+     - read 0x0000, write 0xFFFF
+     - B
+     - 1,024
+   * - 2
+     - up
+     - read 0xFFFF, write 0x0000
+     - A
+     - 1,024
+   * - 3
+     - down
+     - read 0x0000, write 0xFFFF
+     - B
+     - 1,024
+   * - 4
+     - down
+     - read 0xFFFF, write 0x0000
+     - A
+     - 1,024
+   * - 5
+     - up
+     - read 0x0000
+     - 
+     - 512
+   * - 6
+     - up
+     - write 0x5555
+     - A
+     - 512
+   * - 7
+     - up
+     - in one cycle, write 0xAAAA to word ``i`` on port B and read word
+       ``i+1`` on port A (0x5555; word 0 with 0xAAAA for ``i`` = 511)
+     - B
+     - 512
+   * - 8
+     - down
+     - read 0xAAAA, write 0x0000
+     - A
+     - 1,024
+   * - 9
+     - up
+     - read 0x0000
+     - 
+     - 512
+
+Elements 0 to 5 are March C- with a solid background, 10 operations a
+word. Every read is on port A, and the writes alternate between the ports,
+so each port path that the function uses carries the test: port A reads
+(votes and the pass), port A writes (the clear) and port B writes (counts
+and the pass's zeros). Element 7 runs both ports in the same cycle on
+different words, as the function does every cycle. The second background,
+0x5555 and its complement, gives each bit the opposite value of the bits
+beside it in the same word. The last two elements leave every tested word
+at zero and read it back.
+
+A bank takes 7,680 cycles of operations. Each element starts after one
+idle cycle, and the test waits for its last compare before it ends, so
+from the start's acknowledgement to the fall of ``MBIST_STATUS.busy`` the
+test takes at most 7,720 cycles for each group of banks that it tests, and
+at most 16 cycles when no bank is selected.
+
+Neighbours and fault classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's datasheet places each data bit in its own group of columns with
+a column multiplexer of two, so the cells next to a cell hold the same bit
+of other words, and a solid background already writes opposite values
+into them during a March element. The datasheet's row and column address
+bits do not agree with its stated size (seven row bits taken from
+``ADDR[9:2]`` of a 9-bit address), so this specification defines the
+neighbours of bit ``d`` of word ``a`` as bit ``d`` of word ``a XOR 1``
+(the other column of the multiplexer, same row) and bit ``d`` of words
+``a - 2`` and ``a + 2`` (the same column in the rows either side).
+March C- detects every unlinked coupling fault between two cells wherever
+they lie, so the definition only fixes where the testbench plants its
+coupling faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault class
+     - detected by
+   * - stuck-at 0 and stuck-at 1
+     - elements 1 to 5 (every cell is read at 0 and at 1)
+   * - transition up and transition down
+     - elements 1 to 4 (each cell is written through both transitions
+       and read after each)
+   * - address decoder: two addresses on one word, an address on no word
+       or on two words
+     - March C-'s up and down orders
+   * - inversion, idempotent and state coupling between two cells
+       (unlinked), neighbours included
+     - March C-
+   * - shorts and coupling between adjacent bits of one word
+     - elements 6 to 8 (0x5555 and 0xAAAA)
+   * - a port A read disturbed by a port B write to another word in the
+       same cycle, or the reverse
+     - element 7
+   * - a fault on the port A read path, port A write path or port B write
+       path, from the wrapper's multiplexers into the array
+     - elements 1 to 9
+
+Not detected, and not claimed:
+
+* data retention faults, since no element pauses;
+* linked coupling faults that mask each other, and neighbourhood
+  pattern-sensitive faults;
+* read-disturb faults that only a second read of the same word shows;
+* faults on port B's read path (``B_DOUT``), which the function never uses
+  and the test never reads;
+* faults in the macros' BIST inputs, which stay tied inactive;
+* faults that both ports accessing the same word at once would show,
+  since neither the function nor the test does that;
+* faults that appear only at another clock rate or supply.
+
+Path into the macros
+~~~~~~~~~~~~~~~~~~~~
+
+The test drives the functional pins through a 2:1 multiplexer in each
+wrapper, not the macros' BIST ports. The SRAM input class has the most
+setup slack of the paths into the SRAMs (+1.784 ns at the slow corner in
+the 512x16 derivative's release build, run record "Derivative with 512x16
+memories: closure by path class and power"), so a multiplexer of about
+0.2 ns fits in the cycle, and the SRAM read into the bank's capture
+register keeps no added logic. With the BIST ports, up to 92 tied pins
+a macro would become 736 driven nets along the 90.72 um channels, where
+the rows arrangement already overflowed, and ``*_BIST_EN`` would need an
+exception of its own, since the Liberty gives it no timing check. The
+multiplexers test the functional pins and the wrapper's own paths as well
+as the arrays.
+
+The choice leaves untested the multiplexers' functional inputs and the
+logic ahead of them, which scan covers, and the multiplexers' test inputs,
+which scan does not reach because ``test_mode`` holds the select at
+function. ``*_BIST_EN``, ``*_BIST_CLK`` and the other BIST pins stay tied
+low and ``*_DLY`` high, as in the 512x16 derivative.
+
+The select changes only with both ports of the bank idle in the cycle
+before and the cycle after the change, the rule that the kit's datasheet
+gives for ``*_BIST_EN``, so that no access starts while the address or
+enables switch sources. The functional side is already idle when a test
+starts (see "Control") and the controller adds the idle cycles, and a
+testbench assertion checks the rule at each macro's pins. Every test path
+is a single-cycle path at 8.333 ns, with no exception.
+
+Control
+~~~~~~~
+
+A test starts from the register port with a write of ``MBIST_CMD`` whose
+upper half holds the key 0x4D42. A start is accepted only while
+``CTRL.enable`` is 0, no clear runs and no test runs, which means that the
+histogram pipeline, the threshold pass and the returning stream are idle
+and ``pix_ready`` is low. An accepted start clears the test's status and
+result registers. Otherwise the start is acknowledged, ignored and sets
+``MBIST_STATUS.rejected``. A write without the key changes nothing, so the
+random data that a host or a test writes to unused addresses cannot start
+a test.
+
+While the test runs:
+
+* a write of ``CTRL`` is acknowledged, ignored and sets
+  ``FLAGS.locked_write``, like a write to a locked register;
+* a write of ``MBIST_BANKS`` is acknowledged, ignored and sets
+  ``MBIST_STATUS.rejected``, as does another start;
+* a write of ``MBIST_CMD`` with the key and ``stop`` ends the test within 8
+  cycles, with ``MBIST_STATUS.stopped`` set and ``done`` clear;
+* every register reads as usual, with ``MBIST_STATUS.busy`` high, and the
+  configuration registers can be written, as always with the enable at 0.
+
+The test runs the banks selected by ``MBIST_BANKS`` in groups of at most
+four: banks 0 to 3 (the west stack) at once, then banks 4 to 7 (the east
+stack). A group with no selected bank is skipped, and a start with no bank
+selected ends at once with ``done`` set and ``fail`` clear. A mismatch sets
+``fail`` and its bank's flag, and the test runs on to the end, so the flags
+show every failing bank. The first failing read is kept in ``MBIST_FAIL``
+and ``MBIST_BITS``; when several banks fail on the same read, the lowest
+bank is kept.
+
+The test leaves every tested word at zero and the untested banks as they
+were. It writes no register outside its own and no flop of the pipeline,
+the pass or the threshold table. The clear that every rise of
+``CTRL.enable`` runs zeroes both sets of every bank in 256 cycles before
+``pix_ready`` rises, so the first tile after a test is counted from zero
+and its thresholds equal the reference model's, as after reset. A stopped
+test leaves test data in the tested banks, which that clear removes in the
+same way. A core reset (``rst_n``) ends a test at once and resets its
+registers; a reset of the register port alone (``reg_rst_n``) leaves it
+running.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+Every test flop is a scan flop on a chain, ordered and stitched like the
+rest. The wrapper's select is the registered select ANDed with the inverse
+of ``test_mode`` and ``scan_en``, so in shift and whenever ``test_mode`` is
+high the SRAM pins carry the function's signals and the test logic drives
+nothing into the macros.
+
+Units and placement
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - role
+   * - ``dhc_mbist_control``
+     - the test registers, the start, stop and reject rules, the element,
+       order and address sequence, the group order, and the first failure
+   * - ``dhc_mbist_stack`` (two)
+     - for the four banks of one stack: the registered test operation of
+       each bank, the capture of each bank's port A read data, the compare
+       with the expected word and the failing bits
+   * - ``dhc_sram_512x16``
+     - the wrapper's multiplexers and the data pattern from two bits
+
+The control sits with the register file in the band under the west stack,
+since its registers are read and written there. It sends each stack unit
+one operation a cycle (addresses, enables, the data polarity and
+background, the banks of the group), about 30 nets, and gets back a fail
+flag a bank and the failing bits of the lowest failing bank. Each stack
+unit registers the operation again near its stack's channel mouths, from
+where it reaches the four wrappers' pins in one short hop, and captures
+the port A read data of its four banks there, next to the functional
+capture registers that read the same pins. The test's long wires are then
+the 30-odd nets between the control and each stack, each with a whole
+cycle, and not 64 read-data bits a stack.
+
+Test time and power
+~~~~~~~~~~~~~~~~~~~
+
+Four banks at once is the most that the power limit allows. A bank under
+test draws about 2.6 mW at the typical corner from one access a cycle
+(19.6 pJ a read and 23.5 pJ a write in the Liberty view) and about 5.2 mW
+in element 7; all eight at once would add about 22 mW to the idle
+channel's clock tree and registers, above the 25.0 mW that the channel
+may draw. The project's own power run on the testbench's test activity
+gives the figures in the run record "Memory test: power and drop".
+
+With the default mask of all eight banks the test takes two groups, at
+most 15,440 cycles, about 129 us at 120 MHz.
+
+Registers and REVISION
+~~~~~~~~~~~~~~~~~~~~~~
+
+The test registers take 0x30 to 0x34, which the testbench's reserved-address
+probes do not use (interface, "Memory test"). ``REVISION`` reads
+0x0102_7800: bits [31:24] give the base-layer revision of the die, 1 for
+this second base-layer revision of die 2, and every earlier revision reads
+0 there. The testbench's patch ``x16/mbist/tb.patch`` makes the bench
+expect this code and the five registers, and the bench then fails on the
+512x16 derivative.
+
+
 Verification runs
 -----------------
 
