@@ -61,7 +61,7 @@ FILL_SOFT_BLOCKAGES := 0
 SCAN_ORDER := ports
 SCAN_END_REACH := 350
 
-# Spare cells: the grade's clusters on a grid of 290 um, which gives about
+# Spare cells: the grade's clusters on a grid of 250 um, which gives about
 # 1.5% of the cells; clusters keep 30 um from the stacks, so that
 # legalization moves none into a channel
 SPARE_PITCH := 250
