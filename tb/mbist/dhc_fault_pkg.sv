@@ -37,6 +37,22 @@ package dhc_fault_pkg;
   bit fault_value = 1'b0;
   bit fault_rise = 1'b1;
 
+  // Accesses that each bank's model has seen since the bench last cleared
+  // them: port A reads and writes, port B reads and writes
+  int unsigned a_reads [8];
+  int unsigned a_writes [8];
+  int unsigned b_reads [8];
+  int unsigned b_writes [8];
+
+  function automatic void clear_accesses();
+    for (int k = 0; k < 8; k++) begin
+      a_reads[k] = 0;
+      a_writes[k] = 0;
+      b_reads[k] = 0;
+      b_writes[k] = 0;
+    end
+  endfunction
+
   function automatic void clear_fault();
     fault_class = FAULT_NONE;
     fault_copies = 8'h00;

@@ -68,6 +68,18 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     b_read = B_MEN === 1'b1 && B_REN === 1'b1 && B_WEN === 1'b0;
   end
 
+  // Accesses for the bench's count
+  always @(posedge A_CLK)
+    if (bank >= 0) begin
+      if (a_read) a_reads[bank]++;
+      if (a_write) a_writes[bank]++;
+    end
+  always @(posedge B_CLK)
+    if (bank >= 0) begin
+      if (b_read) b_reads[bank]++;
+      if (b_write) b_writes[bank]++;
+    end
+
   // Address faults
   logic [8:0] a_address;
   logic [8:0] b_address;
