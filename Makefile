@@ -18,6 +18,14 @@ include grade150/config.mk
 include compact/config.mk
 include x16/config.mk
 endif
+# The memory test revision's settings over the 512x16 derivative's, in its
+# own sub-make (GRADE=x16m)
+ifeq ($(GRADE),x16m)
+include grade150/config.mk
+include compact/config.mk
+include x16/config.mk
+include x16/mbist/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -38,7 +46,7 @@ export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export TARGET_UTILIZATION UTILIZATION_TOLERANCE PORT_BUFFER RTL_SOURCES SYNTH_DIR SCAN_END_REACH
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINISH_SETTINGS)
 
-.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad check_ties_bad scan_ports early equivalence equivalence_final equivalence_bad check clean FORCE
+.PHONY: path_classes all synth floorplan pdn place cts route repair finish final gds routed_picture signoff signoff_base own_checks check_routed picture check_floorplan check_floorplan_bad check_scan_ends_bad check_ties_bad check_sram_places_bad scan_ports early equivalence equivalence_final equivalence_bad check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check_floorplan
@@ -47,11 +55,13 @@ all: place picture check_floorplan
 # A stage reruns when the content of its inputs, its settings or the tool
 # version changes. The fingerprint file is rewritten only then, and a stage
 # depends on its fingerprint alone, so a rebuilt but equal input or a touched
-# file redoes nothing.
+# file redoes nothing. The new fingerprint is written under the shell's
+# process number, so that two makes that check the same stage at once never
+# remove each other's file.
 define fingerprint
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; echo '$(3)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; echo '$(3)'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs a stage with its log and run time, and shows the log's end on failure
@@ -151,22 +161,23 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the seven revisions, from the synthesized netlist to GDS:
+# Whole sign-off of the eight revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
 # third revision's ECO on the second stepping's, the speed grade's own
 # layout from synthesis with spare cells, the grade's first metal stepping
-# on its routed database, and the compact derivative's and the 512x16
-# derivative's own layouts. Each revision's sign-off starts once its own
-# files are built, beside the other builds and sign-offs, six at a time
-# (seven at once ran out of the machine's 48 GB), and all seven run even if
-# one fails.
+# on its routed database, the compact derivative's and the 512x16
+# derivative's own layouts, and the 512x16 derivative's memory test
+# revision, laid out anew in its die. Each revision's sign-off starts once
+# its own files are built, beside the other builds and sign-offs, six at a
+# time (seven at once ran out of the machine's 48 GB), and all eight run
+# even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CORES ?= 2
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff \
-	  compact_signoff x16_signoff
+	  compact_signoff x16_signoff x16m_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -225,6 +236,15 @@ check_ties_bad: $(PLACED_DEF)
 	  { echo "check_floorplan failed, but not on the buffer on a tie net"; grep FAIL $(FLOW_DIR)/check_ties_bad.log; exit 1; }
 	@echo "check_floorplan rejected the buffer on a tie net, as it must"
 
+# Where a revision keeps another layout's SRAM places, the check must
+# reject a copy with one SRAM moved
+check_sram_places_bad: $(PLACED_DEF)
+	@if INPUT_DEF=$< PERTURB=tests/cases/sram_place_bad.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_sram_places_bad.log 2>&1; then \
+	  echo "check_floorplan passed a moved SRAM"; exit 1; fi
+	@grep -E "^FAIL SRAM places: .* 1 not in their place" $(FLOW_DIR)/check_sram_places_bad.log || \
+	  { echo "check_floorplan failed, but not on the moved SRAM"; grep FAIL $(FLOW_DIR)/check_sram_places_bad.log; exit 1; }
+	@echo "check_floorplan rejected the moved SRAM, as it must"
+
 # Constraints and taps before routing
 EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
@@ -278,6 +298,7 @@ include flow/handoff.mk
 include grade150/grade.mk
 include compact/compact.mk
 include x16/x16.mk
+include x16/mbist/mbist.mk
 # The grade's first metal stepping, outside the grade's and the derivative's
 # own sub-makes
 ifeq ($(GRADE),)

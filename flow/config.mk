@@ -125,6 +125,11 @@ PORT_REGISTER_PORTS := ^(pix|dfo|dfr|def)_
 PORT_REGISTER_BAND := 40
 PLACE_REGION_CELLS :=
 PLACE_REGION_BOXES :=
+# Groups of cells held near a point through the timing-driven placement
+# (instance pattern, x and y in um, for each group), in rows of at most
+# PLACE_NEAR_WIDTH um; none in the released revisions
+PLACE_NEAR :=
+PLACE_NEAR_WIDTH := 60
 # 1 keeps repair off the port nets after buffer_ports, off in the released
 # revisions
 PORT_NETS_FIXED := 0
@@ -136,7 +141,7 @@ STACK_CORNER_SIZE := 40
 # are in grade150/config.mk)
 SPARE_CELLS := 0
 PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY_TARGET STRAP_DENSITY PORT_BUFFER PORT_REGISTERS PORT_REGISTER_PORTS \
-  PORT_REGISTER_BAND PLACE_REGION_CELLS PLACE_REGION_BOXES SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SPARE_CELLS \
+  PORT_REGISTER_BAND PLACE_REGION_CELLS PLACE_REGION_BOXES PLACE_NEAR PLACE_NEAR_WIDTH SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SPARE_CELLS \
   STACK_CORNER_DENSITY STACK_CORNER_SIZE PORT_NETS_FIXED
 
 # Floorplan targets held by the check

@@ -52,8 +52,23 @@ set classes [list \
   bus_inputs [list -from $bus_inputs] \
   bus_outputs [list -to $bus_outputs] \
   return_inputs [list -from $return_inputs] \
-  return_outputs [list -to $return_outputs] \
-  all {}]
+  return_outputs [list -to $return_outputs]]
+
+# The memory test's own paths, where the revision has the test: control to
+# the channel units, channel units through the multiplexers into the SRAMs,
+# the banks' captured read data into the channel units' compare, and results
+# back
+set test_control [get_cells -quiet u_mbist_control.*]
+if {[llength $test_control]} {
+  set channel_clocks [flop_pins g_test_channel*.u_mbist.* CLK]
+  set channel_data [flop_pins g_test_channel*.u_mbist.* D]
+  lappend classes \
+    test_operation [list -from [flop_pins u_mbist_control.* CLK] -to $channel_data] \
+    test_sram_inputs [list -from $channel_clocks -to $srams] \
+    test_read_compare [list -from [flop_pins {u_histogram.g_bank*.u_bank.read_data* u_histogram.g_bank*.u_bank.read_high*} CLK] -to $channel_data] \
+    test_results [list -from $channel_clocks -to [flop_pins u_mbist_control.* D]]
+}
+lappend classes all {}
 
 proc worst {selection corner delay} {
   set ends [find_timing_paths {*}$selection -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]

@@ -140,12 +140,43 @@ if {$::env(PORT_REGISTERS)} {
   source [file join [file dirname [info script]] port_registers.tcl]
 }
 
+# Cells held near a point
+# PLACE_NEAR lists an instance pattern (matched with escapes removed) and a
+# point in um for each group. The group's cells are laid out in rows of at
+# most PLACE_NEAR_WIDTH um from that point and held through the next
+# placement, which places their neighbours around them; detailed placement
+# then legalizes them where they are.
+set near_cells {}
+if {[llength $::env(PLACE_NEAR)]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set limit [expr {round($::env(PLACE_NEAR_WIDTH) * $dbu)}]
+  foreach {pattern x y} $::env(PLACE_NEAR) {
+    set cursor 0
+    set row 0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+      set width [[$inst getMaster] getWidth]
+      if {$cursor + $width > $limit} {
+        set cursor 0
+        incr row
+      }
+      $inst setLocation [expr {round($x * $dbu) + $cursor}] [expr {round($y * $dbu) + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      lappend near_cells $inst
+      incr cursor $width
+      incr count
+    }
+    puts [format "Held %d cells of %s near %.1f %.1f um in %d rows" $count $pattern $x $y [expr {$row + 1}]]
+  }
+}
+
 # Timing-driven placement with the chains in place
 # The routability target under 1 spreads the crowded parts of the data path
 # before global routing, which is judged against derated layer capacity.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
   -density $::env(PLACE_DENSITY)
-foreach inst $port_register_cells {
+foreach inst [concat $port_register_cells $near_cells] {
   $inst setPlacementStatus PLACED
 }
 if {$::env(SCAN_ORDER) eq "ports"} {

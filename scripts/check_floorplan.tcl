@@ -115,6 +115,32 @@ foreach inst $macros {
 report [expr {[llength $macros] == 8 && [llength $west] == 4 && [llength $east] == 4}] stacks \
   "[llength $macros] SRAMs, [llength $west] at the west edge and [llength $east] at the east edge"
 
+# A revision laid out anew in another's die keeps that layout's SRAM
+# places, read from its DEF
+if {[info exists ::env(SRAM_REFERENCE_DEF)] && $::env(SRAM_REFERENCE_DEF) ne ""} {
+  set reference [dict create]
+  set stream [open $::env(SRAM_REFERENCE_DEF)]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]} {
+      if {$master eq $::env(SRAM_NAME)} {
+        dict set reference [string map {\\ {}} $name] [list $x $y $orient]
+      }
+    }
+  }
+  close $stream
+  set moved {}
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    set orient [string map {R0 N MX FS R180 S MY FN} [$inst getOrient]]
+    if {![dict exists $reference $name] || [dict get $reference $name] ne [list $x $y $orient]} {
+      lappend moved $name
+    }
+  }
+  report [expr {[dict size $reference] == 8 && [llength $macros] == 8 && [llength $moved] == 0}] "SRAM places" \
+    "[dict size $reference] SRAMs in [file tail $::env(SRAM_REFERENCE_DEF)], [llength $moved] not in their place there[expr {[llength $moved] ? ": [join $moved {, }]" : ""}]"
+}
+
 set gaps {}
 set channels {}
 foreach side {west east} {

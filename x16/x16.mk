@@ -50,9 +50,13 @@ $(X16_LEVEL_DIR)/files.done: $(X16_SRC)/sources.done FORCE
 $(X16_LEVEL_FILES): $(X16_LEVEL_DIR)/files.done ;
 
 # The project's own checks on the routed derivative, the spare check and the
-# scan ports' lengths with them
+# scan ports' lengths with them, and the sustained workload's power with the
+# SRAMs' accesses counted (x16/mbist/power.mk)
 x16_own_checks: x16_final
 	$(X16_MAKE) own_checks check_spares scan_ports
+	$(MAKE) --no-print-directory power_workload_check POWER_BUILD=$(X16_BUILD) POWER_DIR=$(X16_BUILD)/power \
+	  POWER_BENCH="tb/mbist/dhc_fault_pkg.sv tb/mbist/dhc_fault_sram.sv $(X16_SRC)/tb/dhc_reference.sv $(X16_SRC)/tb/seamark_dhc_tb.sv" \
+	  POWER_PENDING_KEY=power.x16_workload
 
 # Worst path of each path class at each stage: placed (ideal clocks), after
 # the clock tree, routed before repair, and final
