@@ -51,12 +51,13 @@ $(X16M_LEVEL_DIR)/files.done: $(X16M_SRC)/sources.done FORCE
 $(X16M_LEVEL_FILES): $(X16M_LEVEL_DIR)/files.done ;
 
 # The project's own checks on the routed revision, the spare check and the
-# scan ports' lengths with them, then the memory test's own: the full fault
+# scan ports' lengths with them (the floorplan check reads the derivative's
+# placed layout for the SRAM places), then the memory test's own: the full fault
 # set, the select assertion on a controller without its idle cycle, the
 # bench against the derivative's REVISION, the power and drop of the test
 # (and its failure with all eight banks at once), and the sustained
 # workload with the SRAMs' accesses counted
-x16m_own_checks: x16m_final
+x16m_own_checks: x16m_final x16_final
 	$(X16M_MAKE) own_checks check_spares scan_ports
 	$(MAKE) --no-print-directory mbist_faults mbist_no_idle_bad x16m_bench_on_x16
 	$(MAKE) --no-print-directory mbist_power mbist_power_all_banks_bad power_workload_check
