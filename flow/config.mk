@@ -188,7 +188,11 @@ ROUTED_HOLD_MARGIN := 0.05
 # Capacitance factors of the slow and fast corners in the routed repair;
 # empty times the extraction as it is
 REPAIR_CAP_SCALE :=
-REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN REPAIR_CAP_SCALE
+# Ports that case analysis holds in the functional mode but that the
+# routed repair lets go for the electrical limits; none in the released
+# revisions
+REPAIR_LIVE_PORTS :=
+REPAIR_SETTINGS := REPAIR_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN REPAIR_CAP_SCALE REPAIR_LIVE_PORTS
 
 # Fill and extraction
 # Fill cells alone, no decap: IHP's decap cells break rule M1.b

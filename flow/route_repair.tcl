@@ -51,16 +51,48 @@ extract $reports/before.spef
 timing_summary $reports/before.rpt
 path_reports $reports before
 
+# Ports let go for the electrical limits
+# The functional constraints hold scan_en and test_mode at 0, so a net that
+# only they drive carries no transition there and repair leaves it alone,
+# but sign-off holds every net's slew and capacitance to the limits in every
+# mode. The ports that REPAIR_LIVE_PORTS names are let go while the limits
+# are checked and repaired, and held again for timing.
+set live_ports [get_ports -quiet $::env(REPAIR_LIVE_PORTS)]
+proc electrical_violations {} {
+  foreach port $::live_ports {
+    unset_case_analysis $port
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach port $::live_ports {
+    set_case_analysis 0 $port
+  }
+  return $count
+}
+proc repair_limits {} {
+  foreach port $::live_ports {
+    unset_case_analysis $port
+  }
+  repair_design
+  foreach port $::live_ports {
+    set_case_analysis 0 $port
+  }
+}
+if {[llength $live_ports]} {
+  puts "Electrical violations with [llength $live_ports] ports let go: [electrical_violations]"
+}
+
 # ECO rounds
 # Each round repairs on the extracted wires, places the new cells, routes
 # the nets that changed and extracts again. A round starts only while hold
-# fails or setup is under ROUTED_SETUP_MARGIN.
+# fails or setup is under ROUTED_SETUP_MARGIN, or, with ports let go, while
+# a slew or capacitance limit fails.
 set round 0
-while {([worst_slack max] < $::env(ROUTED_SETUP_MARGIN) || [worst_slack min] < 0) && $round < $::env(REPAIR_ROUNDS)} {
+while {([worst_slack max] < $::env(ROUTED_SETUP_MARGIN) || [worst_slack min] < 0 ||
+        ([llength $live_ports] && [electrical_violations] > 0)) && $round < $::env(REPAIR_ROUNDS)} {
   incr round
   set before [llength [$block getInsts]]
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTED_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   detailed_placement

@@ -42,3 +42,10 @@ export SRAM_REFERENCE_DEF
 # routing overflowed.
 PLACE_NEAR := g_test_channel?0?.* 500.0 868.0  g_test_channel?1?.* 500.0 326.0 \
   g_test_channel?2?.* 1430.0 868.0  g_test_channel?3?.* 1430.0 326.0
+
+# Routed repair: the multiplexers' select is gated by scan_en and test_mode,
+# which the functional constraints hold at 0, and the one gate that
+# synthesis makes for all eight wrappers drove 0.23 pF with a 2.98 ns slew
+# that repair did not see. The repair lets both ports go for the electrical
+# limits.
+REPAIR_LIVE_PORTS := scan_en test_mode
