@@ -120,3 +120,20 @@ seamark_dhc_x16,setup_slack_ns,1.80641
 seamark_dhc_x16,synth_cells,26870
 seamark_dhc_x16,timed_endpoints,40361
 seamark_dhc_x16,wire_length_um,2.70991e+06
+seamark_dhc_x16_mbist,bench_defect_latency_cycles,4
+seamark_dhc_x16_mbist,bench_pixels_per_kcycle,3990
+seamark_dhc_x16_mbist,bench_threshold_pass_cycles,732
+seamark_dhc_x16_mbist,cell_area_um2,814083
+seamark_dhc_x16_mbist,core_area_um2,2.23673e+06
+seamark_dhc_x16_mbist,die_area_um2,2.30464e+06
+seamark_dhc_x16_mbist,die_aspect_ratio,1.70027
+seamark_dhc_x16_mbist,excepted_endpoints,13078
+seamark_dhc_x16_mbist,exceptions,11
+seamark_dhc_x16_mbist,hold_slack_ns,0.100919
+seamark_dhc_x16_mbist,max_delays_ns,8
+seamark_dhc_x16_mbist,period_ns,8.333
+seamark_dhc_x16_mbist,power_mw,24.8973
+seamark_dhc_x16_mbist,setup_slack_ns,1.62726
+seamark_dhc_x16_mbist,synth_cells,28399
+seamark_dhc_x16_mbist,timed_endpoints,43409
+seamark_dhc_x16_mbist,wire_length_um,3.00718e+06
