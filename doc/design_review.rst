@@ -741,7 +741,8 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
        their own.
      - medium
      - The specification says so plainly; listed under known weaknesses
-       for every revision.
+       for every revision. The memory test revision closes it for its own
+       die (section "Memory test revision" below).
      - none
    * - XR-8
      - The returning bus's pins lie under the middle and east of the east
@@ -782,6 +783,142 @@ corridors, the drop and the wrapper's ties. The findings, with their fixes:
      - The specification names it.
      - the route stage's log
 
+Memory test revision
+--------------------
+
+The plan for the 512x16 derivative's memory test (the architecture's
+section "Memory test in the 512x16 derivative") was reviewed against the
+kit's datasheet, model and Liberty views of the 512x16 SRAM before any
+design, and four faults were fixed in the plan. Each is covered here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - A test started in mid-tile would hand the pass and the clear test
+       data and hang both streams; so would an enable write during a test.
+     - high
+     - A start is accepted only with ``CTRL.enable`` at 0 and no clear
+       running (the clear after a core reset included); a ``CTRL`` write
+       during a test is ignored and sets ``FLAGS.locked_write``; the clear
+       of the next enable zeroes both sets.
+     - bench runs ``mbist_requests`` (starts during the clear, in
+       mid-tile, during a pass and during a test, a ``CTRL`` write during
+       a test, tiles after the test) and ``mbist_resets`` (a start that
+       meets the clear after a core reset)
+   * - MR-2
+     - With the BIST port, ``*_BIST_CLK`` on its own net leaves the BIST
+       reads untimed, and ``*_BIST_EN`` has no timing check.
+     - high
+     - The test drives the functional pins through the wrapper's
+       multiplexers, and the BIST pins stay tied low as in every revision
+       (specification, "Path into the macros"). The datasheet's idle cycle
+       around a change of ``*_BIST_EN`` is kept for the multiplexers'
+       select, and an assertion in the wrapper checks it in every bench
+       run. Every test path is a single-cycle path at 8.333 ns.
+     - the assertion, seen to fail on a controller that skips the idle
+       cycle (``make mbist_no_idle_bad``); the path classes ``test_*``;
+       sign-off ``timing`` and ``equiv`` (the macros' inputs, the tied BIST
+       pins among them)
+   * - MR-3
+     - The locked bench writes random data to reserved addresses and
+       expects the derivative's ``REVISION``; a start bit among them would
+       launch a test in mid-bench.
+     - medium
+     - The registers take 0x30 to 0x34, which no probe uses; a start needs
+       the key 0x4D42; ``REVISION`` gains the base-layer field and reads
+       0x0102_7800.
+     - the locked bench with its patches passing on the revision (sign-off
+       ``bench``); the same bench failing on the derivative's RTL
+       (``make x16m_bench_on_x16``)
+   * - MR-4
+     - A full fault set does not fit sign-off's bench time.
+     - medium
+     - ``MBIST_BANKS`` selects the banks; sign-off's list carries one
+       fault-free test of all eight banks (``mbist_pass``) and one
+       single-bank faulted test (``mbist_fault``); the full set runs in the
+       project's checks.
+     - sign-off's bench times; ``make mbist_faults`` (45 runs)
+
+A reviewer with no part in the revision then read its specification, its
+interface, its RTL and the kit's views, and ran cycle-level simulations of
+its own with its own SRAM fault model. The review found one high, one
+medium and four low faults, and checked and found sound the March order
+and expected words, the first-failure record across the return delay, the
+start, stop and reject rules (a stop swept cycle by cycle through every
+state), the idle rule at every select change, the cycle bounds and the
+register fields and collisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - Port B wrote only ones (0xFFFF, 0xAAAA) and port A only zeros into
+       the odd bits, so a port B data bit stuck at 1 (bank 5, bit 7) passed
+       the test, though it sets that bit in every count.
+     - high
+     - Elements 2 and 3 swap their write ports: port B writes the ones of
+       element 1 and the zeros of element 2, port A the ones of element 3
+       and the zeros of element 4.
+     - ``make mbist_faults`` runs ``b_write_path_odd_one`` and
+       ``a_write_path_odd_zero``
+   * - TR-2
+     - Element 7 runs both ports of four banks at once, about 20.7 mW in
+       the SRAMs alone for its 512 cycles a group; the specification did
+       not say over what window the test's power is judged.
+     - medium
+     - The limit is judged on the mean over the whole test, as the power
+       run measures it, and the element's own figure is given beside it as
+       an estimate (run record "Memory test revision: floorplan and
+       closure").
+     - ``make mbist_power``
+   * - TR-3
+     - The specification claimed every coupling fault between two cells,
+       but bits two apart in one word always hold the same value in the
+       test's words.
+     - low
+     - The claim is limited to cells of different words and to adjacent
+       bits; the rest is listed as not detected.
+     - specification, "Neighbours and fault classes"
+   * - TR-4
+     - The function writes a word on port B while port A reads the same
+       word (two votes two cycles apart), and no element did; element 7
+       pairs only word ``i`` with word ``i+1``.
+     - low
+     - Element 8 now writes each word on port B while port A reads that
+       word (not compared), and element 9 reads it back; the pairing with
+       the rows either side stays untested and is listed.
+     - ``make mbist_faults`` runs ``write_under_read_west`` and
+       ``write_under_read_east``
+   * - TR-5
+     - The multiplexers' functional inputs are covered by neither scan
+       (the macros are black boxes to it) nor the test.
+     - low
+     - The specification says so; listed under known weaknesses.
+     - none
+   * - TR-6
+     - The bench patch did not exist yet, so the bench failed on
+       ``REVISION``.
+     - low
+     - The patch landed with the bench's tests.
+     - sign-off ``bench``
+
+The review also noted that the control was not placed where the
+specification then said; the specification now describes the placement as
+built.
+
 Known weaknesses
 ----------------
 
@@ -812,10 +949,18 @@ None breaks a rule of the specification, and each is left as it is.
   in that tree would reset many flops at once. The 512x16 derivative gives
   every constant input its own tie; the released layouts keep their
   trees.
-* The SRAMs' BIST ports are tied off and no register reads a bank word, so
-  the arrays have no manufacturing test of their own in any revision; the
-  bench and the threshold pass exercise them functionally only (review
-  XR-7).
+* In every revision but the memory test revision
+  (``seamark_dhc_x16_mbist``), the SRAMs' BIST ports are tied off and no
+  register reads a bank word, so the arrays have no manufacturing test of
+  their own; the bench and the threshold pass exercise them functionally
+  only (review XR-7).
+* In the memory test revision, the wrapper's multiplexers' functional
+  inputs are tested neither by scan, which treats the macros as black
+  boxes, nor by the test, which drives the other input (review TR-5). The
+  test also leaves out the fault classes that the specification lists
+  under "Neighbours and fault classes", among them data retention,
+  state coupling between bits two apart in one word, and a port A read
+  disturbed by a port B write two rows away.
 * In the speed grade's layout, and so in its stepping's, one XOR2 spare
   lies 0.5 um inside the east stack's box at a channel mouth (the spare
   check's report); the spare points of those layouts were kept off the

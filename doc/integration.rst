@@ -387,6 +387,36 @@ Its views are built and read back like the other revisions' (``make
 handoff``, ``build/handoff/seamark_dhc_x16/``); its Liberty models name the
 512x16 SRAM's views, and the cell is named ``seamark_dhc`` too.
 
+Memory test revision of the 512x16 derivative
+---------------------------------------------
+
+The 512x16 derivative's second base-layer revision,
+``seamark_dhc_x16_mbist`` (``make x16m_final``, sign-off configuration
+``seamark_dhc_x16_mbist``), adds a memory test of the eight arrays. The
+chip takes it in the derivative's place: its die, outline, pins and pin
+order, SRAM places, supply straps and drop feeds are the derivative's, and
+sign-off holds the ports, pin shapes, pin order and outline to the
+derivative's routed layout. Its constraints are the derivative's.
+
+For the chip, these differ from the 512x16 derivative:
+
+* ``REVISION`` reads 0x0102_7800, with the base-layer revision in bits
+  [31:24].
+* The test's registers at 0x30 to 0x34 (interface, "Memory test"). The
+  chip's test program starts the test with ``CTRL.enable`` at 0, waits for
+  ``MBIST_STATUS.busy`` to fall, at most 15,440 ``clk`` cycles (129 us)
+  for all eight banks, and reads ``MBIST_STATUS`` for the result and
+  ``MBIST_FAIL`` and ``MBIST_BITS`` for the first failing read. The
+  register port's ``reg_clk`` and the core clock must both run.
+* The test holds ``CTRL.enable`` at 0 while it runs, so the streams stay
+  stopped, and the next enable clears both histogram sets as always.
+* With ``test_mode`` or ``scan_en`` high the SRAMs see only the function's
+  signals, so scan patterns are those of any other revision; the test's
+  flops are on the chains like every other flop.
+* Its cells, spare clusters and ties differ (the run record "Memory test
+  revision: floorplan and closure" gives the counts), and so do its
+  hand-off views (``build/handoff/seamark_dhc_x16_mbist/``).
+
 Hand-off views
 --------------
 

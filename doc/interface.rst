@@ -473,6 +473,9 @@ ignored. ``rejected`` stays set until the next accepted start.
    * - start while ``CTRL.enable`` is 1, which covers a start during the
        clear, in mid-tile and during a pass
      - ignored, ``rejected`` set; the run goes on unchanged
+   * - start during the SRAM clear that follows a core reset (256 cycles
+       after ``rst_n`` is released)
+     - ignored, ``rejected`` set
    * - start while a test runs
      - ignored, ``rejected`` set; the test goes on
    * - start or stop without the key

@@ -1386,7 +1386,9 @@ use:
   0 selecting the functional ports, as in every revision. The block has no
   memory test controller and no register reads a bank word, so the arrays
   have no manufacturing test of their own here; scan covers the logic
-  around them, with the SRAMs as black boxes (design review, XR-7).
+  around them, with the SRAMs as black boxes (design review, XR-7). The
+  derivative's second base-layer revision adds one (section "Memory test
+  in the 512x16 derivative").
 * ``A_DLY`` and ``B_DLY`` are tied high, as the macro's datasheet asks.
 
 Arrangement of the SRAMs
@@ -1662,12 +1664,12 @@ ones, as in the function.
    * - 2
      - up
      - read 0xFFFF, write 0x0000
-     - A
+     - B
      - 1,024
    * - 3
      - down
      - read 0x0000, write 0xFFFF
-     - B
+     - A
      - 1,024
    * - 4
      - down
@@ -1692,8 +1694,9 @@ ones, as in the function.
      - 512
    * - 8
      - down
-     - read 0xAAAA, write 0x0000
-     - A
+     - read 0xAAAA; then write 0x0000 on port B while port A reads the
+       same word (that read is not compared)
+     - B
      - 1,024
    * - 9
      - up
@@ -1702,14 +1705,21 @@ ones, as in the function.
      - 512
 
 Elements 0 to 5 are March C- with a solid background, 10 operations a
-word. Every read is on port A, and the writes alternate between the ports,
-so each port path that the function uses carries the test: port A reads
-(votes and the pass), port A writes (the clear) and port B writes (counts
-and the pass's zeros). Element 7 runs both ports in the same cycle on
-different words, as the function does every cycle. The second background,
-0x5555 and its complement, gives each bit the opposite value of the bits
-beside it in the same word. The last two elements leave every tested word
-at zero and read it back.
+word. Every compared read is on port A. Port B writes the ones of element
+1 and the zeros of element 2, and port A the ones of element 3 and the
+zeros of element 4, so each port writes both values into every bit and
+takes every cell through both transitions. Each port path that the
+function uses carries the test: port A reads (votes and the pass), port A
+writes (the clear) and port B writes (counts and the pass's zeros).
+
+Element 7 runs both ports in the same cycle on different words, as the
+function does every cycle. Element 8 writes a word on port B while port A
+reads that same word, as the bank does when two votes to one word come two
+cycles apart. The bank then takes the count from its forwarding path, and
+the test leaves that read uncompared too. The second background, 0x5555
+and its complement, gives each bit the opposite value of the bits beside
+it in the same word. The last two elements leave every tested word at
+zero and read it back.
 
 A bank takes 7,680 cycles of operations. Each element starts after one
 idle cycle, and the test waits for its last compare before it ends, so
@@ -1729,9 +1739,11 @@ bits do not agree with its stated size (seven row bits taken from
 neighbours of bit ``d`` of word ``a`` as bit ``d`` of word ``a XOR 1``
 (the other column of the multiplexer, same row) and bit ``d`` of words
 ``a - 2`` and ``a + 2`` (the same column in the rows either side).
-March C- detects every unlinked coupling fault between two cells wherever
-they lie, so the definition only fixes where the testbench plants its
-coupling faults.
+March C- detects every unlinked coupling fault between two cells of
+different words wherever they lie, so the definition only fixes where the
+testbench plants its coupling faults. Within one word the four data words
+of the test (0x0000, 0xFFFF, 0x5555, 0xAAAA) give adjacent bits opposite
+values, but bits two apart always hold the same value.
 
 .. list-table::
    :header-rows: 1
@@ -1742,19 +1754,22 @@ coupling faults.
    * - stuck-at 0 and stuck-at 1
      - elements 1 to 5 (every cell is read at 0 and at 1)
    * - transition up and transition down
-     - elements 1 to 4 (each cell is written through both transitions
-       and read after each)
+     - elements 1 to 4 (each cell is taken through both transitions by
+       each port and read after each)
    * - address decoder: two addresses on one word, an address on no word
        or on two words
      - March C-'s up and down orders
-   * - inversion, idempotent and state coupling between two cells
-       (unlinked), neighbours included
+   * - inversion, idempotent and state coupling between two cells of
+       different words (unlinked), neighbours included
      - March C-
    * - shorts and coupling between adjacent bits of one word
      - elements 6 to 8 (0x5555 and 0xAAAA)
-   * - a port A read disturbed by a port B write to another word in the
+   * - a port A read disturbed by a port B write to the next word in the
        same cycle, or the reverse
      - element 7
+   * - a port B write disturbed by a port A read of the same word in the
+       same cycle
+     - element 8, read back by element 9
    * - a fault on the port A read path, port A write path or port B write
        path, from the wrapper's multiplexers into the array
      - elements 1 to 9
@@ -1765,11 +1780,13 @@ Not detected, and not claimed:
 * linked coupling faults that mask each other, and neighbourhood
   pattern-sensitive faults;
 * read-disturb faults that only a second read of the same word shows;
+* state coupling between two bits of one word that are not adjacent (bits
+  ``d`` and ``d+2`` always hold the same value in the test's words);
+* a port A read disturbed by a port B write of a word other than the next
+  one, since element 7 pairs only word ``i`` with word ``i+1``;
 * faults on port B's read path (``B_DOUT``), which the function never uses
   and the test never reads;
 * faults in the macros' BIST inputs, which stay tied inactive;
-* faults that both ports accessing the same word at once would show,
-  since neither the function nor the test does that;
 * faults that appear only at another clock rate or supply.
 
 Path into the macros
@@ -1788,10 +1805,12 @@ exception of its own, since the Liberty gives it no timing check. The
 multiplexers test the functional pins and the wrapper's own paths as well
 as the arrays.
 
-The choice leaves untested the multiplexers' functional inputs and the
-logic ahead of them, which scan covers, and the multiplexers' test inputs,
-which scan does not reach because ``test_mode`` holds the select at
-function. ``*_BIST_EN``, ``*_BIST_CLK`` and the other BIST pins stay tied
+The choice leaves two things to neither the memory test nor scan. The
+multiplexers' functional inputs are seen only through the macros' pins,
+which scan treats as black boxes, and the test drives the other input. The
+multiplexers' test inputs are not reached by scan, because ``test_mode``
+holds the select at function. The logic ahead of the multiplexers is
+scanned up to their inputs. ``*_BIST_EN``, ``*_BIST_CLK`` and the other BIST pins stay tied
 low and ``*_DLY`` high, as in the 512x16 derivative.
 
 The select changes only with both ports of the bank idle in the cycle
@@ -1867,38 +1886,99 @@ Units and placement
    * - ``dhc_mbist_control``
      - the test registers, the start, stop and reject rules, the element,
        order and address sequence, the group order, and the first failure
-   * - ``dhc_mbist_stack`` (two)
-     - for the four banks of one stack: the registered test operation of
-       each bank, the capture of each bank's port A read data, the compare
-       with the expected word and the failing bits
+   * - ``dhc_mbist_channel`` (four)
+     - for the two banks that face one channel: the registered test
+       operation of each bank, the compare of each bank's port A read data,
+       as the bank's own capture register holds it, with the expected word,
+       and the failing bits
    * - ``dhc_sram_512x16``
      - the wrapper's multiplexers and the data pattern from two bits
+   * - ``dhc_hist_bank``
+     - two more capture flops for the read data's spare bits [15:14], which
+       only the compare uses
 
-The control sits with the register file in the band under the west stack,
-since its registers are read and written there. It sends each stack unit
-one operation a cycle (addresses, enables, the data polarity and
-background, the banks of the group), about 30 nets, and gets back a fail
-flag a bank and the failing bits of the lowest failing bank. Each stack
-unit registers the operation again near its stack's channel mouths, from
-where it reaches the four wrappers' pins in one short hop, and captures
-the port A read data of its four banks there, next to the functional
-capture registers that read the same pins. The test's long wires are then
-the 30-odd nets between the control and each stack, each with a whole
-cycle, and not 64 read-data bits a stack.
+The control sends one operation a cycle to the four channel units
+(addresses, enables, the data polarity and background, the banks of the
+group and a select for each stack), 31 nets, and gets back a fail flag a
+bank and the failing bits of the lower failing bank of each channel. Each
+channel unit is placed at its channel's mouth, beside the corridor along
+the stack's inner edge, and registers the operation again from there. Its
+26 nets into the wrappers and the 32 read-data bits that it compares then
+stay at the mouth, and the long wires are the control's 31 nets to each
+unit, each with a whole cycle.
+
+The placement of the units is the flow's (``PLACE_NEAR`` in
+``x16/mbist/config.mk``): each unit's cells are laid out at its mouth and
+held there through the timing-driven placement, and detailed placement
+legalizes them. Left free, the placer put the east stack's units beside
+the control, 700 um from their banks, because the read data that they
+compare already run to the pass in the center, and every build then
+overflowed global routing at a corner of the east stack's corridor (run
+record "Memory test revision: floorplan and closure"). The control itself
+is left to the placer, which puts it between the register file and the
+west stack's upper channel.
 
 Test time and power
 ~~~~~~~~~~~~~~~~~~~
 
-Four banks at once is the most that the power limit allows. A bank under
-test draws about 2.6 mW at the typical corner from one access a cycle
-(19.6 pJ a read and 23.5 pJ a write in the Liberty view) and about 5.2 mW
-in element 7; all eight at once would add about 22 mW to the idle
-channel's clock tree and registers, above the 25.0 mW that the channel
-may draw. The project's own power run on the testbench's test activity
-gives the figures in the run record "Memory test: power and drop".
+Four banks at once is the most that the power limit allows. The Liberty
+view gives an SRAM 19.6 pJ a read and 23.5 pJ a write at the typical
+corner, so a bank under test draws about 2.75 mW over its group (4,608
+reads and 4,096 writes in 7,698 cycles) and about 5.2 mW in element 7.
+The limit applies to the mean over the whole test, which the project's
+own power run measures on the testbench's activity, with each SRAM access
+counted at its clock edge (run record "Memory test revision: floorplan
+and closure"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - typical corner, mW
+     - test, four banks at once
+     - all eight at once
+     - idle channel
+   * - clock network
+     - 5.72
+     - 5.74
+     - 4.98
+   * - sequential
+     - 5.90
+     - 5.88
+     - 4.46
+   * - combinational
+     - 1.48
+     - 1.48
+     - 1.13
+   * - SRAMs, accesses counted
+     - 11.63
+     - 23.25
+     - 7.43
+   * - total
+     - 24.72
+     - 36.36
+     - 18.02
+
+With all eight banks at once the channel would draw 36.4 mW, so the test
+runs one stack at a time. Element 7 alone, four banks reading and writing
+in every cycle, is an estimate of about 20.7 mW in those SRAMs for 512
+cycles (4.3 us) a group, above the limit for that window but not over the
+test. The idle figure is an upper bound: its window is the 1,111 cycles
+after the resets, which still hold the tail of the clear that follows a
+core reset.
 
 With the default mask of all eight banks the test takes two groups, at
-most 15,440 cycles, about 129 us at 120 MHz.
+most 15,440 cycles (15,395 in a simulation of the RTL), about 129 us at
+120 MHz.
+
+With the test idle its flops stand behind five clock gates that stay shut,
+and only the two capture flops of each bank's spare bits and the clock
+tree to the gates cost power. On the sustained workload sign-off reads
+24.90 mW, 0.84 mW over the 512x16 derivative's 24.06 mW and under the
+25.0 mW limit. Counted access by access, the SRAMs draw about 8.8 mW more
+on that workload than sign-off's figure gives them, in this revision and
+in the derivative alike (run record "Memory test revision: floorplan and
+closure"), which is listed as open.
 
 Registers and REVISION
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -439,6 +439,26 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
      - 0
      - 766,653
      - ``x16_closure.rst``, ``signoff_record.txt``
+   * - memory test revision, builds 1 to 7 (units free, then in regions)
+     - working tree after 4548aaf
+     - global route or placement
+     - +1.576 (build 4)
+     - 0
+     - +0.081 (build 4)
+     - 1 to 10 edges
+     -
+     -
+     - ``x16_mbist.rst``
+   * - memory test revision, build 8 (channel units held at their mouths)
+     - working tree after 4548aaf
+     - routed
+     - +1.639
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 813,299
+     - ``x16_mbist.rst``
 
 ``releases.rst`` is the release record. It holds each release's runs, each
 revision's table of targets and results with the run that measured every
@@ -451,19 +471,22 @@ third revision's routed layouts, drawn the same way by
 ``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
 the speed grade's with spares, by ``make g150_final``,
 ``routed_compact.png`` the compact derivative's, by ``make compact_final``,
-and ``routed_x16.png`` the 512x16 derivative's, by ``make x16_final``.
+``routed_x16.png`` the 512x16 derivative's, by ``make x16_final``, and
+``routed_x16_mbist.png`` its memory test revision's, by ``make
+x16m_final``.
 ``x16_trial_rows.png`` and ``x16_trial_stacks.png`` are the placed trials A
 and E2s of that derivative's floorplan record, drawn by ``flow/picture.py``
 at 900 pixels. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the seven
+those of the release runs, and ``signoff.csv`` the figures of the eight
 revisions that the sign-off's record check holds later runs to (written by
 ``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff m1_signoff
 SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
 ``pins_seamark_dhc.rst``, ``pins_seamark_dhc_eco.rst``,
 ``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst``,
-``pins_seamark_dhc_150_m1.rst``, ``pins_seamark_dhc_compact.rst`` and
-``pins_seamark_dhc_x16.rst`` are generated pin tables (``make
+``pins_seamark_dhc_150_m1.rst``, ``pins_seamark_dhc_compact.rst``,
+``pins_seamark_dhc_x16.rst`` and ``pins_seamark_dhc_x16_mbist.rst`` are
+generated pin tables (``make
 pin_tables``); the grade's and the stepping's differ only in the DEF they
 name.
