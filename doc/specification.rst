@@ -2124,6 +2124,39 @@ and one run in the entry ``config,floor_registers,revision``:
        first access after a register port reset and after a core reset
        in mid-traffic reads it
 
+The memory test revision's bench (``x16/mbist/tb.patch``) expects its
+``REVISION`` and test registers in every map check, and adds four runs,
+each chained into an entry of the derivative's list, with the bench's SRAM
+model (``tb/mbist``), which plants the fault that a run arms and counts
+each bank's accesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it drives and checks
+   * - ``mbist_pass``
+     - a test of all eight banks on fault-free SRAMs: busy at once,
+       ``done`` alone at the end, the cycle bound, each bank's port
+       accesses against the element table, then two tiles whose counts and
+       thresholds match the scoreboard (entry ``conflicts,mbist_pass``)
+   * - ``mbist_fault``
+     - a test of one bank with one fault armed by plusargs, its status,
+       first failure and failing bits against the ones that the element
+       table predicts (entry ``tile_drain,mbist_fault``; ``make
+       mbist_faults`` runs it for 45 faults)
+   * - ``mbist_requests``
+     - every outcome of the interface's table: starts during the clear, in
+       mid-tile, during a pass and during a test, writes without the key,
+       a keyed start and stop together, stops, ``CTRL`` and
+       ``MBIST_BANKS`` writes during a test, the ports' valids low
+       throughout, and tiles after the test (entry
+       ``stream,mbist_requests``)
+   * - ``mbist_resets``
+     - a core reset and a register port reset alone in mid-test, and the
+       first access after each (entry ``hub_latency,mbist_resets``)
+
 RTL freeze
 ----------
 

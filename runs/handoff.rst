@@ -440,3 +440,52 @@ all seven revisions in 691 s, 4 threads a step, one step at a time. The
 flat slow setup is +1.339, +0.784 and +0.445 ns for the 120 MHz revisions,
 +0.128 ns for the grade and its stepping, +0.715 ns for the compact
 derivative, as in release 1.4, and +1.569 ns for the 512x16 derivative.
+
+Memory test revision of the 512x16 derivative
+---------------------------------------------
+
+``make handoff handoff_check`` on the clean checkout of release 1.6 (commit
+202093a), after its ``make signoff`` run, built and read back the memory
+test revision's views with the others'; its Liberty models name the 512x16
+SRAM's views. Worst slack in ns with the hand-off SDC and the scaled SPEF
+(inputs with the derates, outputs without):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - input setup, model / flat
+     - input hold, model / flat
+   * - slow
+     - 1.409
+     - 0.301
+     - 1.748 / 1.717
+     - 0.363 / 0.350
+   * - typ
+     - 2.590
+     - 0.181
+     - 2.617 / 2.590
+     - 0.189 / 0.181
+   * - fast
+     - 3.070
+     - 0.088
+     - 3.090 / 3.070
+     - 0.094 / 0.088
+
+The worst flat path at the slow corner lies inside the block (+1.409 ns,
+against sign-off's +1.627 ns on its own extraction); the input ports keep
++1.717 ns and the output ports +2.932 ns. The models lie within 0.038 ns of
+flat timing at every port. The LEF gives the derivative's outline,
+1,979.52 x 1,164.24 um, and its 321 signal pins on Metal2 and Metal3, the
+same as the derivative's.
+
+Release 1.6
+-----------
+
+``make handoff handoff_check`` on the clean checkout of release 1.6 (commit
+202093a), after its ``make signoff`` run, built and read back the views of
+all eight revisions in 771 s, 4 threads a step, one step at a time. The
+flat slow setup of the seven earlier revisions is as in release 1.5, and
++1.409 ns for the memory test revision.
