@@ -449,6 +449,16 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
      -
      -
      - ``x16_mbist.rst``
+   * - memory test revision, recording run
+     - 9a9cd89
+     - sign-off
+     - +1.627, +3.254
+     - 0
+     - +0.101, +0.101
+     - 0
+     - 0
+     - 814,083
+     - ``x16_mbist.rst``, ``signoff_record.txt``
    * - memory test revision, build 8 (channel units held at their mouths)
      - working tree after 4548aaf
      - routed

@@ -65,7 +65,8 @@ The memory test revision's test figures come from its recording run's own
 checks (the fault runs and the project's power and drop run on the test's
 activity) and, for the test time, from a simulation of its RTL. The
 counted workload power of both 512x16 revisions is the same power run on
-the sustained workload, on the recording run's layout and on release 1.5's
+the sustained workload, on the recording run's layout and on the 512x16
+derivative's, which is byte for byte release 1.5's
 ([record](runs/x16_mbist.rst)).
 
 ## Release and open items
