@@ -131,9 +131,9 @@ floorplan and spare checks, the equivalence proof of the placed netlists
 and sign-off's early checks, in two lanes side by side (the base, third
 revision, grade and stepping in one, the derivatives in the other). It ends
 with a line that counts the passed and failed steps, in about 13 to 19
-minutes: 46 steps in 1,141 s on a clean clone of 202093a with an empty
-`HOME`, with the release 1.6 run beside it, and in 762 s on 139320d with
-the machine nearly to itself.
+minutes: 46 steps in 724 s on a clean clone of 973cfc5 with an empty
+`HOME` and the machine to itself, and in 1,141 s on 202093a with the
+release 1.6 run beside it.
 
 `make signoff` builds every revision from a clean checkout to GDS, runs the
 project's own checks and the long testbench run, and runs the sign-off
