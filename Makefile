@@ -26,6 +26,15 @@ include compact/config.mk
 include x16/config.mk
 include x16/mbist/config.mk
 endif
+# The power recovery revision's settings over the memory test revision's, in
+# its own sub-make (GRADE=x16lp)
+ifeq ($(GRADE),x16lp)
+include grade150/config.mk
+include compact/config.mk
+include x16/config.mk
+include x16/mbist/config.mk
+include x16/lp/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
@@ -299,6 +308,7 @@ include grade150/grade.mk
 include compact/compact.mk
 include x16/x16.mk
 include x16/mbist/mbist.mk
+include x16/lp/lp.mk
 # The grade's first metal stepping, outside the grade's and the derivative's
 # own sub-makes
 ifeq ($(GRADE),)

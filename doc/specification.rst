@@ -2157,6 +2157,243 @@ each bank's accesses:
      - a core reset and a register port reset alone in mid-test, and the
        first access after each (entry ``hub_latency,mbist_resets``)
 
+Power recovery in the 512x16 derivative
+---------------------------------------
+
+Both 512x16 revisions pass sign-off's power check only because the check
+takes an SRAM's access energy from the duties of ``MEN``, ``WEN`` and
+``REN`` as if they were independent. In the bank a read has ``MEN`` and
+``REN`` high together and a write ``MEN`` and ``WEN``, so the check gives
+the eight SRAMs 4.6 mW on the sustained workload where every access,
+counted at its clock edge with the typical Liberty's energy (19.57 pJ a
+read, 23.47 pJ a write), gives 13.49 mW. On that basis the 512x16
+derivative draws 32.9 mW and the memory test revision 33.8 mW, against the
+derivative's 25.0 mW. The third base-layer revision of the die, level
+``seamark_dhc_x16_lp``, brings the memory test revision's function within
+25.0 mW with every access counted, in the derivative's die with its pins,
+pin order, outline and SRAM places, at 120 MHz, with every clock, mode,
+port, budget, uncertainty, derate, full scan, clock gating, spares, the 3%
+drop and Metal5 as the top signal layer. The build is under
+``build/x16lp/``, with the settings of ``x16/lp/config.mk`` over the memory
+test revision's; the new units are in ``rtl/lp/``, and ``x16/lp/rtl.patch``
+connects them and adds the clock gates.
+
+Sign-off's limit for the revision is the check's power less its SRAM
+figure, plus the SRAMs' power that the testbench counts on the same
+workload run and prints as ``FIGURE sram_mw`` (``power_counted_mw``, at most
+25.0 mW). We aim at 24.0 mW or less.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the memory test revision's sustained workload, sign-off's power check
+reads 6.03 mW in the clock network, 11.59 mW in the flops and 2.68 mW in
+combinational cells. Its instance report puts 11.0 mW in the 7,319 scan
+flops, about 5.4 uW in each flop whose clock runs every cycle and much
+less behind a clock gate that is mostly shut. The eight banks' 808 flops
+take 4.4 mW, the classifier 2.0 mW, the difference unit 1.3 mW and the
+vote transport 0.6 mW, almost all at clock pins of registers that load in
+every cycle whether or not they hold a vote.
+
+Counted, the SRAMs take 13.5 mW: the votes' read-modify-writes about
+11.1 mW (88,999 votes in 345 us, 43 pJ each), the threshold pass's reads
+and clears about 2.0 mW and the clear after the enable about 0.35 mW. The
+workload repeats bins. Over the model's image, 70.5% of the votes to a bank
+go to the word that the bank's previous vote went to, 84.8% to one of its
+two most recent words and 89.0% to one of its four.
+
+Vote cache
+~~~~~~~~~~
+
+Each bank keeps its two most recent words in a write-back vote cache
+(``dhc_vote_cache``) next to its increment register. An entry holds a
+valid bit, the word's 9-bit address (set, segment, gray bin and word) and
+its 14-bit count. A vote to a cached word (a hit) updates the entry and
+uses neither SRAM port. A vote to another word (a miss) reads the word on
+port A as before, takes an entry for it and writes the entry's old word
+back on port B. One entry would cut the votes' SRAM power to about 3.3 mW
+and two to about 1.7 mW, which puts the channel at about 26.0 and 24.4 mW
+on the memory test revision's logic before the entries' own flops (48 a
+bank). One entry leaves no margin, so the bank has two, and four would add
+384 flops for another 0.4 mW of SRAM power.
+
+The hit decision compares the transport register's address with both
+entries before port A's read edge, so a hit never enables the port. A miss
+takes an empty entry, the lower one first, else the entry used less
+recently. Its address replaces the entry's at the miss's read edge, and
+every vote carries its entry number through the read and increment
+stages. The increment stage adds the vote's count to its base and
+saturates at 16,383 as before, and the sum is stored in the vote's entry at
+the edge that ends the stage. No vote writes its own count to the SRAM.
+
+Port B belongs at edge ``t+2`` to whatever used port A at edge ``t``, as in
+the other revisions: a miss writes back the word that its entry held, the
+pass clears the word that it read, and the clear after the enable clears a
+word on each port. A miss that took an empty entry leaves port B idle. The
+write-back is the old entry's address and count, taken from the entry in
+the miss's increment stage: every vote to that word is older than the miss,
+so its sum is already stored there, and the miss's own sum replaces it only
+at the same edge. The write-back register (``dhc_write_back``) carries the
+old address from the miss's read edge and keeps address and count for one
+cycle after the port B write, to the edge after it.
+
+Forwarding
+~~~~~~~~~~
+
+A vote's old count comes from one source, chosen in its read stage. For a
+vote in the transport register in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - vote
+     - its word
+     - source of the old count
+   * - hit in entry ``e``
+     - in the cache
+     - entry ``e`` (every earlier vote has stored its sum by edge 1)
+   * - miss
+     - replaced in cycle -1 (written back at edge 1)
+     - port B's write data at edge 1
+   * - miss
+     - replaced in cycle -2 (written back at edge 0, the read's own edge)
+     - write-back register, in cycle 1
+   * - miss
+     - replaced in cycle -3 or earlier, or never cached
+     - the SRAM, read at edge 0
+
+Both write-back sources are captured at edge 1 in one forward register, so
+the increment stage chooses from three values (entry, forward register,
+captured read data) as the other revisions choose from three (increment
+register, write register, read data). The loop from the entry through the
+adder and saturation back to the entry closes in one cycle, and neither it
+nor the scheduler's stall to the input stage takes another stage. Between
+two replacements of one word a miss must take it again, so a word is never
+replaced in two cycles in a row, and one forward register is enough.
+
+Without the write-back sources a miss one or two cycles after its word was
+replaced would read the SRAM's old count: with an entry holding word A at
+20 and the SRAM at 0, a miss to B in cycle 3 replaces A, whose write lands
+at edge 5, and a vote to A in cycle 4 reads 0 and stores 1 instead of 21
+(design review, PR-1). An assertion in the bank fails when a miss takes
+the SRAM's read data although its word was written on port B at its read
+edge or at the edge after it.
+
+Finished set and the pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a tile's end until its pass starts, each bank writes back the entries
+that hold words of the finished set. Such a write-back goes in a cycle in
+which port A is idle (no miss, pass read or clear) and the entry takes no
+vote, and then uses port B two cycles later exactly as a miss's write-back
+does, including both forwarding sources. The pass starts only when no bank
+has a vote, entry, write-back or write-back register of the finished set.
+So the pass always reads the SRAM, a hit never touches the finished set
+while the pass reads it, and the pass's clear leaves no entry or
+write-back of its set behind (PR-2). The pass reads in any cycle without a
+miss, so it now shares port A only with misses and write-backs of the
+finished set, and its bound of 1,500 cycles holds with more room.
+
+The tile's last beat may still hit an entry of the finished set after the
+tile's end. The write-back of that entry then waits for the cycle after
+the hit, and the hit's sum is stored in the entry at the edge before the
+write-back reads it.
+
+Edges, resets and the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A count in an entry saturates at 16,383, as in the SRAM.
+* A fall of ``CTRL.enable`` empties every entry and drops every pending
+  write-back, as it drops votes in flight in the other revisions. The clear
+  on the next rise writes every word, so no count of the earlier run is
+  written back later and the first tile sees zeros.
+* A core reset empties every entry and the write-back register. A reset of
+  the register interface alone does not touch them.
+* The memory test starts only with ``CTRL.enable`` at 0 and no clear
+  running, so it never meets an entry or a write-back, and the first tile
+  after a test sees zeros.
+
+The cache is invisible at the ports. The revision is not register for
+register equivalent to the memory test revision, because an SRAM word now
+lags its count, but its netlists are proved equal to its own RTL.
+
+Clock gating
+~~~~~~~~~~~~
+
+Logic is recovered where registers load without need, by cause, with the
+gain that the memory test revision's instance report gives for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - registers
+     - gate opens
+     - estimated gain
+   * - bank read and increment stages, forward register
+     - a vote, pass read or write-back in the stage before
+     - 2.0 to 2.5 mW
+   * - bank read data capture
+     - a miss or pass read at the edge before (not on a hit)
+     - in the line above
+   * - each cache entry
+     - a miss that takes it, or a vote's sum for it
+     - (new flops)
+   * - vote transport, each bank's register
+     - a vote issued to that bank
+     - about 0.4 mW
+   * - every functional unit (input stage, difference unit, coalescer,
+       scheduler, transport, banks, pass, table, classifier, output
+       FIFOs)
+     - ``CTRL.enable`` or the cycle after its fall, the clear, or the memory
+       test running (banks)
+     - none on the workload; the memory test's and an idle channel's logic
+   * - the memory test's units while idle
+     - unchanged (five gates, shut while the test is idle)
+     - none
+
+The register trees' slew aim of 0.2 ns is kept unless the setup and hold
+margins of the routed revision show room; the run record gives the
+figures.
+
+Every gate is a ``dhc_clock_gate`` with ``scan_en`` on its test enable, so
+scan shift clocks every flop as before. A gate's enable is taken from
+flops or from the transport register's address compare, never from a
+path that starts in the same cycle's SRAM read data.
+
+Registers and REVISION
+~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` reads 0x0202_7800: base-layer revision 2 of die 2, at 120 MHz,
+stepping 0. Nothing else changes at the ports: function, registers, test
+order, four banks at once and the test's 15,395 cycles are the memory test
+revision's, and so are throughput (3,990 pixels per 1,000 cycles on the
+workload), defect latency (4 cycles) and the pass bound (1,500 cycles).
+
+Verification
+~~~~~~~~~~~~
+
+The memory test revision's testbench, with ``x16/lp/tb.patch``, is the
+revision's bench. The patch expects the new ``REVISION``, prints
+``FIGURE sram_mw`` in the workload run, and compares every word that the
+pass reads from the finished set with the reference model's count for the
+tile (PR-2), because a threshold depends only on a histogram's tails and
+the end-to-end comparison cannot see a wrong count in the bins near zero.
+Directed cases, joined to existing runs so that the bench keeps twelve
+runs under 40 s, reach every edge above:
+
+* a miss to a replaced word one, two and three cycles after its
+  replacement;
+* the next tile's first vote replacing a finished-set entry just before the
+  pass reads that word, and the tile's last beat hitting a cached word of
+  the finished set;
+* a saturated count held in an entry;
+* entries alive at a fall of ``CTRL.enable``, at a core reset alone and at a
+  register interface reset alone;
+* the memory test started after functional tiles;
+* pass stalls with misses in every bank.
+
 RTL freeze
 ----------
 

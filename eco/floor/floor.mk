@@ -26,13 +26,14 @@ FLOOR_STAGE = THREADS=$(FLOOR_THREADS) SDC=$(ECO_FUNC_SDC) REPORT_DIR=$(@D) OUTP
 floor_sources: $(FLOOR_SRC)/sources.done
 $(FLOOR_SRC)/inputs.sha256: FORCE
 	$(call fingerprint,$(FLOOR_BASE_SOURCES) $(FLOOR_PATCHES),,)
-# The memory test's units and the bench's SRAM model stay out of the
-# copies; only the 512x16 derivative's memory test revision takes them
+# The memory test's and the vote cache's units and the bench's files for
+# them stay out of the copies; only the 512x16 derivative's revisions that
+# use them take them
 $(FLOOR_SRC)/sources.done: $(FLOOR_SRC)/inputs.sha256
 	rm -rf $(FLOOR_SRC)/rtl $(FLOOR_SRC)/tb $(FLOOR_SRC)/model $(FLOOR_SRC)/tests $@
 	mkdir -p $(FLOOR_SRC)/tests
 	cp -r rtl tb model $(FLOOR_SRC)/
-	rm -rf $(FLOOR_SRC)/rtl/mbist $(FLOOR_SRC)/tb/mbist
+	rm -rf $(FLOOR_SRC)/rtl/mbist $(FLOOR_SRC)/tb/mbist $(FLOOR_SRC)/rtl/lp $(FLOOR_SRC)/tb/lp
 	for patch in $(FLOOR_PATCHES); do patch -p1 -s -d $(FLOOR_SRC) < $$patch || exit 1; done
 	python3 $(FLOOR_SRC)/model/make_cases.py $(FLOOR_SRC)/tests/cases > $(FLOOR_SRC)/cases.log
 	@cat $(FLOOR_SRC)/cases.log

@@ -1,0 +1,99 @@
+{
+  "top": "seamark_dhc",
+  "files": [
+    "build/x16lp/src/rtl/dhc_sync.sv",
+    "build/x16lp/src/rtl/dhc_reset_sync.sv",
+    "build/x16lp/src/rtl/dhc_clock_gate.sv",
+    "build/x16lp/src/rtl/dhc_bit_count.sv",
+    "build/x16lp/src/rtl/dhc_sram_512x16.sv",
+    "build/x16lp/src/rtl/dhc_reg_if.sv",
+    "build/x16lp/src/rtl/dhc_reg_file.sv",
+    "build/x16lp/src/rtl/dhc_input_stage.sv",
+    "build/x16lp/src/rtl/dhc_diff_unit.sv",
+    "build/x16lp/src/rtl/dhc_out_stream.sv",
+    "build/x16lp/src/rtl/dhc_coalescer.sv",
+    "build/x16lp/src/rtl/dhc_bank_scheduler.sv",
+    "build/x16lp/src/rtl/dhc_vote_transport.sv",
+    "build/x16lp/src/rtl/dhc_vote_cache.sv",
+    "build/x16lp/src/rtl/dhc_write_back.sv",
+    "build/x16lp/src/rtl/dhc_hist_bank.sv",
+    "build/x16lp/src/rtl/dhc_pass_buffer.sv",
+    "build/x16lp/src/rtl/dhc_threshold_search.sv",
+    "build/x16lp/src/rtl/dhc_threshold_pass.sv",
+    "build/x16lp/src/rtl/dhc_histogram.sv",
+    "build/x16lp/src/rtl/dhc_threshold_table.sv",
+    "build/x16lp/src/rtl/dhc_classifier.sv",
+    "build/x16lp/src/rtl/dhc_mbist_channel.sv",
+    "build/x16lp/src/rtl/dhc_mbist_control.sv",
+    "build/x16lp/src/rtl/seamark_dhc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "seamark_dhc_tb",
+    "files": [
+      "build/x16lp/src/tb/dhc_reference.sv",
+      "build/x16lp/src/tb/seamark_dhc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "build/x16lp/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stream,mbist_requests",
+      "+test=reset_core",
+      "+test=hub_latency,mbist_resets",
+      "+test=reg_reset,floor_resets",
+      "+test=tile_drain,mbist_fault",
+      "+test=thresholds,floor_segments,floor_extremes,floor_nonrising",
+      "+test=table_swap",
+      "+test=conflicts,mbist_pass",
+      "+test=late_return,floor_cases,workload_floor +cases=build/x16lp/src/tests/cases",
+      "+test=enable_restart,floor_lock",
+      "+test=config,floor_registers,revision"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/x16lp/src/model/dhc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "eco/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
