@@ -919,6 +919,88 @@ The review also noted that the control was not placed where the
 specification then said; the specification now describes the placement as
 built.
 
+Power recovery revision
+-----------------------
+
+The plan for the 512x16 derivative's power recovery (the architecture's
+section "Power recovery in the 512x16 derivative") was reviewed against
+the requirements, the memory test revision's sign-off reports and the
+model's workload before any design, and four faults were fixed in the
+plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - A bank forwards only from the votes one and two cycles ahead. With
+       an entry of bank 5 holding word A at 20 (the SRAM at 0), a miss to
+       B in cycle 3 replaces A, whose write lands at edge 5; a vote to A in
+       cycle 4 reads 0 and stores 1 instead of 21. At a tile boundary the
+       next tile's first vote replaces a finished-set entry holding 12, the
+       pass reads the word a cycle later and gets 0, and its clear lands on
+       the write-back: 12 pixels leave the finished histogram.
+     - high
+     - The replaced word and count stay in a write-back register until the
+       edge after their port B write. Votes take their old count from it
+       as from an entry, and the pass's set-busy rule counts it. The
+       specification's forwarding table gives every source.
+     - directed cases of a miss one, two and three cycles after a
+       replacement and of the tile-boundary replacement, with the count
+       comparison of PR-2
+   * - PR-2
+     - A threshold depends only on a histogram's tails. On the workload
+       half of a cell's pixels fall in the zero bin, and in any cell of
+       more than about 300 pixels the sums pass the allowance by bin 13,
+       so bins 14 to 16 (89% of the pixels and most cached words) never
+       decide a threshold. PR-1's fault, losing 20 counts of such a word,
+       leaves every defect beat equal, and the locked bench and the
+       mutants of the cache's count path pass.
+     - high
+     - The pass always reads the SRAM: entries of the finished set are
+       written back before the pass reads their word. The revision's bench
+       patch compares every word that the pass reads from the finished set
+       with the reference model's count, and an assertion in the bank
+       fails when a miss reads a word whose write-back is pending.
+     - the bench's count comparison in every run with tiles, the
+       assertion in every bench run, both seen to fail on a bank without
+       the write-back register
+   * - PR-3
+     - The memory test revision's four-bank test reads 24.72 mW in the
+       project's own run, 13.10 mW of it logic, and that run's logic is
+       4.1 mW under sign-off's on the workload; calibrated, the test draws
+       28.0 to 28.8 mW. Fewer banks at once would need two banks at a time
+       and about 30,900 cycles, but the interface gives 15,440.
+     - high
+     - The test keeps four banks at once, its order and its 15,395 cycles.
+       Every unit that is idle while ``CTRL.enable`` is 0 has its clock
+       gated, and the project's power run is reconciled with sign-off's
+       logic before the test's power and drop are judged.
+     - the reconciled power run on the test's activity, with the SRAMs
+       counted, seen to fail on all eight banks at once
+   * - PR-4
+     - About 0.35 mW of the counted 13.49 mW is neither votes nor pass,
+       mostly the enable's clear. On the memory test revision's logic the
+       cache gives 26.0 mW with one entry and 24.4 mW with two, not 25.6
+       and 24.0, so a one-entry cache with a milliwatt of logic recovery
+       reads about 25.2 mW and fails.
+     - medium
+     - The plan states 26.0 and 24.4 mW, the entries' own cost, at least a
+       milliwatt of logic recovery and an aim of 24.0 mW or less.
+     - sign-off's ``power_counted_mw`` and the breakdown by class in the
+       revision's run record
+
+The same review checked and found sound the vote and pass energies, the
+goal's figures, the hit decision into the SRAM input class, two more
+forwarding sources in the increment loop, throughput, latency and the pass
+bound, back-to-back votes, the enable's fall and rise, each reset alone,
+leaving scan, the test's start and stop, and saturation in an entry.
+
 Known weaknesses
 ----------------
 

@@ -354,9 +354,10 @@ register interface.
        0x0000_9601 (stepping 1, 150 MHz, base die), ``seamark_dhc_compact``
        reads 0x0001_7800 (stepping 0, 120 MHz, compact die),
        ``seamark_dhc_x16`` reads 0x0002_7800 (stepping 0, 120 MHz, die with
-       512x16 memories) and ``seamark_dhc_x16_mbist`` reads 0x0102_7800
-       (the same die's second base layers). Every other revision reads 0
-       here, as at any reserved address
+       512x16 memories), ``seamark_dhc_x16_mbist`` reads 0x0102_7800
+       (the same die's second base layers) and ``seamark_dhc_x16_lp``
+       reads 0x0202_7800 (its third base layers). Every other revision
+       reads 0 here, as at any reserved address
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
@@ -370,7 +371,10 @@ sets no flag, whatever ``CTRL.enable`` is. The compact derivative
 (``seamark_dhc_compact``) is the grade's function with its own ``REVISION``
 code, which behaves in the same way, and so is the derivative with 512x16
 memories (``seamark_dhc_x16``). Its second base-layer revision
-(``seamark_dhc_x16_mbist``) adds the memory test registers below.
+(``seamark_dhc_x16_mbist``) adds the memory test registers below, and its
+third (``seamark_dhc_x16_lp``) has the second's registers and behaviour at
+every port, with its own ``REVISION`` code. Its vote cache is not visible
+at the ports.
 
 The registers marked locked can be written only while ``CTRL.enable`` is 0.
 A write to them while the enable is 1 is acknowledged, changes nothing and
