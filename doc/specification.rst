@@ -2213,9 +2213,13 @@ uses neither SRAM port. A vote to another word (a miss) reads the word on
 port A as before, takes an entry for it and writes the entry's old word
 back on port B. One entry would cut the votes' SRAM power to about 3.3 mW
 and two to about 1.7 mW, which puts the channel at about 26.0 and 24.4 mW
-on the memory test revision's logic before the entries' own flops (48 a
-bank). One entry leaves no margin, so the bank has two, and four would add
-384 flops for another 0.4 mW of SRAM power.
+on the memory test revision's logic before the cache's own flops. One
+entry leaves no margin, so the bank has two, and four would add 384 flops
+for another 0.4 mW of SRAM power. The entries take 46 flops a bank, and
+with the write-back stages, the write-back register and the forward
+register, less the increment and write registers that they replace, the
+revision has 600 flops and 113 clock gates more than the memory test
+revision (8,381 and 424 after synthesis).
 
 The hit decision compares the transport register's address with both
 entries before port A's read edge, so a hit never enables the port. A miss
@@ -2335,7 +2339,8 @@ gain that the memory test revision's instance report gives for each:
      - a vote, pass read or write-back in the stage before
      - 2.0 to 2.5 mW
    * - bank read data capture
-     - a miss or pass read at the edge before (not on a hit)
+     - a miss, a pass read or a memory test read at the edge before (not
+       on a hit)
      - in the line above
    * - each cache entry
      - a miss that takes it, or a vote's sum for it
@@ -2368,8 +2373,11 @@ Registers and REVISION
 ``REVISION`` reads 0x0202_7800: base-layer revision 2 of die 2, at 120 MHz,
 stepping 0. Nothing else changes at the ports: function, registers, test
 order, four banks at once and the test's 15,395 cycles are the memory test
-revision's, and so are throughput (3,990 pixels per 1,000 cycles on the
-workload), defect latency (4 cycles) and the pass bound (1,500 cycles).
+revision's, and so are defect latency (4 cycles) and the pass bound (1,500
+cycles). Because the pass now reads in cycles with a hit, it takes 414
+cycles on the workload instead of 732 and stalls the input less often, so
+the workload's throughput is 3,991 pixels per 1,000 cycles instead of
+3,990.
 
 Verification
 ~~~~~~~~~~~~
