@@ -29,7 +29,11 @@ proc read_text {file} {
   return $text
 }
 
+# A limit of "none" reports the power without judging it
 set power_limit_mw [setting POWER_LIMIT_MW 25.0]
+if {$power_limit_mw ne "none" && ![string is double -strict $power_limit_mw]} {
+  stop "POWER_LIMIT_MW is $power_limit_mw"
+}
 set supply_voltage [setting SUPPLY_VOLTAGE 1.2]
 set drop_limit_percent [setting DROP_LIMIT_PERCENT 3.0]
 set reports [setting REPORT_DIR]
@@ -113,6 +117,19 @@ report_power -digits 4 > $reports/$stem.groups.rpt
 report_power -digits 4 -format json > $reports/$stem.groups.json
 report_power -digits 4 -format json -instances $srams > $reports/$stem.srams.json
 set groups_text [read_text $reports/$stem.groups.json]
+
+# Power of every instance, for comparison with other runs by cell and unit
+set channel [open $reports/$stem.instances.tsv w]
+puts $channel "instance\tcell\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
+set scene [sta::cmd_scene]
+foreach instance [get_cells -hierarchical *] {
+  set figures {}
+  foreach watts [sta::instance_power $instance $scene] {
+    lappend figures [format %.6e [expr {$watts * 1e3}]]
+  }
+  puts $channel [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $instance ref_name] {*}$figures] \t]
+}
+close $channel
 proc group_value {text group field} {
   if {![regexp "\"$group\": \{(\[^\}\]*)\}" $text -> body] ||
       ![regexp "\"$field\": (\[-+0-9.eE\]+)" $body -> value]} {
@@ -225,10 +242,48 @@ foreach name [array names counted_sram] {
   set_pdnsim_inst_power -inst $sram_db_name($name) -power $counted_sram($name)
 }
 
+# Grid resistances from the technology LEF. The flow's RC settings write the
+# signal wires' correlation values into the database's layers (Metal1 about
+# ten times the kit's sheet resistance, the vias a tenth of theirs), and the
+# grid analysis would take those.
+proc lef_resistances {file} {
+  set resistances {}
+  set layer ""
+  foreach line [split [read_text $file] \n] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp "^END\\s+$layer\$" $line]} {
+      set layer ""
+    } elseif {$layer ne "" && ![dict exists $resistances $layer] &&
+              [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([-+0-9.eE]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    }
+  }
+  return $resistances
+}
+set drop_nets [expr {[setting POWER_DROP 1] ? {VDD VSS} : {}}]
+set tech_lef [expr {[llength $drop_nets] ? [readable [setting POWER_TECH_LEF]] : ""}]
+set block [ord::get_db_block]
+set resistance_lines {}
+if {[llength $drop_nets]} {
+  set resistances [lef_resistances $tech_lef]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    if {![dict exists $resistances [$layer getName]]} {
+      stop "$tech_lef gives no resistance for the layer [$layer getName]"
+    }
+    set ohms [dict get $resistances [$layer getName]]
+    lappend resistance_lines [format "  %-10s %8.4f ohm, database %8.4f ohm" [$layer getName] $ohms [$layer getResistance]]
+    $layer setResistance $ohms
+  }
+}
+
 # Static drop
 # Each rail is fed at its TopMetal1 straps on the rows where the chip's
 # feeds cross them, so the straps are found in the database by net.
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set feed_rows [setting FEED_ROWS {180 540 900}]
 set feed_layer [setting FEED_LAYER TopMetal1]
@@ -236,6 +291,9 @@ set drop_limit_mv [expr {$supply_voltage * $drop_limit_percent * 10.0}]
 set drop_lines {}
 set failures {}
 foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
+  if {$net_name ni $drop_nets} {
+    continue
+  }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     stop "no supply net $net_name"
@@ -299,7 +357,7 @@ foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
   }
 }
 
-if {$total_mw > $power_limit_mw} {
+if {$power_limit_mw ne "none" && $total_mw > $power_limit_mw} {
   lappend failures [format "total %.3f mW over %.1f mW" $total_mw $power_limit_mw]
 }
 
@@ -313,15 +371,26 @@ foreach {label key} {clock clock sequential sequential combinational combination
   "SRAMs, timer" srams "SRAMs, counted" srams_counted leakage leakage} {
   lappend lines [format "  %-22s %8.3f" $label $power($key)]
 }
-lappend lines [format "  %-22s %8.3f (limit %.1f)" "total, SRAMs counted" $total_mw $power_limit_mw]
+if {$power_limit_mw eq "none"} {
+  lappend lines [format "  %-22s %8.3f (not judged)" "total, SRAMs counted" $total_mw]
+} else {
+  lappend lines [format "  %-22s %8.3f (limit %.1f)" "total, SRAMs counted" $total_mw $power_limit_mw]
+}
 lappend lines [format "  %-22s %8.3f (not checked)" "total, timer alone" $timer_total_mw] ""
 lappend lines "SRAMs, mW: timer's total, its clock-pin part from duties, clock pins counted, counted total" \
   {*}$sram_lines [format "  %-46s %8.3f %8.3f %8.3f %8.3f" all $timer_sram_mw $duty_clock_mw $counted_clock_mw $counted_sram_mw] ""
-lappend lines [format "Static drop, limit %.1f mV (%.1f%% of %.2f V), with each SRAM at its counted power" \
-  $drop_limit_mv $drop_limit_percent $supply_voltage] {*}$drop_lines
-lappend lines [format "  grid power %.6e W" [expr {$total_mw * 1e-3}]] ""
+if {[llength $drop_nets]} {
+  lappend lines "Grid resistances from $tech_lef" {*}$resistance_lines ""
+  lappend lines [format "Static drop, limit %.1f mV (%.1f%% of %.2f V), with each SRAM at its counted power" \
+    $drop_limit_mv $drop_limit_percent $supply_voltage] {*}$drop_lines
+  lappend lines [format "  grid power %.6e W" [expr {$total_mw * 1e-3}]] ""
+} else {
+  lappend lines "Static drop not analysed" ""
+}
 if {[llength $failures]} {
   lappend lines "POWER DROP FAIL: [join $failures {, }]"
+} elseif {![llength $drop_nets] && $power_limit_mw eq "none"} {
+  lappend lines "POWER DROP NOT JUDGED"
 } else {
   lappend lines "POWER DROP PASS"
 }

@@ -32,6 +32,7 @@ module power_window;
     dumping = 0;
     closed = 0;
     release_cycle = -1;
+    if (window == "run") open_window("start of the run");
   end
 
   task automatic open_window(input string reason);
@@ -55,12 +56,14 @@ module power_window;
       bench.cycle - start_cycle, reason);
   endtask
 
+  // Run: the whole run from time 0, as sign-off's power check takes it.
   // Workload: from the enable write on. Idle: from 64 cycles after both
   // resets end, with the clock running and the enable at 0, to that write.
   // Memory test: from the accepted start to the first status read without busy.
   always @(posedge bench.clk) begin
     if (release_cycle < 0 && bench.rst_n && bench.reg_rst_n) release_cycle = bench.cycle;
     case (window)
+      "run": ;
       "workload": begin
         if (enable_write) open_window("CTRL.enable written 1");
       end

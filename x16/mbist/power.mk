@@ -36,15 +36,15 @@ WORKLOAD_RUN ?= +test=workload
 
 # One netlist simulation that dumps the dut over a window of the run. The
 # dump is cut where the window closed, so that its end is the window's end.
-# $(1) name, $(2) bench plusargs, $(3) window
+# $(1) name, $(2) bench plusargs, $(3) window, $(4) case folder if not POWER_CASES
 define power_simulation
 @mkdir -p $(POWER_DIR)
 @echo "$(1): simulating, log in $(POWER_DIR)/$(1).log"
 @start=$$(date +%s); \
-  $(call SIM_COMMAND,power_window,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_window.sv $(2) +cases=$(POWER_CASES) \
+  $(call SIM_COMMAND,power_window,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_window.sv $(2) +cases=$(or $(4),$(POWER_CASES)) \
   +power_window=$(3) +power_vcd=$(POWER_DIR)/$(1).vcd,$(POWER_SIM_MODELS),$(POWER_SRC)/tb) \
   > $(POWER_DIR)/$(1).log 2>&1; status=$$?; \
-  echo "$(1) simulation $$(( $$(date +%s) - start )) s exit $$status"; \
+  echo "$(1) simulation $$(( $$(date +%s) - start )) s exit $$status" | tee $(POWER_DIR)/$(1).simulation.time; \
   grep -E "^(POWER WINDOW|BENCH)" $(POWER_DIR)/$(1).log; \
   [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(POWER_DIR)/$(1).log && \
   grep -q "^POWER WINDOW open at" $(POWER_DIR)/$(1).log && ! grep -q "^POWER WINDOW FAIL" $(POWER_DIR)/$(1).log || \
@@ -70,7 +70,7 @@ define power_run
   start=$$(date +%s); \
   POWER_LIBS="$(POWER_LIBS)" POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
   POWER_VCD=$(POWER_DIR)/$(1).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT_MW=$(POWER_LIMIT_MW) \
-  SRAM_POWER_TABLE=$(POWER_DIR)/$(1).sram.tsv REPORT_DIR=$(POWER_DIR) REPORT_NAME=$(1) THREADS=4 \
+  SRAM_POWER_TABLE=$(POWER_DIR)/$(1).sram.tsv POWER_TECH_LEF=$(TECH_LEF) REPORT_DIR=$(POWER_DIR) REPORT_NAME=$(1) THREADS=4 \
   $(PNR_COMMAND) scripts/power_drop.tcl > $(POWER_DIR)/$(1).power.log 2>&1; status=$$?; \
   echo "$(1) power run $$(( $$(date +%s) - start )) s exit $$status" >> $(POWER_DIR)/$(1).time; \
   grep -E "^POWER FAIL" $(POWER_DIR)/$(1).power.log; \
@@ -100,11 +100,23 @@ mbist_power_all_banks_bad: $(POWER_NETLIST) $(POWER_BENCH) $(POWER_DB) $(POWER_S
 	  { echo "the power run failed, but not on the power limit"; exit 1; }
 	@echo "the power run rejected all eight banks at once, as it must"
 
-# The sustained workload on the same layout, from the enable to the run's end
+# The sustained workload on the same layout, as sign-off's power check runs
+# it: over the whole run from time 0, reset and setup included, and with the
+# cases of the checkout, whose workload has no floor.hex. The revisions' own
+# copies add one, and its floor writes would put the enable 72 cycles later.
+WORKLOAD_WINDOW ?= run
+WORKLOAD_CASES ?= tests/cases
 x16_power_workload: $(POWER_NETLIST) $(POWER_BENCH) $(POWER_DB) $(POWER_SPEF) scripts/power_window.sv scripts/power_drop.tcl \
   scripts/sram_power.py
-	$(call power_simulation,workload,$(WORKLOAD_RUN),workload)
+	$(call power_simulation,workload,$(WORKLOAD_RUN),$(WORKLOAD_WINDOW),$(WORKLOAD_CASES))
 	@$(call power_run,workload)
+
+# The workload run's instances against sign-off's, by cell and by unit
+POWER_COMPARE_WITH ?= build/signoff/seamark_dhc_x16_mbist_power/power/instances.tsv
+.PHONY: power_compare
+power_compare: scripts/power_compare.py
+	python3 scripts/power_compare.py $(POWER_DIR)/workload.instances.tsv $(POWER_COMPARE_WITH) \
+	  --report $(POWER_DIR)/workload.compare.rpt
 
 # The idle channel: clock running and CTRL.enable at 0, between the resets'
 # end and the workload's enable write
@@ -135,3 +147,90 @@ power_workload_check:
 	  else \
 	    echo "FAIL workload power (see $(POWER_DIR)/workload.check.log)"; exit 1; \
 	  fi
+
+# Counted power of every released revision on the sustained workload: sign-off's
+# power check alone, and the SRAMs' accesses counted on a netlist simulation
+# of the same run, over the same window, with the kit's SRAM model or the one
+# that the revision's sign-off configuration names. The table goes to
+# $(COUNTED_DIR)/counted_power.rst. Two revisions run at once, because each
+# sign-off run takes four threads.
+COUNTED_DIR ?= build/power
+COUNTED_REVISIONS := seamark_dhc seamark_dhc_eco seamark_dhc_floor seamark_dhc_150 seamark_dhc_150_m1 \
+  seamark_dhc_compact seamark_dhc_x16 seamark_dhc_x16_mbist
+COUNTED_BUILDS := final eco_final floor_final g150_final m1_final m1_sources compact_final x16_final x16m_final
+COUNTED_KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(if $(filter tb/mbist/%,$(COUNTED_SRAM_SOURCES_$(1))),,$(KIT)/sg13g2_sram/verilog/$(COUNTED_SRAM_$(1)).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Layout, functional constraints, patched sources, clock period and SRAM of each
+COUNTED_LAYOUT_seamark_dhc := build/final/seamark_dhc
+COUNTED_LAYOUT_seamark_dhc_eco := build/eco/final/seamark_dhc_eco
+COUNTED_LAYOUT_seamark_dhc_floor := build/floor/final/seamark_dhc_floor
+COUNTED_LAYOUT_seamark_dhc_150 := build/g150/level/seamark_dhc_150
+COUNTED_LAYOUT_seamark_dhc_150_m1 := build/m1/level/seamark_dhc_150_m1
+COUNTED_LAYOUT_seamark_dhc_compact := build/compact/level/seamark_dhc_compact
+COUNTED_LAYOUT_seamark_dhc_x16 := build/x16/level/seamark_dhc_x16
+COUNTED_LAYOUT_seamark_dhc_x16_mbist := build/x16m/level/seamark_dhc_x16_mbist
+COUNTED_SDC_seamark_dhc := constraints/func.sdc
+COUNTED_SDC_seamark_dhc_150 := grade150/func.sdc
+COUNTED_SDC_seamark_dhc_150_m1 := grade150/func.sdc
+COUNTED_SRC_seamark_dhc := .
+COUNTED_SRC_seamark_dhc_eco := .
+COUNTED_SRC_seamark_dhc_floor := build/floor/src
+COUNTED_SRC_seamark_dhc_150 := build/g150/src
+COUNTED_SRC_seamark_dhc_150_m1 := build/m1/src
+COUNTED_SRC_seamark_dhc_compact := build/compact/src
+COUNTED_SRC_seamark_dhc_x16 := build/x16/src
+COUNTED_SRC_seamark_dhc_x16_mbist := build/x16m/src
+COUNTED_PERIOD_seamark_dhc_150 := 6.667
+COUNTED_PERIOD_seamark_dhc_150_m1 := 6.667
+COUNTED_SRAM_seamark_dhc_x16 := RM_IHPSG13_2P_512x16_c2_bm_bist
+COUNTED_SRAM_seamark_dhc_x16_mbist := RM_IHPSG13_2P_512x16_c2_bm_bist
+COUNTED_SRAM_SOURCES_seamark_dhc_x16_mbist := tb/mbist/dhc_fault_pkg.sv tb/mbist/dhc_fault_sram.sv
+$(foreach name,$(COUNTED_REVISIONS),$(eval COUNTED_SDC_$(name) ?= eco/func.sdc) \
+  $(eval COUNTED_PERIOD_$(name) ?= 8.333) $(eval COUNTED_SRAM_$(name) ?= RM_IHPSG13_2P_512x32_c2_bm_bist))
+
+.PHONY: counted_power counted_run $(addprefix counted_,$(COUNTED_REVISIONS))
+counted_power: scripts/power_counted.py
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(COUNTED_BUILDS); status=$$?; \
+	  echo "builds checked in $$(( $$(date +%s) - start )) s"; exit $$status
+	@mkdir -p $(COUNTED_DIR)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j2 $(addprefix counted_,$(COUNTED_REVISIONS)); status=$$?; \
+	  echo "revisions run in $$(( $$(date +%s) - start )) s"; exit $$status
+	@cat $(addsuffix /time.txt,$(addprefix $(COUNTED_DIR)/,$(COUNTED_REVISIONS)))
+	python3 scripts/power_counted.py $(COUNTED_REVISIONS) --power-dir $(COUNTED_DIR) \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" \
+	  --out $(COUNTED_DIR)/counted_power.rst
+
+# One revision: sign-off's check, then the simulation and the count in a
+# sub-make with the revision's files. The dump is removed afterwards.
+$(addprefix counted_,$(COUNTED_REVISIONS)): counted_%:
+	@mkdir -p $(COUNTED_DIR)/$* build/signoff
+	@echo "$*: sign-off's power check, log in $(COUNTED_DIR)/$*/signoff.log"
+	@start=$$(date +%s); signoff run signoff/$*.toml --only power -j 4 --out build/signoff/$*_power \
+	  > $(COUNTED_DIR)/$*/signoff.log 2>&1; status=$$?; \
+	  echo "$* sign-off power $$(( $$(date +%s) - start )) s exit $$status" > $(COUNTED_DIR)/$*/time.txt; \
+	  tail -n 3 $(COUNTED_DIR)/$*/signoff.log; \
+	  [ -f build/signoff/$*_power/report.json ] || { echo "$*: sign-off's power check wrote no report"; exit 1; }
+	@$(MAKE) --no-print-directory counted_run POWER_DIR=$(COUNTED_DIR)/$* POWER_SRC=$(COUNTED_SRC_$*) \
+	  POWER_NETLIST=$(COUNTED_LAYOUT_$*).v POWER_DB=$(COUNTED_LAYOUT_$*).odb POWER_SPEF=$(COUNTED_LAYOUT_$*).spef \
+	  POWER_SDC=$(COUNTED_SDC_$*) POWER_SRAM=$(COUNTED_SRAM_$*) \
+	  POWER_BENCH="$(COUNTED_SRAM_SOURCES_$*) $(COUNTED_SRC_$*)/tb/dhc_reference.sv $(COUNTED_SRC_$*)/tb/seamark_dhc_tb.sv" \
+	  POWER_SIM_MODELS="$(call COUNTED_KIT_MODELS,$*)" COUNTED_PERIOD=$(COUNTED_PERIOD_$*)
+	@rm -f $(COUNTED_DIR)/$*/workload.vcd
+
+counted_run:
+	$(call power_simulation,workload,$(WORKLOAD_RUN) +period_ns=$(COUNTED_PERIOD),run,$(WORKLOAD_CASES))
+	@sed 's/^/$(notdir $(POWER_DIR)) /' $(POWER_DIR)/workload.simulation.time >> $(POWER_DIR)/time.txt
+	@start=$$(date +%s); python3 scripts/sram_power.py $(POWER_NETLIST) $(POWER_SRAM_LIB) $(POWER_DIR)/workload.vcd \
+	  --scope $(POWER_SCOPE) --log $(POWER_DIR)/workload.log --report $(POWER_DIR)/workload.sram.rpt \
+	  --table $(POWER_DIR)/workload.sram.tsv > $(POWER_DIR)/workload.sram.log 2>&1; status=$$?; \
+	  echo "$(notdir $(POWER_DIR)) SRAM count $$(( $$(date +%s) - start )) s exit $$status" >> $(POWER_DIR)/time.txt; \
+	  [ $$status -eq 0 ] || { grep -E "FAIL|Error" $(POWER_DIR)/workload.sram.log; exit 1; }
+	@start=$$(date +%s); POWER_LIBS="$(POWER_LIBS)" POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_VCD=$(POWER_DIR)/workload.vcd POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT_MW=none POWER_DROP=0 \
+	  SRAM_POWER_TABLE=$(POWER_DIR)/workload.sram.tsv REPORT_DIR=$(POWER_DIR) REPORT_NAME=workload THREADS=4 \
+	  $(PNR_COMMAND) scripts/power_drop.tcl > $(POWER_DIR)/workload.power.log 2>&1; status=$$?; \
+	  echo "$(notdir $(POWER_DIR)) power run $$(( $$(date +%s) - start )) s exit $$status" >> $(POWER_DIR)/time.txt; \
+	  [ $$status -eq 0 ] || { grep -E "^POWER FAIL|Error" $(POWER_DIR)/workload.power.log; exit 1; }
+	@grep -E "^  (clock|sequential|combinational|SRAMs|total)" $(POWER_DIR)/workload.rpt
