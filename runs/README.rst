@@ -469,6 +469,36 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
      - 0
      - 813,299
      - ``x16_mbist.rst``
+   * - own power run against sign-off's power check (memory test revision)
+     - cdd33b9
+     - power
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_reconcile.rst``
+   * - power recovery revision, builds 1 to 5 (entries free, in the channels, at the mouths)
+     - working tree after 291f822
+     - global route
+     - +0.960 to +1.480 (placed)
+     - 0
+     - +0.089 to +0.100 (placed)
+     - 6 to 546 edges
+     -
+     -
+     - ``x16_lp.rst``
+   * - power recovery revision, build 6 (entries at the mouths, six edges let through)
+     - f3d4729
+     - routed
+     - +1.216
+     - 0
+     - +0.076
+     - 6 edges let through
+     - 0
+     - 881,600
+     - ``x16_lp.rst``
 
 ``releases.rst`` is the release record. It holds each release's runs, each
 revision's table of targets and results with the run that measured every
@@ -483,7 +513,8 @@ the speed grade's with spares, by ``make g150_final``,
 ``routed_compact.png`` the compact derivative's, by ``make compact_final``,
 ``routed_x16.png`` the 512x16 derivative's, by ``make x16_final``, and
 ``routed_x16_mbist.png`` its memory test revision's, by ``make
-x16m_final``.
+x16m_final``, and ``routed_x16_lp.png`` its power recovery revision's, by
+``make x16lp_final``.
 ``x16_trial_rows.png`` and ``x16_trial_stacks.png`` are the placed trials A
 and E2s of that derivative's floorplan record, drawn by ``flow/picture.py``
 at 900 pixels. ``signoff_first.txt``
