@@ -30,12 +30,14 @@ start = "build/x16/level/seamark_dhc_x16.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the third base-layer revision of the 512x16 derivative's die keeps every pin and the outline, so that the chip's top level takes it unchanged"
 
-# The testbench's model of the SRAM: the kit's behavioural core with the
-# faults that the memory test's runs plant; with none planted it is the
-# kit's model
+# The testbench's model of the SRAM: the memory test's fault model around
+# the bench's own core, which behaves as the kit's behavioural core and
+# reports each port's accesses and pin activity to the bench for its pass
+# reads and its SRAM power figure. The kit's core is left out, so that no
+# second module of that name can stand in.
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-model = ["tb/mbist/dhc_fault_pkg.sv", "tb/mbist/dhc_fault_sram.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+model = ["tb/mbist/dhc_fault_pkg.sv", "tb/lp/dhc_sram_log_pkg.sv", "tb/mbist/dhc_fault_sram.sv", "tb/lp/dhc_sram_core.sv"]
 
 # Scan is stitched after global placement
 [[inserted]]

@@ -67,13 +67,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stream,mbist_requests",
-      "+test=reset_core",
+      "+test=reset_core,cache_resets",
       "+test=hub_latency,mbist_resets",
       "+test=reg_reset,floor_resets",
-      "+test=tile_drain,mbist_fault",
+      "+test=tile_drain,mbist_fault,cache_pass_stalls",
       "+test=thresholds,floor_segments,floor_extremes,floor_nonrising",
-      "+test=table_swap",
-      "+test=conflicts,mbist_pass",
+      "+test=table_swap,cache_forward",
+      "+test=conflicts,mbist_pass,cache_mbist",
       "+test=late_return,floor_cases,workload_floor +cases=build/x16lp/src/tests/cases",
       "+test=enable_restart,floor_lock",
       "+test=config,floor_registers,revision"
