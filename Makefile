@@ -170,23 +170,23 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 	$(KLAYOUT) -zz -r flow/routed_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd def_file=$< -rd image=$@ -rd width=900 > $(FLOW_DIR)/finish/picture_small.log 2>&1
 
-# Whole sign-off of the eight revisions, from the synthesized netlist to GDS:
+# Whole sign-off of the nine revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
 # third revision's ECO on the second stepping's, the speed grade's own
 # layout from synthesis with spare cells, the grade's first metal stepping
 # on its routed database, the compact derivative's and the 512x16
-# derivative's own layouts, and the 512x16 derivative's memory test
-# revision, laid out anew in its die. Each revision's sign-off starts once
-# its own files are built, beside the other builds and sign-offs, six at a
-# time (seven at once ran out of the machine's 48 GB), and all eight run
-# even if one fails.
+# derivative's own layouts, and the 512x16 derivative's memory test and
+# power recovery revisions, each laid out anew in its die. Each revision's
+# sign-off starts once its own files are built, beside the other builds and
+# sign-offs, six at a time (seven at once ran out of the machine's 48 GB),
+# and all nine run even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CORES ?= 2
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff_base eco_signoff floor_signoff g150_signoff m1_signoff \
-	  compact_signoff x16_signoff x16m_signoff
+	  compact_signoff x16_signoff x16m_signoff x16lp_signoff
 
 signoff_base: $(FINAL_FILES) $(FINAL_DIR)/$(DESIGN).gds routed_picture own_checks long_bench
 	@mkdir -p $(dir $(SIGNOFF_OUT))

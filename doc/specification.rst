@@ -2402,6 +2402,47 @@ runs under 40 s, reach every edge above:
 * the memory test started after functional tiles;
 * pass stalls with misses in every bank.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - case
+     - what it drives and checks
+     - bench list entry
+   * - ``cache_forward``
+     - misses one, two and three cycles after their word's replacement in
+       every bank, the next tile's first vote replacing a finished-set word
+       that the pass reads a few edges after its write-back, the last beat
+       hitting cached words of the finished set
+     - ``table_swap,cache_forward``
+   * - ``cache_pass_stalls``
+     - a pass that falls behind while every bank misses, with the pass's
+       stalls reported
+     - ``tile_drain,mbist_fault,cache_pass_stalls``
+   * - ``cache_resets``
+     - a register interface reset alone with entries alive (their counts
+       kept and read by the pass), a core reset alone (nothing written after
+       it, the next tile counted from zero)
+     - ``reset_core,cache_resets``
+   * - ``cache_mbist``
+     - entries alive at the enable's fall, nothing written back after it,
+       the memory test of banks 0 to 3 with exactly its element table's
+       accesses, and the next tile's pass reading zeros
+     - ``conflicts,mbist_pass,cache_mbist``
+
+Each case checks from the SRAM model's accesses that it reached the state
+it was written for. The saturated count held in an entry is reached by the
+existing ``config`` run. The bench's own SRAM core (``tb/lp/``) behaves as
+the kit's behavioural core and reports every access and pin toggle to a
+bench package, which gives both the pass reads and ``FIGURE sram_mw``
+without reaching inside the design; the memory test's 45 fault runs give
+the same first failures with it (``make x16lp_faults``). ``make
+x16lp_bench_checks`` also runs the bench on the memory test revision's RTL
+(it must fail on ``REVISION``), on a bank without the write-back register
+(``tests/cases/lp_no_write_back.patch``: the count comparison alone, with
+assertions off, and the bank's assertion alone must each fail) and with the
+kit's core in place of the bench's (it must fail at once).
+
 RTL freeze
 ----------
 

@@ -86,7 +86,26 @@ parser.add_argument("--power-dir", default="build/power", help="holds NAME/workl
 parser.add_argument("--config-dir", default="signoff", help="holds NAME.toml")
 parser.add_argument("--commit", required=True, help="commit the revisions were built from")
 parser.add_argument("--out", required=True)
+parser.add_argument("--pending", help="the project's pending list, whose rows may hold a revision over its limit open")
+parser.add_argument("--key", action="append", default=[], metavar="NAME=KEY",
+                    help="pending key of a revision's counted power")
 args = parser.parse_args()
+
+keys = {}
+for pair in args.key:
+    name, separator, key = pair.partition("=")
+    if not separator or not name or not key:
+        fail(f"--key {pair} is not NAME=KEY")
+    keys[name] = key
+pending = {}
+if args.pending:
+    if not os.path.isfile(args.pending):
+        fail(f"no pending list {args.pending}")
+    with open(args.pending) as handle:
+        for line in handle:
+            if line.strip():
+                key, _, reason = line.strip().partition(" ")
+                pending[key] = reason
 
 rows = []
 for name in args.revisions:
@@ -119,7 +138,30 @@ lines.append("and the other pins' part from the timer; counted = power_mw - macr
 for name, figures, status, own, counted, limit in rows:
     if status != "pass":
         lines.append(f"{name}: sign-off's power check reads {status}")
+# Each revision with a limit is judged on its counted figure. A miss that
+# the pending list holds under the revision's key is open; a listed key
+# whose revision passes is a stale row and fails, as does any other miss.
+failures = 0
+if args.pending is not None:
+    lines.append("")
+for name, figures, status, own, counted, limit in rows:
+    if limit is None or args.pending is None:
+        continue
+    key = keys.get(name)
+    listed = key is not None and key in pending
+    if counted <= limit:
+        if listed:
+            lines.append(f"FAIL {name}: {counted:.2f} mW within {limit:.1f} mW, so its pending row {key} must go")
+            failures += 1
+        else:
+            lines.append(f"PASS {name}: {counted:.2f} mW within {limit:.1f} mW")
+    elif listed:
+        lines.append(f"OPEN {name}: {counted:.2f} mW over {limit:.1f} mW, pending: {key}")
+    else:
+        lines.append(f"FAIL {name}: {counted:.2f} mW over {limit:.1f} mW")
+        failures += 1
 text = "\n".join(lines) + "\n"
 with open(args.out, "w") as handle:
     handle.write(text)
 print(text, end="")
+sys.exit(1 if failures else 0)

@@ -3,7 +3,7 @@
 # base, the third revision, the speed grade, its stepping and the
 # derivatives, the flow through placement, equivalence, early sign-off and
 # the floorplan and spare checks, for the base, the speed grade and the
-# derivatives. The revisions run in two lanes side by side, each step after
+# derivatives. The revisions run in three lanes side by side, each step after
 # the one before it in its lane, once every patched source copy is made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,7 +41,7 @@ cases_bad() {
 
 # Every patched source copy first, in one make, so that the lanes only
 # read them
-step sources make floor_sources g150_sources compact_sources x16_sources x16m_sources
+step sources make floor_sources g150_sources compact_sources x16_sources x16m_sources x16lp_sources
 
 lane_base() {
   step model python3 model/test_model.py
@@ -121,11 +121,31 @@ lane_derivatives() {
   step x16m_early make x16m_early X16M_EARLY_OUT="$out/x16m_early"
 }
 
+lane_power_recovery() {
+  # The 512x16 derivative's power recovery revision: the bench with the
+  # cache's runs, mutants and coverage, the bench against the memory test
+  # revision's RTL, the count comparison and the bank's assertion each on a
+  # bank without its write-back register, the bench's own SRAM core
+  # required, its synthesis and placement in the derivative's die, the
+  # floorplan and spare checks, the paired proof and the early sign-off
+  step x16lp_function make x16lp_function X16LP_FUNCTION_OUT="$out/x16lp_function" X16LP_FUNCTION_JOBS=4
+  step x16lp_bench_on_x16m make x16lp_bench_on_x16m
+  step x16lp_no_write_back_bad make x16lp_no_write_back_bad
+  step x16lp_kit_core_bad make x16lp_kit_core_bad
+  step x16lp_place make x16lp_place
+  step x16lp_floorplan make GRADE=x16lp check_floorplan
+  step x16lp_spares make GRADE=x16lp check_spares SPARE_DEF=build/x16lp/flow/place/seamark_dhc.def
+  step x16lp_equivalence make GRADE=x16lp equivalence
+  step x16lp_early make x16lp_early X16LP_EARLY_OUT="$out/x16lp_early"
+}
+
 lane_base &
 base_lane=$!
 lane_derivatives &
 derivatives_lane=$!
-wait $base_lane $derivatives_lane
+lane_power_recovery &
+power_recovery_lane=$!
+wait $base_lane $derivatives_lane $power_recovery_lane
 
 # Every step of the script must have reported
 expected=$(grep -cE '^ *step [a-z0-9_]+ ' "$0")
