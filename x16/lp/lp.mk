@@ -69,8 +69,9 @@ x16lp_classes: x16lp_final
 
 # The bench, mutants and coverage on the revision's RTL
 X16LP_FUNCTION_OUT ?= build/signoff/$(X16LP_NAME).function
+X16LP_FUNCTION_JOBS ?= 8
 x16lp_function: $(X16LP_SRC)/sources.done
-	signoff run signoff/$(X16LP_NAME).toml --only lock,design,bench,mutants,coverage -j 8 --out $(X16LP_FUNCTION_OUT)
+	signoff run signoff/$(X16LP_NAME).toml --only lock,design,bench,mutants,coverage -j $(X16LP_FUNCTION_JOBS) --out $(X16LP_FUNCTION_OUT)
 
 # Constraints and taps before routing
 X16LP_EARLY_OUT ?= build/signoff/$(X16LP_NAME).early
@@ -93,4 +94,7 @@ handoff_x16lp handoff_check_x16lp pin_table_x16lp: x16lp_final
 handoff: handoff_x16lp
 handoff_check: handoff_check_x16lp
 pin_tables: pin_table_x16lp
+
+include x16/lp/bench.mk
+
 endif
