@@ -122,12 +122,18 @@ set groups_text [read_text $reports/$stem.groups.json]
 set channel [open $reports/$stem.instances.tsv w]
 puts $channel "instance\tcell\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
 set scene [sta::cmd_scene]
+array set cell_internal {}
+set sram_cells [lsort -unique [lmap sram $srams {get_property $sram ref_name}]]
 foreach instance [get_cells -hierarchical *] {
   set figures {}
   foreach watts [sta::instance_power $instance $scene] {
     lappend figures [format %.6e [expr {$watts * 1e3}]]
   }
-  puts $channel [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $instance ref_name] {*}$figures] \t]
+  set cell [get_property $instance ref_name]
+  puts $channel [join [list [string map {\\ {}} [get_full_name $instance]] $cell {*}$figures] \t]
+  if {$cell ni $sram_cells} {
+    set cell_internal($cell) [expr {([info exists cell_internal($cell)] ? $cell_internal($cell) : 0.0) + [lindex $figures 0]}]
+  }
 }
 close $channel
 proc group_value {text group field} {
@@ -236,6 +242,89 @@ foreach name [lsort -dictionary [array names timer_sram]] {
 set timer_total_mw $total_mw
 set total_mw [expr {$timer_total_mw - $duty_clock_mw + $counted_clock_mw}]
 set power(srams_counted) [expr {$power(srams) - $duty_clock_mw + $counted_clock_mw}]
+
+# Cell internal power at the check's reading
+# Sign-off's timer reads a flop's clock pin higher than the kit's Liberty
+# gives it (run record "Power run against sign-off's power check"). Where a
+# run of the check and the own run of the same workload are named, each cell
+# type's internal power is scaled by the ratio of the two runs' figures for
+# that type, the SRAMs stay counted, and the limit is judged on the higher
+# total.
+proc internal_by_instance {file} {
+  set channel [open [readable $file]]
+  set header [split [gets $channel] \t]
+  if {[lrange $header 0 1] ne {instance cell} || ![regexp {^internal_(m?w)$} [lindex $header 2] -> unit]} {
+    stop "unparsed header in $file: $header"
+  }
+  set scale [expr {$unit eq "w" ? 1e3 : 1.0}]
+  set table {}
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] name cell internal
+    if {![string is double -strict $internal]} {
+      stop "unparsed line in $file: $line"
+    }
+    dict set table $name [list $cell [expr {$internal * $scale}]]
+  }
+  close $channel
+  if {![dict size $table]} {
+    stop "$file holds no instance"
+  }
+  return $table
+}
+set scale_tables [setting CELL_SCALE_TABLES none]
+set scaled_lines {}
+if {$scale_tables ne "none"} {
+  if {[llength $scale_tables] != 2} {
+    stop "CELL_SCALE_TABLES must name the check's instance table and the own run's"
+  }
+  lassign $scale_tables check_table own_table
+  set check_figures [internal_by_instance $check_table]
+  set own_figures [internal_by_instance $own_table]
+  array set check_sum {}
+  array set own_sum {}
+  set common 0
+  dict for {name entry} $own_figures {
+    if {![dict exists $check_figures $name]} {
+      continue
+    }
+    lassign $entry cell own
+    lassign [dict get $check_figures $name] check_cell check
+    if {$check_cell ne $cell} {
+      stop "$name is $cell in $own_table but $check_cell in $check_table"
+    }
+    incr common
+    set check_sum($cell) [expr {([info exists check_sum($cell)] ? $check_sum($cell) : 0.0) + $check}]
+    set own_sum($cell) [expr {([info exists own_sum($cell)] ? $own_sum($cell) : 0.0) + $own}]
+  }
+  if {$common < 0.99 * [dict size $own_figures]} {
+    stop "$check_table and $own_table have $common of [dict size $own_figures] instances in common"
+  }
+  set own_mw 0.0
+  set scaled_mw 0.0
+  set unscaled 0.0
+  set cell_rows {}
+  foreach cell [array names cell_internal] {
+    if {[info exists own_sum($cell)] && $own_sum($cell) > 0.0} {
+      set ratio [expr {$check_sum($cell) / $own_sum($cell)}]
+    } else {
+      set ratio 1.0
+      set unscaled [expr {$unscaled + $cell_internal($cell)}]
+    }
+    set scaled [expr {$cell_internal($cell) * $ratio}]
+    set own_mw [expr {$own_mw + $cell_internal($cell)}]
+    set scaled_mw [expr {$scaled_mw + $scaled}]
+    lappend cell_rows [list $cell $ratio $cell_internal($cell) $scaled [expr {abs($scaled - $cell_internal($cell))}]]
+  }
+  set scaled_total_mw [expr {$total_mw + $scaled_mw - $own_mw}]
+  lappend scaled_lines "Cell internal power at the check's reading, each cell type scaled by the check's figure over the own" \
+    "run's on the same workload ($check_table over $own_table, $common instances in common)" \
+    [format "  %-22s %8s %10s %10s" cell ratio "own mW" "scaled mW"]
+  foreach row [lrange [lsort -real -decreasing -index 4 $cell_rows] 0 7] {
+    lappend scaled_lines [format "  %-22s %8.4f %10.4f %10.4f" {*}[lrange $row 0 3]]
+  }
+  lappend scaled_lines [format "  %-22s %8s %10.4f %10.4f" "all cells" "" $own_mw $scaled_mw] \
+    [format "  cell types without a ratio, left as they are: %.4f mW" $unscaled]
+}
 
 # The grid analysis takes each SRAM's counted power in place of the timer's
 foreach name [array names counted_sram] {
@@ -360,6 +449,9 @@ foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
 if {$power_limit_mw ne "none" && $total_mw > $power_limit_mw} {
   lappend failures [format "total %.3f mW over %.1f mW" $total_mw $power_limit_mw]
 }
+if {$power_limit_mw ne "none" && $scale_tables ne "none" && $scaled_total_mw > $power_limit_mw} {
+  lappend failures [format "total at the check's reading %.3f mW over %.1f mW" $scaled_total_mw $power_limit_mw]
+}
 
 # Report
 set lines [list "Power and static drop at the typical corner" \
@@ -376,7 +468,15 @@ if {$power_limit_mw eq "none"} {
 } else {
   lappend lines [format "  %-22s %8.3f (limit %.1f)" "total, SRAMs counted" $total_mw $power_limit_mw]
 }
-lappend lines [format "  %-22s %8.3f (not checked)" "total, timer alone" $timer_total_mw] ""
+lappend lines [format "  %-22s %8.3f (not checked)" "total, timer alone" $timer_total_mw]
+if {$scale_tables ne "none"} {
+  lappend lines [format "  %-22s %8.3f (%s)" "total, check's reading" $scaled_total_mw \
+    [expr {$power_limit_mw eq "none" ? "not judged" : [format "limit %.1f" $power_limit_mw]}]]
+}
+lappend lines ""
+if {[llength $scaled_lines]} {
+  lappend lines {*}$scaled_lines ""
+}
 lappend lines "SRAMs, mW: timer's total, its clock-pin part from duties, clock pins counted, counted total" \
   {*}$sram_lines [format "  %-46s %8.3f %8.3f %8.3f %8.3f" all $timer_sram_mw $duty_clock_mw $counted_clock_mw $counted_sram_mw] ""
 if {[llength $drop_nets]} {

@@ -414,7 +414,17 @@ parser.add_argument("--banks", type=int, default=8)
 parser.add_argument("--log", help="simulation log of the power window, to check the dump's span against")
 parser.add_argument("--report", required=True)
 parser.add_argument("--table", required=True, help="tab-separated figures for the power run")
+parser.add_argument("--scale", action="append", default=[], metavar="STATE=FACTOR",
+                    help="multiply the energy of one port state (MEN WEN REN, e.g. 101=1.04), so that a check of the "
+                         "count can be seen to fail on a wrong energy")
 args = parser.parse_args()
+
+scales = {}
+for setting in args.scale:
+    match = re.fullmatch(r"([01]{3})=([0-9.]+)", setting)
+    if not match:
+        fail(f"unparsed --scale {setting}")
+    scales[match.group(1)] = float(match.group(2))
 
 with open(args.netlist) as handle:
     netlist = handle.read()
@@ -545,7 +555,7 @@ for entry in ports:
             matches = [group for group in groups[port] if group[0].value(pin_values)]
             if len(matches) != 1:
                 fail(f"{instance}/{port} state {state} meets {len(matches)} when conditions")
-            energy = count * matches[0][index]
+            energy = count * matches[0][index] * scales.get(state, 1.0)
             entry["energy"] += energy
             if edge == "rises":
                 entry["by_state"][state] = (count, energy, matches[0][0].text)
@@ -572,6 +582,8 @@ lines.append(f"window {start * timescale * 1e9:.3f} ns to {end * timescale * 1e9
              f"{span * 1e6:.3f} us, {clock_edges} clock rises")
 if args.log:
     lines.append(f"harness window {cycles} cycles")
+for state, factor in sorted(scales.items()):
+    lines.append(f"energy of state {state} multiplied by {factor}")
 lines.append("")
 lines.append("Energy by state (MEN WEN REN before the rise)")
 for port in PORTS:

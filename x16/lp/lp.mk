@@ -53,9 +53,15 @@ $(X16LP_LEVEL_DIR)/files.done: $(X16LP_SRC)/sources.done FORCE
 $(X16LP_LEVEL_FILES): $(X16LP_LEVEL_DIR)/files.done ;
 
 # The project's own checks on the routed revision, the spare check and the
-# scan ports' lengths with them
+# scan ports' lengths with them, then the bench's own: the memory test's
+# fault runs with the bench's SRAM core and the bad cases of the bench and
+# the bank's assertion (x16/lp/bench.mk), and the power runs: the bench's
+# SRAM figure against the project's count, the sustained workload's and the
+# memory test's power and drop with the SRAMs counted, and the test's
+# failure with all eight banks at once (x16/lp/power.mk)
 x16lp_own_checks: x16lp_final x16_final
 	$(X16LP_MAKE) own_checks check_spares scan_ports
+	$(MAKE) --no-print-directory x16lp_bench_checks x16lp_power_checks
 
 # Worst path of each path class at each stage: placed (ideal clocks), after
 # the clock tree, routed before repair, and final
@@ -96,5 +102,6 @@ handoff_check: handoff_check_x16lp
 pin_tables: pin_table_x16lp
 
 include x16/lp/bench.mk
+include x16/lp/power.mk
 
 endif

@@ -24,6 +24,10 @@ POWER_CASES ?= $(POWER_SRC)/tests/cases
 POWER_SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 POWER_SCOPE := power_window/bench/dut
+# The check's instance table and the own run's on the same workload, to
+# judge a run also with each cell type's internal power at the check's
+# reading (scripts/power_drop.tcl); empty leaves it out
+POWER_CELL_SCALE ?=
 
 # Bench runs: the memory test of every bank, the same test of banks 0 to 3
 # alone (the bench's fault test with its fault in bank 7, which that test
@@ -71,6 +75,7 @@ define power_run
   POWER_LIBS="$(POWER_LIBS)" POWER_DB=$(POWER_DB) POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
   POWER_VCD=$(POWER_DIR)/$(1).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT_MW=$(POWER_LIMIT_MW) \
   SRAM_POWER_TABLE=$(POWER_DIR)/$(1).sram.tsv POWER_TECH_LEF=$(TECH_LEF) REPORT_DIR=$(POWER_DIR) REPORT_NAME=$(1) THREADS=4 \
+  CELL_SCALE_TABLES="$(POWER_CELL_SCALE)" \
   $(PNR_COMMAND) scripts/power_drop.tcl > $(POWER_DIR)/$(1).power.log 2>&1; status=$$?; \
   echo "$(1) power run $$(( $$(date +%s) - start )) s exit $$status" >> $(POWER_DIR)/$(1).time; \
   grep -E "^POWER FAIL" $(POWER_DIR)/$(1).power.log; \
@@ -155,12 +160,22 @@ power_workload_check:
 # $(COUNTED_DIR)/counted_power.rst. Two revisions run at once, because each
 # sign-off run takes four threads.
 COUNTED_DIR ?= build/power
+# A revision over its limit is open only under its row in signoff/pending
+COUNTED_KEYS := seamark_dhc_compact=power.compact_workload seamark_dhc_x16=power.x16_workload \
+  seamark_dhc_x16_mbist=power.x16m_workload seamark_dhc_x16_lp=power.x16lp_workload
 COUNTED_REVISIONS := seamark_dhc seamark_dhc_eco seamark_dhc_floor seamark_dhc_150 seamark_dhc_150_m1 \
-  seamark_dhc_compact seamark_dhc_x16 seamark_dhc_x16_mbist
-COUNTED_BUILDS := final eco_final floor_final g150_final m1_final m1_sources compact_final x16_final x16m_final
+  seamark_dhc_compact seamark_dhc_x16 seamark_dhc_x16_mbist seamark_dhc_x16_lp
+COUNTED_BUILDS := final eco_final floor_final g150_final m1_final m1_sources compact_final x16_final x16m_final x16lp_final
+
+# The power recovery revision's bench has its own SRAM core in place of the
+# kit's, so its whole SRAM model is taken from its sign-off configuration
+COUNTED_CONFIG_MODELS := seamark_dhc_x16_lp
+config_models = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+  print(" ".join(model.replace("$$PDK_ROOT", sys.argv[2]) for macro in config.get("macro", []) for model in macro["model"]))' \
+  signoff/$(1).toml $(PDK_ROOT))
 COUNTED_KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(if $(filter tb/mbist/%,$(COUNTED_SRAM_SOURCES_$(1))),,$(KIT)/sg13g2_sram/verilog/$(COUNTED_SRAM_$(1)).v) \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $(if $(filter $(1),$(COUNTED_CONFIG_MODELS)),,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 # Layout, functional constraints, patched sources, clock period and SRAM of each
 COUNTED_LAYOUT_seamark_dhc := build/final/seamark_dhc
@@ -171,6 +186,7 @@ COUNTED_LAYOUT_seamark_dhc_150_m1 := build/m1/level/seamark_dhc_150_m1
 COUNTED_LAYOUT_seamark_dhc_compact := build/compact/level/seamark_dhc_compact
 COUNTED_LAYOUT_seamark_dhc_x16 := build/x16/level/seamark_dhc_x16
 COUNTED_LAYOUT_seamark_dhc_x16_mbist := build/x16m/level/seamark_dhc_x16_mbist
+COUNTED_LAYOUT_seamark_dhc_x16_lp := build/x16lp/level/seamark_dhc_x16_lp
 COUNTED_SDC_seamark_dhc := constraints/func.sdc
 COUNTED_SDC_seamark_dhc_150 := grade150/func.sdc
 COUNTED_SDC_seamark_dhc_150_m1 := grade150/func.sdc
@@ -182,11 +198,14 @@ COUNTED_SRC_seamark_dhc_150_m1 := build/m1/src
 COUNTED_SRC_seamark_dhc_compact := build/compact/src
 COUNTED_SRC_seamark_dhc_x16 := build/x16/src
 COUNTED_SRC_seamark_dhc_x16_mbist := build/x16m/src
+COUNTED_SRC_seamark_dhc_x16_lp := build/x16lp/src
 COUNTED_PERIOD_seamark_dhc_150 := 6.667
 COUNTED_PERIOD_seamark_dhc_150_m1 := 6.667
 COUNTED_SRAM_seamark_dhc_x16 := RM_IHPSG13_2P_512x16_c2_bm_bist
 COUNTED_SRAM_seamark_dhc_x16_mbist := RM_IHPSG13_2P_512x16_c2_bm_bist
+COUNTED_SRAM_seamark_dhc_x16_lp := RM_IHPSG13_2P_512x16_c2_bm_bist
 COUNTED_SRAM_SOURCES_seamark_dhc_x16_mbist := tb/mbist/dhc_fault_pkg.sv tb/mbist/dhc_fault_sram.sv
+COUNTED_SRAM_SOURCES_seamark_dhc_x16_lp = $(call config_models,seamark_dhc_x16_lp)
 $(foreach name,$(COUNTED_REVISIONS),$(eval COUNTED_SDC_$(name) ?= eco/func.sdc) \
   $(eval COUNTED_PERIOD_$(name) ?= 8.333) $(eval COUNTED_SRAM_$(name) ?= RM_IHPSG13_2P_512x32_c2_bm_bist))
 
@@ -200,7 +219,7 @@ counted_power: scripts/power_counted.py
 	@cat $(addsuffix /time.txt,$(addprefix $(COUNTED_DIR)/,$(COUNTED_REVISIONS)))
 	python3 scripts/power_counted.py $(COUNTED_REVISIONS) --power-dir $(COUNTED_DIR) \
 	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" \
-	  --out $(COUNTED_DIR)/counted_power.rst
+	  --pending signoff/pending $(addprefix --key ,$(COUNTED_KEYS)) --out $(COUNTED_DIR)/counted_power.rst
 
 # One revision: sign-off's check, then the simulation and the count in a
 # sub-make with the revision's files. The dump is removed afterwards.
