@@ -417,15 +417,46 @@ For the chip, these differ from the 512x16 derivative:
   revision: floorplan and closure" gives the counts), and so do its
   hand-off views (``build/handoff/seamark_dhc_x16_mbist/``).
 
+Power recovery revision of the 512x16 derivative
+------------------------------------------------
+
+The 512x16 derivative's third base-layer revision, ``seamark_dhc_x16_lp``
+(``make x16lp_final``, sign-off configuration ``seamark_dhc_x16_lp``), has
+the memory test revision's function with a write-back vote cache in each
+bank and more clock gating, and draws 22.2 mW on the sustained workload
+with every SRAM access counted, where the memory test revision draws
+33.7 mW on that basis. The chip takes it in the derivative's place, as it
+takes the memory test revision: die, outline, pins, pin order, SRAM places,
+supply straps, drop feeds and constraints are the derivative's, and
+sign-off holds the ports, pin shapes, pin order and outline to the
+derivative's routed layout.
+
+For the chip, these differ from the memory test revision:
+
+* ``REVISION`` reads 0x0202_7800.
+* The threshold pass takes 414 cycles on the sustained workload instead of
+  732, and the workload's throughput is 3,991 pixels per 1,000 cycles
+  instead of 3,990. The bounds that the interface gives (1,500 cycles, 4
+  cycles of defect latency) and the memory test's 15,440 cycles stay.
+* Every functional unit's clock stops while ``CTRL.enable`` is 0, apart
+  from the histogram's clear and the memory test, so an idle channel draws
+  about 3 mW. The register port and the memory test's control keep their
+  clocks.
+* Its cells, clock gates, spare clusters and ties differ (run records
+  "Power recovery revision: floorplan and closure" and "Power recovery
+  revision: power"), and so do its hand-off views
+  (``build/handoff/seamark_dhc_x16_lp/``).
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the seven revisions from their routed
+``make handoff`` builds the views of the nine revisions from their routed
 databases into ``build/handoff/seamark_dhc/``,
 ``build/handoff/seamark_dhc_eco/``, ``build/handoff/seamark_dhc_floor/``,
 ``build/handoff/seamark_dhc_150/``, ``build/handoff/seamark_dhc_150_m1/``,
-``build/handoff/seamark_dhc_compact/`` and ``build/handoff/seamark_dhc_x16/``.
-All seven describe a cell named
+``build/handoff/seamark_dhc_compact/``, ``build/handoff/seamark_dhc_x16/``,
+``build/handoff/seamark_dhc_x16_mbist/`` and
+``build/handoff/seamark_dhc_x16_lp/``. All nine describe a cell named
 ``seamark_dhc``, so the chip takes any revision by its files alone.
 ``make handoff_check`` reads them back, and ``runs/handoff.rst`` records
 what that showed and what it left out.
