@@ -499,6 +499,16 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
      - 0
      - 881,600
      - ``x16_lp.rst``
+   * - power recovery revision, power and drop runs of build 6
+     - 8776523 with the record's own files
+     - power
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``x16_lp_power.rst``
 
 ``releases.rst`` is the release record. It holds each release's runs, each
 revision's table of targets and results with the run that measured every
@@ -527,7 +537,7 @@ SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
 ``pins_seamark_dhc.rst``, ``pins_seamark_dhc_eco.rst``,
 ``pins_seamark_dhc_floor.rst``, ``pins_seamark_dhc_150.rst``,
 ``pins_seamark_dhc_150_m1.rst``, ``pins_seamark_dhc_compact.rst``,
-``pins_seamark_dhc_x16.rst`` and ``pins_seamark_dhc_x16_mbist.rst`` are
-generated pin tables (``make
+``pins_seamark_dhc_x16.rst``, ``pins_seamark_dhc_x16_mbist.rst`` and
+``pins_seamark_dhc_x16_lp.rst`` are generated pin tables (``make
 pin_tables``); the grade's and the stepping's differ only in the DEF they
 name.
