@@ -1001,6 +1001,57 @@ forwarding sources in the increment loop, throughput, latency and the pass
 bound, back-to-back votes, the enable's fall and rise, each reset alone,
 leaving scan, the test's start and stop, and saturation in an entry.
 
+A reviewer with no part in the revision then read its specification, its
+interface and its RTL, traced every forwarding distance, the port B rule,
+the pass start, the clock gates and each edge case cycle by cycle, and ran
+the bench and a random bench of one bank of its own with a reference model
+(about 180,000 votes and 10,000 forwards in each of four seeds, with the
+bank's assertions on; the same bench found 382 wrong counts on a bank
+whose write-back register forwards nothing). It found no functional fault
+and three faults in the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - LR-1
+     - The interface gave the revision the memory test revision's
+       registers but, under "Memory test", said only
+       ``seamark_dhc_x16_mbist`` has them, so read literally 0x30 to 0x34
+       of this revision read 0.
+     - low
+     - Both revisions are named there.
+     - the bench's ``mbist_*`` and ``cache_mbist`` runs on this revision
+   * - LR-2
+     - The specification said the entries take 46 flops a bank, which
+       leaves out the two valid bits and the recency bit, while it priced
+       four entries with the valid bits.
+     - low
+     - 49 flops a bank, named by kind.
+     - the synthesis count of the revision (8,381 registers)
+   * - LR-3
+     - The plan says throughput stays 3,990 pixels per 1,000 cycles; the
+       revision gives 3,991, because the pass holds votes less often, and
+       the specification did not say that ``pix_ready`` then differs.
+     - low
+     - The specification says so; the interface's bounds hold.
+     - the bench's workload figure
+
+It checked and found sound the forwarding at every distance (a word is
+never written back at two edges in a row), back-to-back misses, a miss
+that takes an empty entry, the port B ownership, the set-busy rule and the
+pass start, that the finished set's write-back cannot starve, saturation,
+the enable's fall and rise, each reset alone, the memory test's start, the
+clock gates' enables (none from the same cycle's read data, none shut
+when its registers must load, scan shift through every one), and the
+plan's power figures. It did not run gate-level, equivalence, fault or
+timing checks, which sign-off and the project's own checks run.
+
 Known weaknesses
 ----------------
 

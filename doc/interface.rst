@@ -411,8 +411,8 @@ The zero bin is then bin 15, which holds -1 to +1.
 Memory test
 -----------
 
-Only ``seamark_dhc_x16_mbist`` has these registers; in every other revision
-0x30 to 0x34 are reserved. The specification gives the algorithm, the
+Only ``seamark_dhc_x16_mbist`` and ``seamark_dhc_x16_lp`` have these
+registers; in every other revision 0x30 to 0x34 are reserved. The specification gives the algorithm, the
 expected words and the groups ("Memory test in the 512x16 derivative").
 
 .. list-table::

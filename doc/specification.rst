@@ -2215,7 +2215,8 @@ back on port B. One entry would cut the votes' SRAM power to about 3.3 mW
 and two to about 1.7 mW, which puts the channel at about 26.0 and 24.4 mW
 on the memory test revision's logic before the cache's own flops. One
 entry leaves no margin, so the bank has two, and four would add 384 flops
-for another 0.4 mW of SRAM power. The entries take 46 flops a bank, and
+for another 0.4 mW of SRAM power. The cache takes 49 flops a bank (two
+valid bits, addresses and counts, and the recency bit), and
 with the write-back stages, the write-back register and the forward
 register, less the increment and write registers that they replace, the
 revision has 600 flops and 113 clock gates more than the memory test
@@ -2377,7 +2378,9 @@ revision's, and so are defect latency (4 cycles) and the pass bound (1,500
 cycles). Because the pass now reads in cycles with a hit, it takes 414
 cycles on the workload instead of 732 and stalls the input less often, so
 the workload's throughput is 3,991 pixels per 1,000 cycles instead of
-3,990.
+3,990. So ``pix_ready`` does not fall in exactly the same cycles as in the
+memory test revision on that workload, though every bound of the
+interface holds.
 
 Verification
 ~~~~~~~~~~~~

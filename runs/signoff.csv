@@ -120,6 +120,25 @@ seamark_dhc_x16,setup_slack_ns,1.80641
 seamark_dhc_x16,synth_cells,26870
 seamark_dhc_x16,timed_endpoints,40361
 seamark_dhc_x16,wire_length_um,2.70991e+06
+seamark_dhc_x16_lp,bench_defect_latency_cycles,4
+seamark_dhc_x16_lp,bench_pixels_per_kcycle,3991
+seamark_dhc_x16_lp,bench_sram_mw,4.21
+seamark_dhc_x16_lp,bench_threshold_pass_cycles,414
+seamark_dhc_x16_lp,cell_area_um2,881602
+seamark_dhc_x16_lp,core_area_um2,2.23673e+06
+seamark_dhc_x16_lp,die_area_um2,2.30464e+06
+seamark_dhc_x16_lp,die_aspect_ratio,1.70027
+seamark_dhc_x16_lp,excepted_endpoints,13937
+seamark_dhc_x16_lp,exceptions,11
+seamark_dhc_x16_lp,hold_slack_ns,0.07596
+seamark_dhc_x16_lp,max_delays_ns,8
+seamark_dhc_x16_lp,period_ns,8.333
+seamark_dhc_x16_lp,power_counted_mw,22.2007
+seamark_dhc_x16_lp,power_mw,18.5089
+seamark_dhc_x16_lp,setup_slack_ns,1.21602
+seamark_dhc_x16_lp,synth_cells,30316
+seamark_dhc_x16_lp,timed_endpoints,46860
+seamark_dhc_x16_lp,wire_length_um,3.52026e+06
 seamark_dhc_x16_mbist,bench_defect_latency_cycles,4
 seamark_dhc_x16_mbist,bench_pixels_per_kcycle,3990
 seamark_dhc_x16_mbist,bench_threshold_pass_cycles,732
