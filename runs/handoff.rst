@@ -489,3 +489,46 @@ Release 1.6
 all eight revisions in 771 s, 4 threads a step, one step at a time. The
 flat slow setup of the seven earlier revisions is as in release 1.5, and
 +1.409 ns for the memory test revision.
+
+Power recovery revision of the 512x16 derivative
+------------------------------------------------
+
+``make handoff_x16lp handoff_check_x16lp`` on the build of commit f3d4729,
+whose final DEF and netlist the recording run on a clean checkout of
+a747c05 repeated byte for byte, built and read back the power recovery
+revision's views; its Liberty models name the 512x16 SRAM's views and the
+cell is named ``seamark_dhc``. Worst slack in ns with the hand-off SDC and
+the scaled SPEF (inputs with the derates, outputs without):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - input setup, model / flat
+     - input hold, model / flat
+   * - slow
+     - 1.084
+     - 0.320
+     - 1.406 / 1.363
+     - 0.355 / 0.340
+   * - typ
+     - 2.333
+     - 0.181
+     - 2.368 / 2.333
+     - 0.195 / 0.184
+   * - fast
+     - 2.882
+     - 0.094
+     - 2.911 / 2.882
+     - 0.103 / 0.095
+
+The worst flat path at the slow corner lies inside the block (+1.084 ns,
+against sign-off's +1.216 ns on its own extraction); the input ports keep
++1.363 ns and the output ports +2.499 ns. The models lie within 0.046 ns
+of flat timing at every port. The LEF gives the derivative's outline,
+1,979.52 x 1,164.24 um, and its 321 signal pins on Metal2 (226) and Metal3
+(95), the same as the derivative's. The views of the eight earlier
+revisions were not built again for release 1.7: their final layouts are
+byte for byte release 1.6's, whose views are recorded above.
