@@ -210,6 +210,14 @@ Not checked
 The drop was not analysed for the other seven revisions, and the own run's
 feed rows suit the 512x16 die only. The combinational difference left on
 identical activity and parasitics (2.640 against 2.676 mW) was not traced.
-Both workload rows in ``signoff/pending`` still carry the figures of the
-run from the enable write (29.68 and 28.88 mW). The runs with the check's
-window read 29.45 and 28.69 mW and stay open.
+The workload rows in ``signoff/pending`` now give the counted figures of
+this table and the own run's 29.45 and 28.69 mW with the check's window
+(29.68 and 28.88 mW before, from the enable write), and the compact
+derivative has a row of its own.
+
+``make counted_power`` judges each revision with a limit on its counted
+figure: a miss is open only under the revision's row in
+``signoff/pending`` (``COUNTED_KEYS``), and a row whose revision passes
+fails as stale. On this table's reports it gave OPEN for the three rows;
+with a pending list that lacked the compact derivative's row it failed on
+that revision, as it must.
