@@ -58,10 +58,12 @@ $(X16LP_LEVEL_FILES): $(X16LP_LEVEL_DIR)/files.done ;
 # the bank's assertion (x16/lp/bench.mk), and the power runs: the bench's
 # SRAM figure against the project's count, the sustained workload's and the
 # memory test's power and drop with the SRAMs counted, and the test's
-# failure with all eight banks at once (x16/lp/power.mk)
+# failure with all eight banks at once (x16/lp/power.mk). These runs share
+# their dump and report names, so they run one at a time even under make
+# signoff's jobs: two of them once wrote one workload log at the same time.
 x16lp_own_checks: x16lp_final x16_final
 	$(X16LP_MAKE) own_checks check_spares scan_ports
-	$(MAKE) --no-print-directory x16lp_bench_checks x16lp_power_checks
+	$(MAKE) --no-print-directory -j1 x16lp_bench_checks x16lp_power_checks
 
 # Worst path of each path class at each stage: placed (ideal clocks), after
 # the clock tree, routed before repair, and final
