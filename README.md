@@ -6,7 +6,7 @@ difference image to frame memory, builds a histogram of differences for each
 segment and gray bin over a tile of 4,096 beats in eight 512x32 two-port
 SRAMs, turns each finished histogram into dark and bright thresholds, and
 classifies the difference image against them when the hub returns it two
-tiles later. It is built flat on IHP SG13G2 in eight revisions. The base
+tiles later. It is built flat on IHP SG13G2 in nine revisions. The base
 (`seamark_dhc`, 120 MHz), the second stepping's pin ECO (`seamark_dhc_eco`)
 and the third revision's threshold floors (`seamark_dhc_floor`) share one
 die. The speed grade (`seamark_dhc_150`) is the third revision laid out anew
@@ -18,14 +18,17 @@ compact derivative (`seamark_dhc_compact`) is the grade's function at
 512x16 two-port SRAMs, in a die 38% smaller than the base's. Its second
 base-layer revision (`seamark_dhc_x16_mbist`) adds a built-in March test of
 the eight SRAM arrays, started and read from the register port, in the same
-die with the same pins.
+die with the same pins, and its third (`seamark_dhc_x16_lp`) keeps that
+function and brings the channel's power, with every SRAM access counted,
+from 33.7 to 22.2 mW with a write-back vote cache in each bank and clock
+gates on registers that hold.
 
-![Routed memory test revision](runs/routed_x16_mbist.png)
+![Routed power recovery revision](runs/routed_x16_lp.png)
 
-*Routed memory test revision of the 512x16 derivative without fill, from
-the recording run on a clean checkout of commit 9a9cd89: the two stacks of
-four SRAMs at the west and east edges, the logic between them. The other
-revisions' pictures are under [runs/](runs/README.rst).*
+*Routed power recovery revision of the 512x16 derivative without fill,
+from the recording run on a clean checkout of commit a747c05: the two
+stacks of four SRAMs at the west and east edges, the logic between them.
+The other revisions' pictures are under [runs/](runs/README.rst).*
 
 ## Targets and results
 
@@ -33,29 +36,30 @@ Slack is in ns, for setup at the slow corner with 5% OCV, and a pair of
 slacks is func / shift. A dash marks a figure that the revision's run does
 not give.
 
-| target | `seamark_dhc` | `seamark_dhc_eco` | `seamark_dhc_floor` | `seamark_dhc_150` | `seamark_dhc_150_m1` | `seamark_dhc_compact` | `seamark_dhc_x16` | `seamark_dhc_x16_mbist` |
-|---|---|---|---|---|---|---|---|---|
-| measured by the run on commit | release 1.0, 708de2e | release 1.0, 708de2e | recording, 0a3e91c | recording, bcc3aa2 | recording, bcc3aa2 | recording, clean checkout of bcb6c32 | recording, clean checkout of b728631 | recording, clean checkout of 9a9cd89 |
-| clock period | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns | 6.667 ns | 8.333 ns | 8.333 ns | 8.333 ns |
-| wide-bus budget | 3.3 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns |
-| die area and aspect (1.7 to 1.9) | 3,727,496 um², 1.79:1 (at most 3,730,000 um²) | the base's | the base's | the base's | the base's | 2,979,709 um², 1.79 (at most 2,980,000 um²) | 2,304,636 um², 1.70 (at most 2,450,000 um²) | the 512x16 derivative's (held by sign-off's `frozen` check) |
-| utilization | 52.98% | – | – | 53.45% | – | 67.10% | 65.92% | 68.04% |
-| setup slack | +1.410 / +1.332 | +0.921 / +1.332 | +0.543 / +1.289 | +0.354 / +0.854 | +0.354 / +0.854 | +0.881 / +1.589 | +1.806 / +3.032 | +1.627 / +3.254 |
-| hold slack, fast corner | +0.074 | +0.075 | +0.075 | +0.103 / +0.095 | +0.095 | +0.096 / +0.059 | +0.094 / +0.094 | +0.101 / +0.101 |
-| hold slack, slow corner | +0.284 | – | – | +0.338 | +0.339 | +0.326 / +0.217 | +0.332 / +0.332 | +0.363 / +0.363 |
-| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | +1.569 (release 1.5 checkout) | +1.409 (release 1.6 checkout) |
-| power, sustained workload | 28.4 mW | 28.7 mW | 28.9 mW | 36.5 mW | 36.5 mW | 28.22 mW (at most 29.0 mW) | 24.06 mW (at most 25.0 mW); 28.88 mW with SRAM accesses counted, open | 24.90 mW (at most 25.0 mW); 29.68 mW with SRAM accesses counted, open |
-| static IR drop, at most 3% (36 mV) | 0.95 mV | 1.93 mV | 1.94 mV | 1.18 mV | 1.18 mV | 0.94 mV | 1.77 mV | 1.90 mV |
-| cells placed without fill / synthesized | 34,610 / 24,414 | – | – | 36,259 / 24,957 | – | 36,435 / 24,777 | 39,890 / 24,815 | 42,394 / 26,314 |
-| ECO changed cells (at most 1,500) | – | 140 | 243 | – | 0 (sign-off reads 1) | – | – | – |
-| spare cells | – | – | – | 27 clusters, 513 cells | 14 of 513 used | 26 clusters, 494 cells | 31 clusters, 589 cells | 31 clusters, 589 cells |
-| pixels per 1,000 cycles / defect latency / pass cycles (3,500 / 5 / 1,500) | 3,990 / 4 / 732 | as the base (same RTL) | 3,990 / 4 / 732 | 3,990 / 4 / 732 | – | 3,990 / 4 / 732 | 3,990 / 4 / 732 | 3,990 / 4 / 732 |
-| mutants (85% / 70%), lines, branches | 97% / 90%, 100%, 99.3% | – | 96.7% / 90%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.3% |
-| router, DRC and antenna violations, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| sign-off, release 1.6 on 202093a (checks) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | SIGNOFF PASS (31) |
-| memory test: banks at once, test of all eight (at most 15,440 cycles) | – | – | – | – | – | – | – | 4, one stack at a time; 15,395 cycles, 128.3 us |
-| memory test power with SRAM accesses counted (at most 25.0 mW), drop | – | – | – | – | – | – | – | 24.72 mW, 8.50 mV (the project's own run) |
-| memory test faults detected (`make mbist_faults`) | – | – | – | – | – | – | – | 45 of 45 |
+| target | `seamark_dhc` | `seamark_dhc_eco` | `seamark_dhc_floor` | `seamark_dhc_150` | `seamark_dhc_150_m1` | `seamark_dhc_compact` | `seamark_dhc_x16` | `seamark_dhc_x16_mbist` | `seamark_dhc_x16_lp` |
+|---|---|---|---|---|---|---|---|---|---|
+| measured by the run on commit | release 1.0, 708de2e | release 1.0, 708de2e | recording, 0a3e91c | recording, bcc3aa2 | recording, bcc3aa2 | recording, clean checkout of bcb6c32 | recording, clean checkout of b728631 | recording, clean checkout of 9a9cd89 | recording, clean checkout of a747c05 |
+| clock period | 8.333 ns | 8.333 ns | 8.333 ns | 6.667 ns | 6.667 ns | 8.333 ns | 8.333 ns | 8.333 ns | 8.333 ns |
+| wide-bus budget | 3.3 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns | 4.2 ns |
+| die area and aspect (1.7 to 1.9) | 3,727,496 um², 1.79:1 (at most 3,730,000 um²) | the base's | the base's | the base's | the base's | 2,979,709 um², 1.79 (at most 2,980,000 um²) | 2,304,636 um², 1.70 (at most 2,450,000 um²) | the 512x16 derivative's (held by sign-off's `frozen` check) | the 512x16 derivative's (held by sign-off's `frozen` check) |
+| utilization | 52.98% | – | – | 53.45% | – | 67.10% | 65.92% | 68.04% | 71.06% |
+| setup slack | +1.410 / +1.332 | +0.921 / +1.332 | +0.543 / +1.289 | +0.354 / +0.854 | +0.354 / +0.854 | +0.881 / +1.589 | +1.806 / +3.032 | +1.627 / +3.254 | +1.216 / +2.903 |
+| hold slack, fast corner | +0.074 | +0.075 | +0.075 | +0.103 / +0.095 | +0.095 | +0.096 / +0.059 | +0.094 / +0.094 | +0.101 / +0.101 | +0.106 / +0.076 |
+| hold slack, slow corner | +0.284 | – | – | +0.338 | +0.339 | +0.326 / +0.217 | +0.332 / +0.332 | +0.363 / +0.363 | +0.356 / +0.260 |
+| hand-off flat setup, worst path | – | – | – | +0.128 | – | +0.715 | +1.569 (release 1.5 checkout) | +1.409 (release 1.6 checkout) | +1.084 (build of f3d4729) |
+| power, sustained workload (sign-off) | 28.4 mW | 28.7 mW | 28.9 mW | 36.5 mW | 36.5 mW | 28.22 mW (at most 29.0 mW) | 24.06 mW (at most 25.0 mW); own run with SRAMs counted 28.69 mW (28.88 mW at release 1.6) | 24.90 mW (at most 25.0 mW); own run with SRAMs counted 29.45 mW (29.68 mW at release 1.6) | 18.51 mW; own run with SRAMs counted 19.14 mW |
+| power with every SRAM access counted (sign-off's power less its SRAM figure, plus the counted SRAMs; build of cdd33b9, `make counted_power`) | 44.58 mW | 44.92 mW | 45.06 mW | 56.62 mW | 56.62 mW | 44.40 mW (at most 29.0 mW), open | 32.88 mW (at most 25.0 mW), open | 33.70 mW (at most 25.0 mW), open | 22.20 mW (at most 25.0 mW, aim 24.0 mW), sign-off's `power_counted_mw`, recording run |
+| static IR drop, at most 3% (36 mV) | 0.95 mV | 1.93 mV | 1.94 mV | 1.18 mV | 1.18 mV | 0.94 mV | 1.77 mV | 1.90 mV | 1.64 mV |
+| cells placed without fill / synthesized | 34,610 / 24,414 | – | – | 36,259 / 24,957 | – | 36,435 / 24,777 | 39,890 / 24,815 | 42,394 / 26,314 | 45,332 / 28,279 |
+| ECO changed cells (at most 1,500) | – | 140 | 243 | – | 0 (sign-off reads 1) | – | – | – | – |
+| spare cells | – | – | – | 27 clusters, 513 cells | 14 of 513 used | 26 clusters, 494 cells | 31 clusters, 589 cells | 31 clusters, 589 cells | 32 clusters, 608 cells |
+| pixels per 1,000 cycles / defect latency / pass cycles (3,500 / 5 / 1,500) | 3,990 / 4 / 732 | as the base (same RTL) | 3,990 / 4 / 732 | 3,990 / 4 / 732 | – | 3,990 / 4 / 732 | 3,990 / 4 / 732 | 3,990 / 4 / 732 | 3,991 / 4 / 414 |
+| mutants (85% / 70%), lines, branches | 97% / 90%, 100%, 99.3% | – | 96.7% / 90%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.4% | 96.7% / 85%, 100%, 99.3% | 100% / 90%, 100%, 99.3% |
+| router, DRC and antenna violations, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean (six single-track global-route edges let through) |
+| sign-off, release 1.7 on 797ce77 (checks) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31), run after the own checks' rerun |
+| memory test: banks at once, test of all eight (at most 15,440 cycles) | – | – | – | – | – | – | – | 4, one stack at a time; 15,395 cycles, 128.3 us | 4, one stack at a time; 15,395 cycles |
+| memory test power with SRAM accesses counted (at most 25.0 mW), drop | – | – | – | – | – | – | – | 24.73 mW in the own run; 28.36 mW at the check's reading of the cells, over the limit (review PR-3), open; 2.22 mV | 19.77 mW at the check's reading of the cells (18.23 mW own), 1.93 mV |
+| memory test faults detected (`make mbist_faults`) | – | – | – | – | – | – | – | 45 of 45 | 45 of 45 (`make x16lp_faults`) |
 
 The base's cell counts are the specification's ("Size", synthesis of commit
 6f216d3 and layout of commit 6d63689), and the grade's utilization, cell
@@ -63,51 +67,75 @@ counts, spares and hand-off slack are from a build of commit 65b74f2. The
 release 1.1 run on 6d828f4 repeated the third revision's recording run.
 The memory test revision's test figures come from its recording run's own
 checks (the fault runs and the project's power and drop run on the test's
-activity) and, for the test time, from a simulation of its RTL. The
-counted workload power of both 512x16 revisions is the same power run on
-the sustained workload, on the recording run's layout and on the 512x16
-derivative's, which is byte for byte release 1.5's
-([record](runs/x16_mbist.rst)).
+activity) and, for the test time, from a simulation of its RTL; its
+test's power and drop were measured again with the reconciled power run
+([record](runs/power_reconcile.rst)). The counted row takes sign-off's
+`power_mw` and `macro_power_mw` from `--only power` runs and the SRAMs'
+counted power from the project's own run of the same workload
+(`make counted_power`, builds of commit cdd33b9, which are byte for byte
+release 1.6's), and for the power recovery revision sign-off's own
+`power_counted_mw` goal with the bench's `FIGURE sram_mw`. Sign-off's power
+check reads the flops about 4 mW above the kit's Liberty in every revision
+(its timer adds the flop clock pin's unconditioned power group to the
+conditioned ones), so the counted figures are on the high side; the
+project's own run, which follows the Liberty, is in the power row. The
+power recovery revision's figures are from its recording run and own
+checks ([floorplan and closure](runs/x16_lp.rst),
+[power](runs/x16_lp_power.rst)); its hand-off flat slack is from a build
+of commit f3d4729, whose layout the recording run repeated.
 
 ## Release and open items
 
-The current release is 1.6, commit 202093a. Its release run built the
-eight revisions from a clean checkout and signed them off with the release
-bars in 4,168 s: SIGNOFF PASS for all eight, every recorded figure equal to the one
-in [runs/signoff.csv](runs/signoff.csv). The seven earlier revisions are
-byte for byte those of release 1.5, and a clean checkout of release 1.5
-still builds to the same files; releases 1.0 to 1.5 stay named and
-buildable. Their hand-off views were built and read back
-([record](runs/handoff.rst)). The release record
+The current release is 1.7, commit 797ce77. Its release run built the
+nine revisions from a clean checkout and signed them off with the release
+bars: SIGNOFF PASS for the eight revisions of release 1.6 in 4,056 s, every
+recorded figure equal to the one in [runs/signoff.csv](runs/signoff.csv),
+and their final layouts byte for byte release 1.6's. In that run the power
+recovery revision's own checks failed on two of its power targets writing
+one log at once under make's jobs (fixed in dba7027), so its sign-off did
+not start there; on the same checkout `make -j1 x16lp_own_checks` then
+passed (875 s), and its sign-off with the release bars gave SIGNOFF PASS (31 checks, 1,154 s), its figures equal to its
+recording run's. A clean checkout of release 1.6 still builds to the same
+files; releases 1.0 to 1.6 stay named and buildable. The release record
 [runs/releases.rst](runs/releases.rst) keeps every release's run, each
-revision's full table of targets and results, and the open items in full.
+revision's full table of targets and results, and the open items in full;
+hand-off views are in [runs/handoff.rst](runs/handoff.rst).
 
-`signoff/pending` holds two rows, both the project's own, and these items
+`signoff/pending` holds three rows, all the project's own, and these items
 stay open:
 
 - Sign-off's power check takes the SRAMs' access energy from the duties of
-  their enable pins as if they were independent, and so gives the eight
-  SRAMs of both 512x16 revisions 4.68 mW on the sustained workload where
-  their counted accesses draw 13.49 mW. Counted, the 512x16 derivative
-  draws 28.88 mW and its memory test revision 29.68 mW, over their 25.0 mW
-  limit; the project's counted run stands in for the limit of both
-  (`signoff/pending`, [record](runs/x16_mbist.rst)). Their power is
-  therefore not signed off, though the sign-off command passes them. The
-  revisions with 512x32 SRAMs share the method and were not measured this
-  way.
-- The memory test revision's test draws 24.72 mW with four banks at once,
-  0.28 mW under the limit, judged on its mean; its element 7 alone is an
-  estimated 20.7 mW in the four SRAMs for 4.3 us. The test does not cover
-  data retention, coupling between bits two apart in one word, a read
-  disturbed by a write two rows away, port B's read path or the
-  multiplexers' functional inputs, which scan does not reach either
-  (specification, "Memory test in the 512x16 derivative"; review TR-5).
-- In every other revision the SRAMs' BIST ports are tied off and no
-  register reads a bank word, so their arrays have no manufacturing test
-  of their own (review XR-7).
-- The project's drop run reads 7.3 to 8.5 mV where sign-off reads 1.9 mV
-  on the same layout; the cause was not established. Both are far under
-  the 36 mV limit.
+  their enable pins as if they were independent, so it passes the compact
+  derivative, the 512x16 derivative and its memory test revision, whose
+  SRAMs it reads at a third of their counted power. With every access
+  counted they draw 44.40 mW (limit 29.0 mW), 32.88 and 33.70 mW (limit
+  25.0 mW); the project's own run reads 28.69 and 29.45 mW for the two
+  512x16 revisions. Their power is therefore not signed off, though the
+  sign-off command passes them (`signoff/pending`, checked by `make
+  counted_power` and the revisions' own checks, [record](runs/power_reconcile.rst)).
+  The base, its steppings and the grade have no power limit; counted they
+  draw 44.6 to 56.6 mW. The power recovery revision meets its limit on the
+  counted basis, which its sign-off checks (22.20 mW).
+- Sign-off's power check reads the flops 4.33 mW above the kit's Liberty on
+  the memory test revision's workload, because its timer adds the flop
+  clock pin's unconditioned power group to the conditioned ones. The
+  project's own run follows the Liberty and is otherwise within 2% of the
+  check; the counted figures above keep the check's reading. The check's
+  drop and the own run's now agree within 0.3 mV ([record](runs/power_reconcile.rst)).
+- The power recovery revision lets six single-track global-route edges
+  through to detailed routing, which closes them with no violation. Four
+  placements did not remove them ([record](runs/x16_lp.rst)). Its register
+  trees keep the 0.2 ns slew aim, since fast hold is +0.076 ns.
+- On the reconciled basis the memory test revision's test draws 28.36 mW
+  with four banks at once, over its 25.0 mW limit (review PR-3); the power
+  recovery revision's draws 19.77 mW. The test does not cover data
+  retention, coupling between bits two apart in one word, a read disturbed
+  by a write two rows away, port B's read path or the multiplexers'
+  functional inputs, which scan does not reach either (specification,
+  "Memory test in the 512x16 derivative"; review TR-5).
+- In every revision without the memory test the SRAMs' BIST ports are tied
+  off and no register reads a bank word, so their arrays have no
+  manufacturing test of their own (review XR-7).
 - Older items stay open as listed in the release record: sign-off's `rtl`
   check rests 26 compare points on random cycles, the block carries no
   fill, the survivors of the mutants check, the scaled hand-off corners,
@@ -128,12 +156,11 @@ The test command, which CI (`.ci/run`) runs on every landing, is:
 It runs the model's self-checks, the testbench with its mutants and
 coverage for every revision's RTL, the flow through placement with the
 floorplan and spare checks, the equivalence proof of the placed netlists
-and sign-off's early checks, in two lanes side by side (the base, third
-revision, grade and stepping in one, the derivatives in the other). It ends
-with a line that counts the passed and failed steps, in about 13 to 19
-minutes: 46 steps in 724 s on a clean clone of 973cfc5 with an empty
-`HOME` and the machine to itself, and in 1,141 s on 202093a with the
-release 1.6 run beside it.
+and sign-off's early checks, in three lanes side by side (the base, third
+revision, grade and stepping in one, the derivatives in another, the power
+recovery revision in the third). It ends with a line that counts the
+passed and failed steps: 55 steps in 1,022 s on a clean clone of 797ce77
+with an empty `HOME`, with the release 1.7 run beside it.
 
 `make signoff` builds every revision from a clean checkout to GDS, runs the
 project's own checks and the long testbench run, and runs the sign-off
@@ -142,7 +169,11 @@ memory test revision the own checks include the 45 fault runs, the select
 assertion's bad case, the bench against the derivative's `REVISION`, the
 test's power and drop, its failure with all eight banks at once, and the
 sustained workload's power with SRAM accesses counted for both 512x16
-revisions. The release 1.6 run took 4,168 s. `make handoff
+revisions; for the power recovery revision the fault runs with the bench's
+own SRAM core, the bench's bad cases, the bench's SRAM figure against the
+project's count, and the workload's and the test's power and drop. `make
+counted_power` gives every revision's power with SRAM accesses counted.
+The release 1.7 run took 4,056 s for eight revisions. `make handoff
 handoff_check` builds and reads back the hand-off views (GDS, LEF, Liberty
 and SPEF at three corners, netlist, SDC) under `build/handoff/`.
 
@@ -151,8 +182,8 @@ and SPEF at three corners, netlist, SDC) under `build/handoff/`.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog, one module per file; the memory test's units in `rtl/mbist/` |
-| `tb/` | the self-checking testbench and its scoreboard; the memory test's SRAM model in `tb/mbist/` |
+| `rtl/` | SystemVerilog, one module per file; the memory test's units in `rtl/mbist/`, the vote cache's in `rtl/lp/` |
+| `tb/` | the self-checking testbench and its scoreboard; the memory test's SRAM model in `tb/mbist/`, the bench's own SRAM core and its package in `tb/lp/` |
 | `model/` | reference and throughput models, workload and case generators |
 | `tests/` | generated cases (`tests/cases/`) and the checks run on every landing |
 | `constraints/` | SDC for the modes `func` and `shift` |
@@ -160,7 +191,7 @@ and SPEF at three corners, netlist, SDC) under `build/handoff/`.
 | `eco/` | the second stepping's ECO, and in `eco/floor/` the third revision's |
 | `grade150/` | the speed grade, and in `grade150/m1/` its first metal stepping |
 | `compact/` | the compact derivative's patches, settings and make include |
-| `x16/` | the 512x16 derivative's RTL and bench patches, settings, design file and make include, and in `x16/mbist/` its memory test revision's, with the fault runs and the power run |
+| `x16/` | the 512x16 derivative's RTL and bench patches, settings, design file and make include, in `x16/mbist/` its memory test revision's, with the fault runs and the power run, and in `x16/lp/` its power recovery revision's, with its bench checks and power runs |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, limits and open items |
 | `runs/` | run records, the release record, pin tables, pictures |
