@@ -10,7 +10,9 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 SCAN_INCLUDE := $(CHECKS_DIR)/scan/scan_chains.svh
 SCAN_CUT_CHAIN := 3
 SCAN_FLOPS_INCLUDE := $(CHECKS_DIR)/scan/scan_flops.svh
-SCAN_EXIT_FLOPS := u_reg_if u_reg_reset u_core_reset u_reg_file.u_request_sync u_reg_file.ack u_reg_file.enable
+SCAN_EXIT_FLOPS := u_reg_if u_reg_reset u_core_reset u_reg_file.u_request_sync u_reg_file.ack u_reg_file.enable \
+  $(SCAN_EXIT_EXTRA_FLOPS)
+SCAN_EXIT_PLUSARGS ?=
 SCAN_UNRESET := u_reg_if
 FLOATING_PORT := dfr_ready
 
@@ -58,8 +60,8 @@ $(SCAN_FLOPS_INCLUDE): $(FINAL_NETLIST) scripts/netlist_trace.py
 SCAN_EXIT_SOURCES := scripts/scan_exit_tb.sv
 scan_exit_check: $(SCAN_INCLUDE) $(SCAN_FLOPS_INCLUDE) $(FINAL_NETLIST) $(SCAN_EXIT_SOURCES)
 	@result=0; \
-	echo "both resets:"; $(call simulate,scan_exit,scan_exit_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan) || result=1; \
-	echo "rst_n alone, for the record:"; $(call simulate,scan_exit_core_reset,scan_exit_core_reset_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan) && \
+	echo "both resets:"; $(call simulate,scan_exit,scan_exit_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES) $(SCAN_EXIT_PLUSARGS),$(CHECKS_DIR)/scan) || result=1; \
+	echo "rst_n alone, for the record:"; $(call simulate,scan_exit_core_reset,scan_exit_core_reset_tb,$(FINAL_NETLIST) $(SCAN_EXIT_SOURCES) $(SCAN_EXIT_PLUSARGS),$(CHECKS_DIR)/scan) && \
 	  grep -q "^RECORD rst_n alone: .* registers differ" $(CHECKS_DIR)/scan_exit_core_reset.log || result=1; \
 	exit $$result
 
@@ -67,7 +69,7 @@ scan_exit_check: $(SCAN_INCLUDE) $(SCAN_FLOPS_INCLUDE) $(FINAL_NETLIST) $(SCAN_E
 scan_exit_check_bad: $(SCAN_INCLUDE) $(SCAN_FLOPS_INCLUDE) $(FINAL_NETLIST) $(SCAN_EXIT_SOURCES)
 	@mkdir -p $(CHECKS_DIR)/bad
 	@python3 scripts/netlist_trace.py unreset $(FINAL_NETLIST) $(CHECKS_DIR)/bad/unreset.v --select $(SCAN_UNRESET)
-	@if $(call simulate,scan_exit_bad,scan_exit_tb,$(CHECKS_DIR)/bad/unreset.v $(SCAN_EXIT_SOURCES),$(CHECKS_DIR)/scan); then \
+	@if $(call simulate,scan_exit_bad,scan_exit_tb,$(CHECKS_DIR)/bad/unreset.v $(SCAN_EXIT_SOURCES) $(SCAN_EXIT_PLUSARGS),$(CHECKS_DIR)/scan); then \
 	  echo "scan_exit_check passed a netlist whose $(SCAN_UNRESET) has no reset"; exit 1; fi
 	@grep -q "^reg_ack: .*FAIL" $(CHECKS_DIR)/scan_exit_bad.log && \
 	  grep -q "^read back: .*FAIL" $(CHECKS_DIR)/scan_exit_bad.log || \

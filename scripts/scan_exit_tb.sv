@@ -175,6 +175,13 @@ module scan_exit_tb #(
     set_register("u_reg_file.u_request_sync.stage2", 1, 1);
     set_register("u_reg_file.ack", 1, 0);
     set_register("u_reg_file.enable", 1, 0);
+    // A register file that performs an access only while the core runs, and
+    // acknowledges it three edges later, is loaded running and idle
+    if ($test$plusargs("running_sync")) begin
+      set_register("u_reg_file.u_running_sync.stage1", 1, 1);
+      set_register("u_reg_file.u_running_sync.stage2", 1, 1);
+      set_register("u_reg_file.performed", 3, 0);
+    end
   endfunction
 
   // Shift, with the bit for position k driven N - 1 - k shifts before the end

@@ -62,14 +62,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stream",
-      "+test=reset_core",
-      "+test=hub_latency",
+      "+test=stream,pass_spread",
+      "+test=reset_core,scan_assertions",
+      "+test=hub_latency,output_stall",
       "+test=reg_reset,floor_resets",
-      "+test=tile_drain",
+      "+test=tile_drain,pass_flat",
       "+test=thresholds,floor_segments,floor_extremes,floor_nonrising",
       "+test=table_swap",
-      "+test=conflicts",
+      "+test=conflicts,reset_ack",
       "+test=late_return,floor_cases,workload_floor +cases=build/floor/src/tests/cases",
       "+test=enable_restart,floor_lock",
       "+test=config,floor_registers"

@@ -66,14 +66,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stream,mbist_requests",
-      "+test=reset_core,cache_resets",
-      "+test=hub_latency,mbist_resets",
+      "+test=stream,mbist_requests,pass_spread",
+      "+test=reset_core,cache_resets,scan_assertions",
+      "+test=hub_latency,mbist_resets,output_stall",
       "+test=reg_reset,floor_resets",
       "+test=tile_drain,mbist_fault,cache_pass_stalls",
       "+test=thresholds,floor_segments,floor_extremes,floor_nonrising",
-      "+test=table_swap,cache_forward",
-      "+test=conflicts,mbist_pass,cache_mbist",
+      "+test=table_swap,cache_forward,pass_flat",
+      "+test=conflicts,mbist_pass,cache_mbist,reset_ack",
       "+test=late_return,floor_cases,workload_floor +cases=build/x16lp/src/tests/cases",
       "+test=enable_restart,floor_lock",
       "+test=config,floor_registers,revision"
