@@ -5,6 +5,18 @@ include flow/config.mk
 ifeq ($(GRADE),150)
 include grade150/config.mk
 endif
+# The third revision's settings over the grade's, in its own sub-make
+# (GRADE=floor)
+ifeq ($(GRADE),floor)
+include grade150/config.mk
+include eco/floor/config.mk
+endif
+# The grade's first stepping's settings over the grade's, in its own sub-make
+# (GRADE=m1)
+ifeq ($(GRADE),m1)
+include grade150/config.mk
+include grade150/m1/config.mk
+endif
 # The compact derivative's settings over the grade's, in its own sub-make
 # (GRADE=compact)
 ifeq ($(GRADE),compact)
@@ -71,6 +83,19 @@ define fingerprint
 @mkdir -p $(@D)
 @new=$@.new.$$$$; { sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; echo '$(3)'; } | sha256sum > $$new; \
   if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# A revision's fixed copy: its unfixed copy $(1) with the patches $(3) over
+# it in $(2). An empty patch is skipped, but every patch must exist.
+define fixed_copy
+$(2)/inputs.sha256: $(1)/sources.done FORCE
+	@for patch in $(3); do [ -f $$$$patch ] || { echo "missing patch: $$$$patch"; exit 1; }; done
+	$$(call fingerprint,$(1)/inputs.sha256 $(3),,)
+$(2)/sources.done: $(2)/inputs.sha256
+	rm -rf $(2)/rtl $(2)/tb $(2)/model $(2)/tests $$@
+	cp -r $(1)/rtl $(1)/tb $(1)/model $(1)/tests $(2)/
+	for patch in $(3); do if [ -s $$$$patch ]; then patch -p1 -s -d $(2) < $$$$patch || exit 1; fi; done
+	touch $$@
 endef
 
 # Runs a stage with its log and run time, and shows the log's end on failure
@@ -172,14 +197,13 @@ $(ROUTED_PICTURE): $(FINAL_DIR)/$(DESIGN).def flow/routed_picture.py
 
 # Whole sign-off of the nine revisions, from the synthesized netlist to GDS:
 # the base, the second stepping's ECO on the base's routed database, the
-# third revision's ECO on the second stepping's, the speed grade's own
-# layout from synthesis with spare cells, the grade's first metal stepping
-# on its routed database, the compact derivative's and the 512x16
-# derivative's own layouts, and the 512x16 derivative's memory test and
-# power recovery revisions, each laid out anew in its die. Each revision's
-# sign-off starts once its own files are built, beside the other builds and
-# sign-offs, six at a time (seven at once ran out of the machine's 48 GB),
-# and all nine run even if one fails.
+# third revision's, the speed grade's and the grade's first stepping's own
+# layouts from synthesis with spare cells in the base's die, the compact
+# derivative's and the 512x16 derivative's own layouts, and the 512x16
+# derivative's memory test and power recovery revisions, each laid out anew
+# in its die. Each revision's sign-off starts once its own files are built,
+# beside the other builds and sign-offs, six at a time (seven at once ran out
+# of the machine's 48 GB), and all nine run even if one fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
@@ -302,15 +326,12 @@ clean:
 include scripts/checks.mk
 include scripts/spares.mk
 include eco/eco.mk
-include eco/floor/floor.mk
+include eco/floor/layout.mk
 include flow/handoff.mk
 include grade150/grade.mk
 include compact/compact.mk
 include x16/x16.mk
 include x16/mbist/mbist.mk
 include x16/lp/lp.mk
-# The grade's first metal stepping, outside the grade's and the derivative's
-# own sub-makes
-ifeq ($(GRADE),)
-include grade150/m1/m1.mk
-endif
+include grade150/m1/layout.mk
+include scripts/fixes_bench.mk

@@ -9,22 +9,29 @@ COMPACT_BUILD := build/compact
 COMPACT_LEVEL_DIR := $(COMPACT_BUILD)/level
 COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=compact
 
+COMPACT_CHAIN := $(COMPACT_BUILD)/chain
 COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_PATCHES := compact/rtl.patch compact/tb.patch
+COMPACT_FIXES := compact/fixes_rtl.patch compact/fixes_tb.patch
 
-.PHONY: compact_sources compact_synth compact_place compact_cts compact_route compact_final compact_own_checks \
+.PHONY: compact_chain compact_sources compact_synth compact_place compact_cts compact_route compact_final compact_own_checks \
   compact_classes compact_function compact_early compact_signoff
 
 # The grade's patched copy with the derivative's patches over it: REVISION
-# in the RTL, and its code in the bench
-compact_sources: $(COMPACT_SRC)/sources.done
-$(COMPACT_SRC)/inputs.sha256: $(G150_SRC)/sources.done FORCE
+# in the RTL, and its code in the bench. The 512x16 derivative copies it as
+# it is, without the fixes below.
+compact_chain: $(COMPACT_CHAIN)/sources.done
+$(COMPACT_CHAIN)/inputs.sha256: $(G150_SRC)/sources.done FORCE
 	$(call fingerprint,$(G150_SRC)/inputs.sha256 $(COMPACT_PATCHES),,)
-$(COMPACT_SRC)/sources.done: $(COMPACT_SRC)/inputs.sha256
-	rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_SRC)/model $(COMPACT_SRC)/tests $@
-	cp -r $(G150_SRC)/rtl $(G150_SRC)/tb $(G150_SRC)/model $(G150_SRC)/tests $(COMPACT_SRC)/
-	for patch in $(COMPACT_PATCHES); do patch -p1 -s -d $(COMPACT_SRC) < $$patch || exit 1; done
+$(COMPACT_CHAIN)/sources.done: $(COMPACT_CHAIN)/inputs.sha256
+	rm -rf $(COMPACT_CHAIN)/rtl $(COMPACT_CHAIN)/tb $(COMPACT_CHAIN)/model $(COMPACT_CHAIN)/tests $@
+	cp -r $(G150_SRC)/rtl $(G150_SRC)/tb $(G150_SRC)/model $(G150_SRC)/tests $(COMPACT_CHAIN)/
+	for patch in $(COMPACT_PATCHES); do patch -p1 -s -d $(COMPACT_CHAIN) < $$patch || exit 1; done
 	touch $@
+
+# The derivative's own copy, with the fixes over the patched copy
+compact_sources: $(COMPACT_SRC)/sources.done
+$(eval $(call fixed_copy,$(COMPACT_CHAIN),$(COMPACT_SRC),$(COMPACT_FIXES)))
 
 # Each target needs the patched sources first; the sub-make decides the rest
 compact_synth compact_place compact_cts compact_route: $(COMPACT_SRC)/sources.done

@@ -45,10 +45,12 @@ STRAP_OFFSET := 10.0
 # corner, so the corners are held to half density over 80 um
 STACK_CORNER_SIZE := 80
 
-# Routing: up to four gcell edges one track over the derated capacity at a
-# stack corner go to detailed routing, which closes them (run record
-# "Compact derivative: floorplan and routing trials")
-ROUTE_OVERFLOW_LIMIT := 4
+# Routing: gcell edges one track over the derated capacity, at the stack
+# corners and in the core margin beside the register port's pins, go to
+# detailed routing, which closes them (run records "Compact derivative:
+# floorplan and routing trials" and "Fixes in the revisions that the chip
+# takes"). The fixes' cells took them from 4 edges to 15.
+ROUTE_OVERFLOW_LIMIT := 15
 
 # Clock trees: the SRAMs' branch leads the registers by about 1 ns at the
 # slow corner, as in the base at the same period. The register trees aim at
@@ -67,3 +69,11 @@ SPARE_PITCH := 310
 
 # Picture of the routed derivative, committed under runs/
 ROUTED_PICTURE := runs/routed_compact.png
+
+# Scan exit check: the register file's running synchronizer and access
+# pipeline are loaded as a running, idle core (this revision only; the
+# 512x16 revisions set their own)
+ifeq ($(GRADE),compact)
+SCAN_EXIT_EXTRA_FLOPS := u_reg_file.u_running_sync u_reg_file.performed
+SCAN_EXIT_PLUSARGS := +running_sync
+endif

@@ -32,7 +32,7 @@ ECO_NAME ?= $(DESIGN)_eco
 ECO_FINAL_DIR ?= build/eco/final
 ECO_FUNC_SDC ?= eco/func.sdc
 FLOOR_NAME ?= $(DESIGN)_floor
-FLOOR_FINAL_DIR ?= build/floor/final
+FLOOR_LEVEL_DIR ?= build/floor/level
 
 # Runs one step with its log and prints its run time, or the log's end on failure
 define handoff_step
@@ -117,7 +117,7 @@ endef
 
 $(eval $(call handoff_revision,base,$(DESIGN),$(FINAL_DIR),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)))
 $(eval $(call handoff_revision,eco,$(ECO_NAME),$(ECO_FINAL_DIR),$(ECO_FUNC_SDC),$(HANDOFF_DIR)/$(ECO_NAME)))
-$(eval $(call handoff_revision,floor,$(FLOOR_NAME),$(FLOOR_FINAL_DIR),$(ECO_FUNC_SDC),$(HANDOFF_DIR)/$(FLOOR_NAME)))
+$(eval $(call handoff_revision,floor,$(FLOOR_NAME),$(FLOOR_LEVEL_DIR),$(ECO_FUNC_SDC),$(HANDOFF_DIR)/$(FLOOR_NAME)))
 
 # Every revision, each built first where it is not
 HANDOFF_REVISIONS := base eco floor

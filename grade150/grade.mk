@@ -13,14 +13,14 @@ G150_PATCHES := grade150/rtl.patch grade150/invariant.patch
 
 .PHONY: g150_function g150_sources g150_synth g150_place g150_cts g150_route g150_final g150_own_checks g150_classes g150_signoff g150_early
 
-# The third revision's patched copy with the grade's patch over it. The bench,
-# model and cases stay the third revision's.
+# The third revision's patched copy, without its fixes, with the grade's
+# patch over it. The bench, model and cases stay the third revision's.
 g150_sources: $(G150_SRC)/sources.done
-$(G150_SRC)/inputs.sha256: $(FLOOR_SRC)/sources.done FORCE
-	$(call fingerprint,$(FLOOR_SRC)/inputs.sha256 $(G150_PATCHES),,)
+$(G150_SRC)/inputs.sha256: $(FLOOR_CHAIN)/sources.done FORCE
+	$(call fingerprint,$(FLOOR_CHAIN)/inputs.sha256 $(G150_PATCHES),,)
 $(G150_SRC)/sources.done: $(G150_SRC)/inputs.sha256
 	rm -rf $(G150_SRC)/rtl $(G150_SRC)/tb $(G150_SRC)/model $(G150_SRC)/tests $@
-	cp -r $(FLOOR_SRC)/rtl $(FLOOR_SRC)/tb $(FLOOR_SRC)/model $(FLOOR_SRC)/tests $(G150_SRC)/
+	cp -r $(FLOOR_CHAIN)/rtl $(FLOOR_CHAIN)/tb $(FLOOR_CHAIN)/model $(FLOOR_CHAIN)/tests $(G150_SRC)/
 	for patch in $(G150_PATCHES); do patch -p1 -s -d $(G150_SRC) < $$patch || exit 1; done
 	touch $@
 

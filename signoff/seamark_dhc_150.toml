@@ -63,7 +63,7 @@ reason = "held from the request's rise until the acknowledge returns; the core u
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
 modes = ["func"]
-reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge. A core reset alone that ends while the register side completes a read makes the core read again, and the data can change as they are loaded (design review, known weaknesses)"
 
 [[crossing]]
 scheme = "reset"

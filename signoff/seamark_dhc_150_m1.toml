@@ -1,10 +1,10 @@
-# First metal stepping of the 150 MHz grade: REVISION made from the grade's
-# spare cells and metal alone, as a scripted ECO on its routed database
+# First stepping of the 150 MHz grade: the grade's RTL with REVISION, laid
+# out anew with the grade's settings at 6.667 ns in the grade's die and pins
 include = "signoff/seamark_dhc_150.limits.toml"
 name = "seamark_dhc_150_m1"
 design = "grade150/m1/design.json"
 
-# The patched RTL's own synthesis with the grade's settings, and the layout
+# The stepping's own synthesis of its RTL, and its layout
 [files]
 synth = "build/m1/synth/seamark_dhc.v"
 def = "build/m1/level/seamark_dhc_150_m1.def"
@@ -19,14 +19,12 @@ sdc = ["grade150/func.sdc"]
 name = "shift"
 sdc = ["grade150/shift.sdc"]
 
-# Against the grade's routed layout: every cell stays where it was, fill
-# included, and the new wires run on Metal1 to Metal3, so the masks from
-# Via3 up stay as the grade's
+# Against the grade's routed layout: the chip keeps its ports, pin shapes
+# and outline for the channel, and everything inside is new
 [frozen]
 start = "build/g150/level/seamark_dhc_150.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "a metal-only stepping: spare cells and their ties are rewired, the changed nets are routed on Metal1 to Metal3 and every other wire is held, so the base layers, the clock tree, ports, pins, outline and the masks from Via3 up are the grade's"
+keep = ["ports", "pins", "outline"]
+reason = "the stepping's fixes need new cells in the base layers, so it is laid out anew on the grade's floorplan: the grade's ports, pin shapes and die stay, and cells, wires and the clock tree are new"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -65,13 +63,13 @@ reason = "held from the request's rise until the acknowledge returns; the core u
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
 modes = ["func"]
-reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+reason = "held in core flops without reset from the read until the next read, which only the register side's next request can start; the acknowledge rises three edges after the read, only if the core ran throughout, and the register side loads the data behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain; the core side of the register handshake takes neither, and sees the core reset through a two-stage synchronizer"
 
 # Scan shift
 [[crossing]]

@@ -59,13 +59,13 @@ reason = "held from the request's rise until the acknowledge returns; the core u
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
 modes = ["func"]
-reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+reason = "held in core flops without reset from the read until the next read, which only the register side's next request can start; the acknowledge rises three edges after the read, only if the core ran throughout, and the register side loads the data behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain; the core side of the register handshake takes neither, and sees the core reset through a two-stage synchronizer"
 
 # Scan shift
 [[crossing]]

@@ -1,13 +1,16 @@
-# The second stepping's limits come first, because the first port entry that matches binds
-include = ["signoff/seamark_dhc_eco.limits.toml", "signoff/seamark_dhc.limits.toml"]
+# Third revision: the threshold floors, laid out anew at 8.333 ns in the
+# base's die with the second stepping's pins and wide-bus budgets.
+# The revision's port budgets come first, because the first port entry that
+# matches binds
+include = ["signoff/seamark_dhc_floor.limits.toml", "signoff/seamark_dhc.limits.toml"]
 name = "seamark_dhc_floor"
 design = "eco/floor/design.json"
 
-# The patched RTL's own synthesis
+# The revision's own synthesis of its RTL, and its layout
 [files]
 synth = "build/floor/synth/seamark_dhc.v"
-def = "build/floor/final/seamark_dhc_floor.def"
-gds = "build/floor/final/seamark_dhc_floor.gds"
+def = "build/floor/level/seamark_dhc_floor.def"
+gds = "build/floor/level/seamark_dhc_floor.gds"
 
 # Modes: the second stepping's constraints, since no port or budget changes
 [[mode]]
@@ -18,14 +21,12 @@ sdc = ["eco/func.sdc"]
 name = "shift"
 sdc = ["eco/shift.sdc"]
 
-# Against the second stepping's routed layout
-# The 28 floor flops are new sinks on existing leaf nets of the clk tree, so
-# the clock tree's check lists them; no clock cell is added, moved or resized.
+# Against the second stepping's routed layout: the chip keeps its ports, pin
+# shapes and outline for the channel, and everything inside is new
 [frozen]
 start = "build/eco/final/seamark_dhc_eco.def"
-keep = ["ports", "clock_tree", "pins", "outline", "placement"]
-except = ["u_reg_file.g_floor*"]
-reason = "the threshold floors add 28 flops, each a new sink on an existing leaf net of the clk tree; every clock cell, pin, port, the outline and every placed cell of the second stepping stay"
+keep = ["ports", "pins", "outline"]
+reason = "a new layout of the third revision on the chip's floorplan: the second stepping's ports, pin shapes and die stay, and cells, wires and the clock tree are new"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -64,13 +65,13 @@ reason = "held from the request's rise until the acknowledge returns; the core u
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
 modes = ["func"]
-reason = "held in core flops from the read until the next read; the register side loads it behind the synchronized acknowledge"
+reason = "held in core flops without reset from the read until the next read, which only the register side's next request can start; the acknowledge rises three edges after the read, only if the core ran throughout, and the register side loads the data behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain; the core side of the register handshake takes neither, and sees the core reset through a two-stage synchronizer"
 
 # Scan shift
 [[crossing]]
@@ -140,13 +141,8 @@ sources.VSS = [
   ["TopMetal1", 2264.08, 1260.0], ["TopMetal1", 2364.08, 1260.0], ["TopMetal1", 2464.08, 1260.0], ["TopMetal1", 2564.08, 1260.0],
 ]
 
-# Outline, fixed at RTL freeze from the first routed area: 53% utilization
-# at 1.8:1 gives a core of 2,561.28 x 1,421.28 um
+# Outline: the base's die and core, which the chip keeps for the channel;
+# utilization is reported, not held
 [[goal]]
 figure = "core_area_um2"
 max = 3640300
-
-[[goal]]
-figure = "utilisation_pct"
-min = 52.0
-max = 54.0

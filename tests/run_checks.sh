@@ -2,8 +2,8 @@
 # Checks run on every landing: the model, the bench through sign-off for the
 # base, the third revision, the speed grade, its stepping and the
 # derivatives, the flow through placement, equivalence, early sign-off and
-# the floorplan and spare checks, for the base, the speed grade and the
-# derivatives. The revisions run in three lanes side by side, each step after
+# the floorplan and spare checks, for every revision that is laid out from
+# synthesis. The revisions run in three lanes side by side, each step after
 # the one before it in its lane, once every patched source copy is made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,7 +41,7 @@ cases_bad() {
 
 # Every patched source copy first, in one make, so that the lanes only
 # read them
-step sources make floor_sources g150_sources compact_sources x16_sources x16m_sources x16lp_sources
+step sources make floor_sources g150_sources m1_sources compact_sources x16_sources x16m_sources x16lp_sources
 
 lane_base() {
   step model python3 model/test_model.py
@@ -49,10 +49,20 @@ lane_base() {
   step cases_bad cases_bad
   step function signoff run signoff/seamark_dhc.toml --only lock,design,bench,mutants,coverage -j 7 --out "$out/function"
 
-  # Third revision: its patched copy's model and cases, and its bench
+  # Third revision: its patched copy's model and cases, its bench, mutants
+  # and coverage, its own synthesis and placement in the base's die with
+  # spare cells, the floorplan and spare checks, the paired proof of the
+  # placed netlist and the early sign-off
   step floor_model python3 build/floor/src/model/test_model.py
   step floor_base_cases python3 build/floor/src/model/make_cases.py --revision base --check tests/cases
   step floor_function make floor_function FLOOR_FUNCTION_OUT="$out/floor_function"
+  step floor_place make floor_place
+  step floor_floorplan make GRADE=floor check_floorplan
+  step floor_spares make GRADE=floor check_spares SPARE_DEF=build/floor/flow/place/seamark_dhc.def
+  step floor_equivalence make GRADE=floor equivalence
+  step floor_early make floor_early FLOOR_EARLY_OUT="$out/floor_early"
+
+  # Base
   step place make place
   step floorplan make check_floorplan
   step floorplan_bad make check_floorplan_bad
@@ -74,11 +84,6 @@ lane_base() {
   # the same run on a copy with a fault that breaks it
   step g150_invariant make invariant_check
   step g150_invariant_bad make invariant_check_bad
-
-  # The grade's first metal stepping: its bench, and its constraints on its
-  # synthesized netlist (its layout is an ECO on the grade's routed database)
-  step m1_function make m1_function M1_FUNCTION_OUT="$out/m1_function"
-  step m1_early make m1_early M1_EARLY_OUT="$out/m1_early"
 }
 
 lane_derivatives() {
@@ -119,6 +124,12 @@ lane_derivatives() {
   step x16m_spares make GRADE=x16m check_spares SPARE_DEF=build/x16m/flow/place/seamark_dhc.def
   step x16m_equivalence make GRADE=x16m equivalence
   step x16m_early make x16m_early X16M_EARLY_OUT="$out/x16m_early"
+
+  # The fixed benches' pass, output stall, register acknowledge and scan
+  # tests on the RTL without the fixes of the third revision, the grade's
+  # stepping, the compact derivative and the power recovery revision: each
+  # must fail there on its own check
+  step fixes_bench_bad make fixes_bench_bad
 }
 
 lane_power_recovery() {
@@ -137,6 +148,17 @@ lane_power_recovery() {
   step x16lp_spares make GRADE=x16lp check_spares SPARE_DEF=build/x16lp/flow/place/seamark_dhc.def
   step x16lp_equivalence make GRADE=x16lp equivalence
   step x16lp_early make x16lp_early X16LP_EARLY_OUT="$out/x16lp_early"
+
+  # The grade's first stepping: its RTL's bench, mutants and coverage, its
+  # own synthesis and placement in the grade's die with spare cells, the
+  # floorplan and spare checks, the paired proof of the placed netlist and
+  # the early sign-off
+  step m1_function make m1_function M1_FUNCTION_OUT="$out/m1_function"
+  step m1_place make m1_place
+  step m1_floorplan make GRADE=m1 check_floorplan
+  step m1_spares make GRADE=m1 check_spares SPARE_DEF=build/m1/flow/place/seamark_dhc.def
+  step m1_equivalence make GRADE=m1 equivalence
+  step m1_early make m1_early M1_EARLY_OUT="$out/m1_early"
 }
 
 lane_base &

@@ -21,14 +21,15 @@ else
 .PHONY: x16_sources x16_synth x16_place x16_cts x16_route x16_final x16_own_checks \
   x16_classes x16_function x16_early x16_signoff
 
-# The compact derivative's patched copy with this derivative's patches over
-# it: the 512x16 wrapper and REVISION in the RTL, and the code in the bench
+# The compact derivative's patched copy, without its fixes, with this
+# derivative's patches over it: the 512x16 wrapper and REVISION in the RTL,
+# and the code in the bench
 x16_sources: $(X16_SRC)/sources.done
-$(X16_SRC)/inputs.sha256: $(COMPACT_SRC)/sources.done FORCE
-	$(call fingerprint,$(COMPACT_SRC)/inputs.sha256 $(X16_PATCHES),,)
+$(X16_SRC)/inputs.sha256: $(COMPACT_CHAIN)/sources.done FORCE
+	$(call fingerprint,$(COMPACT_CHAIN)/inputs.sha256 $(X16_PATCHES),,)
 $(X16_SRC)/sources.done: $(X16_SRC)/inputs.sha256
 	rm -rf $(X16_SRC)/rtl $(X16_SRC)/tb $(X16_SRC)/model $(X16_SRC)/tests $@
-	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_SRC)/model $(COMPACT_SRC)/tests $(X16_SRC)/
+	cp -r $(COMPACT_CHAIN)/rtl $(COMPACT_CHAIN)/tb $(COMPACT_CHAIN)/model $(COMPACT_CHAIN)/tests $(X16_SRC)/
 	for patch in $(X16_PATCHES); do patch -p1 -s -d $(X16_SRC) < $$patch || exit 1; done
 	touch $@
 

@@ -54,5 +54,13 @@ PLACE_NEAR_WIDTH := 120
 # different places each time. Detailed routing starts from the mouths'
 # placement with its six edges and closes them with no violation (run
 # record "Power recovery revision: floorplan and closure"), so this
-# revision lets six through.
-ROUTE_OVERFLOW_LIMIT := 6
+# revision let six through. The fixes' cells moved them to eleven edges, one
+# track over each, at the east stack's mouths and in the core margin beside
+# the register port's pins, which detailed routing closes with no violation
+# (run record "Fixes in the revisions that the chip takes").
+ROUTE_OVERFLOW_LIMIT := 11
+
+# Scan exit check: the register file's running synchronizer and access
+# pipeline are loaded as a running, idle core
+SCAN_EXIT_EXTRA_FLOPS := u_reg_file.u_running_sync u_reg_file.performed
+SCAN_EXIT_PLUSARGS := +running_sync

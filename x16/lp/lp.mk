@@ -11,29 +11,35 @@ X16LP_BUILD := build/x16lp
 X16LP_LEVEL_DIR := $(X16LP_BUILD)/level
 X16LP_MAKE = $(MAKE) --no-print-directory GRADE=x16lp
 
+X16LP_CHAIN := $(X16LP_BUILD)/chain
 X16LP_SRC := $(X16LP_BUILD)/src
 X16LP_PATCHES := x16/lp/rtl.patch x16/lp/tb.patch
+X16LP_FIXES := x16/lp/fixes_rtl.patch x16/lp/fixes_tb.patch
 X16LP_NEW_SOURCES := $(sort $(wildcard rtl/lp/*.sv) $(wildcard tb/lp/*.sv))
 
 ifeq ($(GRADE),x16lp)
 $(eval $(call handoff_revision,x16lp,$(X16LP_NAME),$(X16LP_LEVEL_DIR),eco/func.sdc,$(HANDOFF_DIR)/$(X16LP_NAME)))
 else
 
-.PHONY: x16lp_sources x16lp_synth x16lp_place x16lp_cts x16lp_route x16lp_final x16lp_own_checks \
+.PHONY: x16lp_chain x16lp_sources x16lp_synth x16lp_place x16lp_cts x16lp_route x16lp_final x16lp_own_checks \
   x16lp_classes x16lp_function x16lp_early x16lp_signoff
 
 # The memory test revision's patched copy, the cache units and the bench's
 # files beside it, and this revision's patches over it
-x16lp_sources: $(X16LP_SRC)/sources.done
-$(X16LP_SRC)/inputs.sha256: $(X16M_SRC)/sources.done FORCE
+x16lp_chain: $(X16LP_CHAIN)/sources.done
+$(X16LP_CHAIN)/inputs.sha256: $(X16M_SRC)/sources.done FORCE
 	$(call fingerprint,$(X16M_SRC)/inputs.sha256 $(X16LP_PATCHES) $(X16LP_NEW_SOURCES),,)
-$(X16LP_SRC)/sources.done: $(X16LP_SRC)/inputs.sha256
-	rm -rf $(X16LP_SRC)/rtl $(X16LP_SRC)/tb $(X16LP_SRC)/model $(X16LP_SRC)/tests $@
-	cp -r $(X16M_SRC)/rtl $(X16M_SRC)/tb $(X16M_SRC)/model $(X16M_SRC)/tests $(X16LP_SRC)/
-	if [ -n "$(wildcard rtl/lp/*.sv)" ]; then cp rtl/lp/*.sv $(X16LP_SRC)/rtl/; fi
-	if [ -n "$(wildcard tb/lp/*.sv)" ]; then cp tb/lp/*.sv $(X16LP_SRC)/tb/; fi
-	for patch in $(X16LP_PATCHES); do if [ -s $$patch ]; then patch -p1 -s -d $(X16LP_SRC) < $$patch || exit 1; fi; done
+$(X16LP_CHAIN)/sources.done: $(X16LP_CHAIN)/inputs.sha256
+	rm -rf $(X16LP_CHAIN)/rtl $(X16LP_CHAIN)/tb $(X16LP_CHAIN)/model $(X16LP_CHAIN)/tests $@
+	cp -r $(X16M_SRC)/rtl $(X16M_SRC)/tb $(X16M_SRC)/model $(X16M_SRC)/tests $(X16LP_CHAIN)/
+	if [ -n "$(wildcard rtl/lp/*.sv)" ]; then cp rtl/lp/*.sv $(X16LP_CHAIN)/rtl/; fi
+	if [ -n "$(wildcard tb/lp/*.sv)" ]; then cp tb/lp/*.sv $(X16LP_CHAIN)/tb/; fi
+	for patch in $(X16LP_PATCHES); do if [ -s $$patch ]; then patch -p1 -s -d $(X16LP_CHAIN) < $$patch || exit 1; fi; done
 	touch $@
+
+# The revision's own copy, with the fixes over the patched copy
+x16lp_sources: $(X16LP_SRC)/sources.done
+$(eval $(call fixed_copy,$(X16LP_CHAIN),$(X16LP_SRC),$(X16LP_FIXES)))
 
 # Each target needs the patched sources first; the sub-make decides the rest
 x16lp_synth x16lp_place x16lp_cts x16lp_route: $(X16LP_SRC)/sources.done

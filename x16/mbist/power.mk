@@ -180,7 +180,7 @@ COUNTED_KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g
 # Layout, functional constraints, patched sources, clock period and SRAM of each
 COUNTED_LAYOUT_seamark_dhc := build/final/seamark_dhc
 COUNTED_LAYOUT_seamark_dhc_eco := build/eco/final/seamark_dhc_eco
-COUNTED_LAYOUT_seamark_dhc_floor := build/floor/final/seamark_dhc_floor
+COUNTED_LAYOUT_seamark_dhc_floor := build/floor/level/seamark_dhc_floor
 COUNTED_LAYOUT_seamark_dhc_150 := build/g150/level/seamark_dhc_150
 COUNTED_LAYOUT_seamark_dhc_150_m1 := build/m1/level/seamark_dhc_150_m1
 COUNTED_LAYOUT_seamark_dhc_compact := build/compact/level/seamark_dhc_compact
