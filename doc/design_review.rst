@@ -216,8 +216,12 @@ specification or the interface document before the RTL.
        read data before the register side sampled it.
      - medium
      - Read data is held in core flops without reset, and such an
-       acknowledge completes with that data.
-     - ``reg_reset`` run.
+       acknowledge completes with that data. In the revisions that the
+       chip takes a core reset alone also leaves the acknowledge, so the
+       access is never performed again (FX-3); the other revisions perform
+       it again (known weaknesses).
+     - ``reg_reset`` run; ``reset_ack`` run in the revisions that the
+       chip takes.
    * - F-6
      - After scan, a core reset alone could let a scanned-in request in the
        register interface perform a write to a random address.
@@ -1052,6 +1056,130 @@ when its registers must load, scan shift through every one), and the
 plan's power figures. It did not run gate-level, equivalence, fault or
 timing checks, which sign-off and the project's own checks run.
 
+Fixes in the revisions that the chip takes
+------------------------------------------
+
+Four faults were found in the RTL that every revision shares after release
+1.7, each with a failing case at the ports. The four revisions that the
+chip takes carry the fixes that the specification gives under "Fixes in the
+revisions that the chip takes"; the other five keep them as known
+weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - FX-1
+     - The read schedule started at the tile's last beat, about 10 cycles
+       before the pass. With one vote a beat spread over the eight banks,
+       every bank was behind the schedule at the start, and the pass held
+       the scheduler for 2 cycles a tile (3 in the power recovery
+       revision); a flat tile cost 257 hold cycles, 258 with two bins of
+       one bank a beat.
+     - medium
+     - The schedule starts with the pass. ``PASS_MAX`` still counts from
+       the tile's last beat.
+     - ``pass_spread`` and ``pass_flat`` runs
+   * - FX-2
+     - The difference stages held while the outgoing FIFO was full. With
+       ``dfo_ready`` low from 1 to 4 beats before a tile's last beat, that
+       beat reached the banks only when ``dfo_ready`` rose: 3,000 cycles
+       low gave ``PASS_MAX`` 3,445 and ``FLAGS.late_pass``.
+     - high
+     - An almost-full flag stops the input with room for every beat in
+       flight, and the difference stages hold only for the histogram.
+     - ``output_stall`` run; the FIFO's assertion in every run
+   * - FX-3
+     - The core reset cleared the request synchronizer and the
+       acknowledge. A 2 ns ``rst_n`` pulse after the register side had seen
+       a read's acknowledge made the core perform the read again, and
+       ``reg_rdata`` returned ``ALLOW0``'s reset value; a write of 1 to
+       ``CTRL`` left the enable at 1 after the reset.
+     - medium
+     - The core side of the handshake has no reset, sees the core reset
+       through a synchronizer, and acknowledges an access only once the
+       core has run through it.
+     - ``reset_ack`` run; ``reset_core`` and ``reg_reset`` runs unchanged
+   * - FX-4
+     - In scan test the vote cache's assertion fired in all eight banks
+       within two scan edges, and the pass's assertions fired when scan
+       began near a tile's end.
+     - low
+     - Every assertion is off while ``test_mode`` is 1.
+     - ``scan_assertions`` run
+
+The fixed design was reviewed in the same way before its layouts, and
+these faults were fixed in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - FX-5
+     - A FIFO store of five entries with the flag at one stored beat held
+       the one beat that a single ``dfo_ready`` stall leaves behind, so
+       every short stall cost about four input cycles: the sustained
+       workload with ``dfo_ready`` high in a random 94% of cycles gave
+       3,180 pixels per 1,000 cycles, against 3,737 before the fix.
+     - high
+     - Eight entries, with the flag at four stored beats: 3,701.
+     - not a standing check: a copy of the bench's workload run with
+       ``dfo_ready`` high in a random 94% of cycles, in the fixes' run
+       record
+   * - FX-6
+     - The first design reset the core side of the handshake with a
+       ``clk``-domain synchronizer of ``reg_rst_n`` that asserted at once,
+       so ``reg_rst_n`` could change the request and acknowledge between
+       ``clk`` edges and leave ``CTRL.enable`` or a configuration word
+       half written.
+     - medium
+     - The handshake takes no reset. ``reg_rst_n`` clears the request, and
+       the core sees it fall through the request synchronizer, as before.
+     - ``reg_reset`` run
+   * - FX-7
+     - The first design qualified the access with the core reset itself,
+       which asserts between ``clk`` edges, so a reset in the access cycle
+       could leave the acknowledge set on a torn read word.
+     - medium
+     - The access waits for a synchronized ``running`` flag and is
+       acknowledged three edges later only if the core ran throughout;
+       otherwise it is performed again after the reset.
+     - ``reset_ack`` run
+   * - FX-8
+     - The first design performed a request held through a core reset two
+       edges sooner, so the ``reset_core`` run's exact check of the first
+       beat after the reset failed.
+     - low
+     - The ``running`` flag of FX-7 restores the old timing; the check is
+       unchanged.
+     - ``reset_core`` run
+   * - FX-9
+     - The interface document said that no request is acknowledged while
+       the core is in reset, but an access performed just before a reset
+       is acknowledged during it.
+     - low
+     - The interface document's "Resets" gives the behaviour as built.
+     - ``reset_ack`` run
+
+The review checked the FIFO's bound with a proof of the input stage,
+difference unit and FIFO (no push while full, at most the store's depth)
+for all time, and the order of beats to 22 cycles; the unbounded order
+proof did not finish. It checked the pass bound on flat tiles with four
+bins of one bank a beat (``PASS_MAX`` at most 1,427) and every pairing of
+``rst_n`` and ``reg_rst_n`` pulses of 2 to 60 ns across an access in
+0.5 ns steps in zero-delay simulation. Timing of the reset windows at gate
+level was not checked.
+
 Known weaknesses
 ----------------
 
@@ -1098,9 +1226,23 @@ None breaks a rule of the specification, and each is left as it is.
   lies 0.5 um inside the east stack's box at a channel mouth (the spare
   check's report); the spare points of those layouts were kept off the
   stacks only on the grid.
-* A tile whose pixels all fall in one bin sends one vote a beat to one bank,
-  and the pass then holds the scheduler for 256 to 257 cycles, just over the
-  250-cycle share but inside the 585 that the throughput target allows.
+* In the base, the second stepping, the grade and the 512x16 derivative
+  with its memory test revision, which keep the RTL of release 1.7 (FX-1 to
+  FX-4): a tile whose pixels all fall in one bin sends one vote a beat to
+  one bank, and the pass then holds the scheduler for 257 cycles, just over
+  the 250-cycle share but inside the 585 that the throughput target allows,
+  and votes spread over the banks cost 2 hold cycles a tile. A long output
+  stall across a tile's end delays the pass's start, because the pass waits
+  for the tagged votes: a 2,500-cycle stall on ``dfo_ready`` gave
+  ``PASS_MAX`` 2,867 and set ``FLAGS.late_pass``, so the 1,500-cycle bound
+  holds only while the outputs keep up. A core reset alone that ends while
+  the register side completes an access makes the core perform it again.
+  Their assertions may fire in scan test. In the four revisions that the
+  chip takes, a flat tile costs 256 hold cycles, the pass ends within 1,500
+  cycles whatever ``dfo_ready`` does, and the FIFO's store of eight
+  entries lets the sustained workload with ``dfo_ready`` high in a random
+  94% of cycles run at 3,701 pixels per 1,000 cycles, against 3,737
+  without the fixes.
 * The hand-off's flat timing reads the router's extraction with its
   capacitance scaled by 1.12 at the slow corner, not an extraction of that
   corner. In release 1.2 the grade's returning handshake, ``dfr_valid``
@@ -1115,10 +1257,20 @@ None breaks a rule of the specification, and each is left as it is.
   access, without a minimum cycle time from its maker (GR-4), and the
   synchronizers' mean time between failures at 150 MHz is not derived
   (GR-8).
-* A long output stall across a tile's end delays the pass's start, because
-  the pass waits for the tagged votes: a 2,500-cycle stall on ``dfo_ready``
-  gave ``PASS_MAX`` 2,867 and set ``FLAGS.late_pass``. The 1,500-cycle bound
-  holds only while the outputs keep up.
+* The fixes leave the ``REVISION`` codes as they were, so software cannot
+  tell a part of the four revisions that the chip takes with the fixes from
+  one of release 1.7 by its code.
+* The handshake's behaviour when a reset lands within a flop's setup and
+  hold window of an access edge rests on the synchronizers and the
+  three-edge acknowledge (FX-6, FX-7); zero-delay simulation cannot show
+  such a window, and no gate-level run with timing covers it.
+* The ``scan_assertions`` run shows an assertion firing on the unfixed RTL
+  of the third revision, the stepping and the compact derivative only
+  because scan begins near a tile's end in some of its five entries; a
+  change of the random sequence could let it pass there. On the power
+  recovery revision the vote cache's assertion fires on every entry.
+* Throughput under ``dfo_ready`` backpressure is measured in the fixes'
+  run record, not by a standing check.
 * No testbench run reaches the gate that holds a tile's first beat for the
   pass of two tiles earlier. A pass starts late only while the pipeline is
   stalled, which stops the input too, and the tile between them takes at

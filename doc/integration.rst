@@ -123,7 +123,8 @@ Clocks and resets
 in scan shift. ``reg_clk`` is 40 MHz and asynchronous to ``clk``. The chip
 need not relate their phases, because every crossing inside the block goes
 through a two-stage synchronizer or through data held by the register
-handshake. Neither is divided or forwarded at the boundary.
+handshake. Neither is divided or forwarded at the boundary. ``reg_clk`` may stop
+between register accesses; the streams need only ``clk``.
 
 Both resets are active low, may be asserted asynchronously and are released
 through a synchronizer in their own domain. Either may be applied alone at
@@ -144,9 +145,13 @@ and keeps ``pix_ready`` low until software sets ``CTRL.enable``. The hub must
 return each tile exactly as it left on ``dfo`` and must drop the tiles it
 holds when the enable falls.
 
-Clocks and resets are the same in every revision: the second stepping keeps
-the clock tree and every pin but the returning bus, and the third revision
-keeps the second stepping's clock tree and pins.
+Clocks and resets are the same at the ports of every revision. The second
+stepping keeps the base's clock tree and every pin but the returning bus,
+and the third revision, laid out anew, keeps the second stepping's pins with
+a clock tree of its own. In the four revisions that the chip takes the core
+side of the register handshake takes neither reset and sees the core reset
+through a synchronizer of its own (the specification, "Fixes in the
+revisions that the chip takes").
 
 Power
 -----
@@ -246,7 +251,7 @@ register, as the base's is. Its views carry the new pin order and budgets.
 Third revision
 --------------
 
-The third revision (``make floor``, sign-off configuration
+The third revision (``make floor_final``, sign-off configuration
 ``seamark_dhc_floor``) adds a programmable floor under the thresholds of each
 segment, the ``FLOOR0`` to ``FLOOR3`` registers at 0x0C to 0x0F. Software
 that writes 0 to them, or never writes them, sees exactly the second
@@ -257,14 +262,16 @@ section "Threshold floor"). Software can tell this revision from the second
 stepping only by writing a ``FLOOR`` register with the enable at 0 and
 reading it back, because the block has no revision register.
 
-It is a functional ECO on the second stepping's routed database. Pins, port
-budgets, the clock tree, the SRAMs and the outline are those of the second
-stepping, as sign-off's ``frozen`` check confirms against its routed DEF,
-so the chip takes the third revision by its files alone: LEF, pin table
-(``runs/pins_seamark_dhc_floor.rst``) and SDC are unchanged but for the
-names. The 28 new flops hang one each on 28 existing clock leaves, and the
-design changes by 243 added cells out of a limit of 1,500. Its throughput,
-latency and pass length are the second stepping's.
+It carries the fixes that the specification gives under "Fixes in the
+revisions that the chip takes", and is laid out anew from synthesis on the
+second stepping's floorplan. Ports, pin shapes, port budgets and the outline
+are the second stepping's, as sign-off's ``frozen`` check confirms against
+its routed DEF, so the chip takes the third revision by its LEF, pin table
+(``runs/pins_seamark_dhc_floor.rst``) and SDC, unchanged but for the names,
+with its own timing views. Cells, wires and the clock tree are new, and the
+layout carries spare cells as the grade's does. Until release 1.7 the
+revision was a functional ECO on the second stepping's routed database (243
+added cells), which still runs at commit 797ce77.
 
 Speed grade 150 MHz
 -------------------
@@ -299,12 +306,15 @@ Metal stepping of the grade
 
 The grade's first metal stepping, ``seamark_dhc_150_m1`` (``make m1_final``,
 sign-off configuration ``seamark_dhc_150_m1``), adds ``REVISION`` at 0xFF,
-which reads 0x0000_9601; every other revision reads 0 there. Its base
-layers, clock tree, ports, pins, outline and the masks from Via3 up are the
-grade's, so only the Metal1, Via1, Metal2, Via2 and Metal3 masks are new.
-Its timing views lie within 0.005 ns of the grade's at the ports, since
-the change lies inside ``reg_clk``, behind the port's read data register.
-Software that reads 0 at 0xFF is on an earlier revision.
+which reads 0x0000_9601; the base, its second stepping, the third revision
+and the grade read 0 there. It carries the fixes that the specification
+gives under "Fixes in the revisions that the chip takes", which need new
+cells, so it is laid out anew from synthesis with the grade's settings on
+the grade's floorplan: ports, pin shapes and outline are the grade's, and
+every mask is new. Until release 1.7 it was a metal-only change of the
+grade (commit 797ce77). Software that reads 0 at 0xFF is on an earlier
+revision; the code does not tell the stepping with the fixes from the
+metal-only one.
 
 Compact derivative
 ------------------

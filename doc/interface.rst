@@ -193,7 +193,7 @@ discards their beats. ``pix_ready`` and ``dfr_ready`` come from flip-flops and
 may fall while the matching valid is low or high. The block never depends on
 ``pix_valid`` or ``dfr_valid`` being held.
 
-``pix_ready`` is low while any of these holds:
+``pix_ready`` is low while any of these holds, and high otherwise:
 
 * the core is in reset, or the enable is 0;
 * the histogram SRAMs are being cleared (256 cycles after each core reset and
@@ -202,13 +202,18 @@ may fall while the matching valid is low or high. The block never depends on
   ``n-2`` has not ended;
 * the next beat is the last beat of tile ``n`` and the thresholds of tile
   ``n-1`` have not moved from the result buffer to the shadow table;
-* the pipeline is stalled by the outgoing stream or the bank scheduler.
+* the bank scheduler holds the pipeline, or the outgoing FIFO has reached
+  its almost-full threshold (in the base, the second stepping, the grade,
+  ``seamark_dhc_x16`` and ``seamark_dhc_x16_mbist``: the pipeline is
+  stalled by a full outgoing FIFO or by the bank scheduler).
 
 ``dfr_ready`` is low while the core is in reset, while the enable is 0, while the
 next returning beat is the first beat of returning tile ``k`` and the thresholds
 of tile ``k`` are not in the shadow table, and while the defect output is
-stalled. In the speed grade, its stepping and the compact derivative
-(``seamark_dhc_150``, ``seamark_dhc_150_m1`` and ``seamark_dhc_compact``),
+stalled, and high otherwise. In the speed grade, its stepping, the compact
+derivative and the 512x16 derivative with its two later revisions
+(``seamark_dhc_150``, ``seamark_dhc_150_m1``, ``seamark_dhc_compact``,
+``seamark_dhc_x16``, ``seamark_dhc_x16_mbist`` and ``seamark_dhc_x16_lp``),
 which share the grade's handshakes, it is also low for one cycle after a cycle in which
 the last beat of tile ``k-1`` could have been taken (``dfr_ready`` high,
 ``dfr_valid`` low) while the thresholds of tile ``k`` are not in the shadow
@@ -218,9 +223,11 @@ under a stalled ``def_ready``.
 
 Every accepted input beat leaves on ``dfo`` in order, one difference beat for
 each input beat. Every accepted returning beat leaves on ``def`` in order, one
-defect beat for each returning beat. With ``def_ready`` high, a defect beat
-is accepted at most 5 clock edges after the edge at which its returning beat
-was accepted.
+defect beat for each returning beat. With ``def_ready`` high at every edge
+since the returning pipeline last held no beat, a defect beat is accepted at
+most 5 clock edges after the edge at which its returning beat was accepted.
+After a ``def_ready`` stall the beats queued ahead delay a new beat, whatever
+``def_ready`` does from its acceptance on.
 
 Tiles
 -----
@@ -232,8 +239,14 @@ the beats of each tile exactly as the block sent them on ``dfo``, in order, and
 must drop any difference tile that it holds when the enable falls.
 
 The block holds up to three tiles of thresholds (result buffer, shadow table
-and active table), so the hub may return a tile up to about one tile later than
-two tiles after it left, before the input stalls.
+and active table). The thresholds of tile ``n-1`` reach the shadow table only
+once the first beat of returning tile ``n-2`` has entered the lookup, so the
+last beat of input tile ``n`` waits for it, and the hub must start returning
+tile ``k`` without waiting for the last beat of input tile ``k+2``.
+
+The input of a run is a whole number of tiles. A partial tile gets no pass,
+so its returning beats wait with ``dfr_ready`` low until the enable falls.
+Software pads the last tile or clears the enable.
 
 Register port
 -------------
@@ -248,11 +261,16 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The block drops ``reg_ack``. The next request may be raised once
    ``reg_ack`` is low.
 
-An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
-(up to 7 for the first access after a core reset) and 1 from the fall of
-``reg_req`` to the fall of ``reg_ack``, depending on the phase of the two
-clocks. The next request is taken once the core has dropped its own
-acknowledge, about 3 ``reg_clk`` cycles after ``reg_req`` falls. No access waits on a busy unit: a write to a locked
+``reg_ack`` rises 4 or 5 ``reg_clk`` cycles after the first ``reg_clk`` edge
+that samples ``reg_req`` high in the four revisions that the chip takes
+(``seamark_dhc_floor``, ``seamark_dhc_150_m1``, ``seamark_dhc_compact`` and
+``seamark_dhc_x16_lp``), and 3 or 4 in the others, the first access after a
+core reset included, as measured at 120 and 150 MHz with ``reg_clk`` near
+40 MHz. Where both synchronizers resolve an edge late it can take one
+cycle more (6 and 5). ``reg_ack`` falls at the first edge that samples
+``reg_req`` low. A request raised before the core has dropped the
+acknowledge of the previous one is taken once it has, at most 4
+``reg_clk`` cycles after ``reg_ack`` fell. No access waits on a busy unit: a write to a locked
 register is acknowledged at once and has no effect other than setting
 ``FLAGS.locked_write``. Reads have no side effects.
 
@@ -261,7 +279,8 @@ Registers
 
 Addresses are word addresses on ``reg_addr``. Every register sits in the core
 domain and is reset by ``rst_n``, except ``REVISION``, a constant of the
-register interface.
+register interface. Bits outside the fields listed read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +300,12 @@ register interface.
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` enabled, ``[1]`` clearing (SRAM clear running), ``[2]`` pass
-       active, ``[3]`` returning stream waits for thresholds
+     - ``[0]`` enabled (``CTRL.enable``), ``[1]`` clearing, during the 256
+       cycles of the SRAM clear, ``[2]`` pass active, from the pass's start,
+       once the votes of the tile's last beat are written, to its last
+       result, ``[3]`` the next returning beat is the first of a tile whose
+       thresholds are not in the shadow table, whether or not ``dfr_valid``
+       is high
    * - 0x02
      - ``FLAGS``
      - R/W1C
@@ -293,13 +316,14 @@ register interface.
      - ``IN_TILES``
      - RO
      - 0
-     - ``[15:0]`` input tiles whose last beat was accepted since the enable rose
+     - ``[15:0]`` input tiles whose last beat was accepted since the enable
+       rose; wraps from 65,535 to 0
    * - 0x04
      - ``RET_TILES``
      - RO
      - 0
      - ``[15:0]`` returning tiles whose last beat was accepted since the enable
-       rose
+       rose; wraps from 65,535 to 0
    * - 0x05
      - ``CONFIG``
      - RO
@@ -329,20 +353,18 @@ register interface.
      - RW, locked
      - 0
      - third revision only: ``[6:0]`` threshold floor ``F[s]`` of segment 0
-       to 3, unsigned; ``[31:7]`` read 0
+       to 3, unsigned
    * - 0x10 to 0x17
      - ``EDGE0`` to ``EDGE7``
      - RW, locked
      - see below
-     - byte ``j`` of ``EDGEw`` is edge ``e[4w+j]`` (signed); byte 3 of
-       ``EDGE7`` reads 0
+     - byte ``j`` of ``EDGEw`` is edge ``e[4w+j]`` (signed)
    * - 0x20 to 0x27
      - ``SKEW0`` to ``SKEW7``
      - RW, locked
      - gray bin mod 8
      - ``SKEW(2s+h)`` holds segment ``s``, gray bins ``8h`` to ``8h+7``; nibble
-       ``j`` bits ``[4j+2:4j]`` is the offset of gray bin ``8h+j``; bit
-       ``4j+3`` reads 0
+       ``j`` bits ``[4j+2:4j]`` is the offset of gray bin ``8h+j``
    * - 0xFF
      - ``REVISION``
      - RO
@@ -363,8 +385,7 @@ Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved
 too. The third revision (``seamark_dhc_floor``) differs from the second
 stepping only in the ``FLOOR`` registers and their effect on the thresholds,
-which the specification gives under "Threshold floor". A write to ``FLOOR``
-stores bits ``[6:0]`` and ignores the rest. The grade's first metal stepping
+which the specification gives under "Threshold floor". The grade's first metal stepping
 (``seamark_dhc_150_m1``) differs from the grade only in ``REVISION``: a read
 of 0xFF returns its code, and a write to it is acknowledged and ignored and
 sets no flag, whatever ``CTRL.enable`` is. The compact derivative
@@ -434,15 +455,14 @@ expected words and the groups ("Memory test in the 512x16 derivative").
      - ``MBIST_BANKS``
      - RW
      - 0xFF
-     - ``[7:0]`` banks to test, bit ``k`` for bank ``k``; ``[31:8]`` read 0
+     - ``[7:0]`` banks to test, bit ``k`` for bank ``k``
    * - 0x32
      - ``MBIST_STATUS``
      - RO
      - 0
      - ``[0]`` busy, ``[1]`` done (the last test ran to its end), ``[2]``
        fail (a mismatch in the last test), ``[3]`` stopped, ``[4]``
-       rejected, ``[15:8]`` fail flag of bank 0 to 7; ``[7:5]`` and
-       ``[31:16]`` read 0
+       rejected, ``[15:8]`` fail flag of bank 0 to 7
    * - 0x33
      - ``MBIST_FAIL``
      - RO
@@ -450,13 +470,13 @@ expected words and the groups ("Memory test in the 512x16 derivative").
      - first failing read of the last test: ``[8:0]`` word address,
        ``[11:9]`` bank, ``[12]`` port that wrote the expected word (0 for
        A, 1 for B), ``[13]`` both ports active (element 7), ``[19:16]``
-       element; other bits read 0. Valid while ``fail`` is 1, else 0
+       element. Valid while ``fail`` is 1, else 0
    * - 0x34
      - ``MBIST_BITS``
      - RO
      - 0
      - ``[15:0]`` failing bits of that read (read word XOR expected word);
-       ``[31:16]`` read 0. Valid while ``fail`` is 1, else 0
+       valid while ``fail`` is 1, else 0
 
 A write of ``MBIST_CMD`` acts only when ``[31:16]`` holds the key, and
 then as the table below gives. A start is a keyed write with ``[0]`` at 1
@@ -521,7 +541,8 @@ Writing 1 to ``CTRL.enable`` starts a run. The banks clear both histogram sets
 from zero, and ``pix_ready`` rises when the clear ends. ``IN_TILES``,
 ``RET_TILES``, ``PASS_MAX`` and ``STALLS`` restart from zero.
 
-Writing 0 ends a run at once. In the next cycle ``pix_ready``, ``dfr_ready``,
+Writing 0 ends a run at once. From the ``clk`` edge after the core performs
+the write, which is before ``reg_ack`` rises, ``pix_ready``, ``dfr_ready``,
 ``dfo_valid`` and ``def_valid`` are low, and every beat in the pipeline, the
 threshold pass, the result buffer and the shadow table are discarded. The
 configuration registers, ``FLAGS`` and the counters keep their values. A run
@@ -564,13 +585,22 @@ reset pins are used instead.
    * - ``rst_n`` low
      - Every core register returns to its reset value, the streams stop and
        their beats are lost. ``pix_ready``, ``dfr_ready``, ``dfo_valid`` and
-       ``def_valid`` are low. The register interface keeps its state; a request
+       ``def_valid`` are low. The register interface keeps its state. In the
+       four revisions that the chip takes, no access is performed while the
+       core is in reset, so a request waits. An access that the core
+       performed and acknowledged before the reset completes with its own
+       read data, also while the core is in reset, and is never performed
+       again; an access that the reset meets before its acknowledge is
+       performed again after the reset. In the other revisions a request
        waits and is not acknowledged while the core is in reset, except an
        acknowledge that had already reached the register clock domain, which
-       completes with the read data of the completed access.
+       completes with the read data of the completed access; a reset that
+       ends before the register side has dropped that request makes the
+       core perform the access again.
    * - ``rst_n`` released
      - The SRAM clear runs. ``CTRL.enable`` is 0, so the streams stay stopped
-       until software sets it. A request that waited is then performed.
+       until software sets it. A request that waited is then performed, at
+       the fifth ``clk`` edge after ``rst_n`` rises.
    * - ``reg_rst_n`` low
      - ``reg_ack`` and the request state are cleared, and ``reg_rdata`` reads
        0. The held write enable, address and data are kept, so a request that
@@ -618,5 +648,8 @@ Where requests meet
        of tile ``k`` enters the lookup, so every beat of tile ``k-1`` and none
        of tile ``k`` uses the old thresholds
    * - register access during a core reset
-     - waits, then completes after the reset; an acknowledge already crossing
-       completes with the read data it carries
+     - waits, then is performed after the reset; an access acknowledged
+       before the reset completes with its own read data and is not
+       performed again (in the revisions without the fixes, only an
+       acknowledge already in the register clock domain completes so, and
+       a short reset can make the core perform it again)

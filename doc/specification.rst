@@ -128,7 +128,8 @@ with excess 1 with it.
 
 The ``FLOOR`` flops have no clock gate of their own. They sit on ``clk``
 with a load enable and reset to 0 asynchronously with ``rst_n``, because the
-revision adds them by ECO to a clock tree that must not change. The locked
+revision added them by ECO to a clock tree that could not change; the
+revision's new layout with the fixes keeps them so. The locked
 range of the register decode widens from 0x08-0x0B to 0x08-0x0F.
 
 Worked example, continuing the one under "Thresholds" (reset edges,
@@ -200,7 +201,7 @@ side of ``dhc_reg_if``. ``enable`` is ``CTRL.enable``; every unit treats
        and its count; output beat of four (``d``, ``g``, ``s``, ``b``) and the
        last-of-tile tag
    * - ``dhc_out_stream``
-     - small FIFO to ``dfo_*``; its almost-full stalls the pipeline
+     - small FIFO to ``dfo_*``; its almost-full flag stops the input
    * - ``dhc_coalescer``
      - merges pixels with equal keys into up to four votes (key, count 1 to 4)
    * - ``dhc_bank_scheduler``
@@ -259,7 +260,11 @@ Input to banks
        to the coalescer.
    * - outgoing stream
      - A small FIFO to ``dfo``. Its almost-full threshold leaves room for the
-       beats already in flight, and stalls the input.
+       beats already in flight, and stalls the input. In the base, the
+       second stepping, the grade and the 512x16 derivative with its memory
+       test revision the FIFO has a head and two entries and no such
+       threshold: while it is full, both difference stages and the input
+       hold (see "Fixes in the revisions that the chip takes").
    * - coalescer
      - Pixels of the beat with equal bin keys become one vote with a count
        of 1 to 4, so a beat gives one to four votes.
@@ -380,6 +385,9 @@ most four votes for eight banks, so on average a bank is free in at least
 half of its cycles, about 750 in the pass window, and the pass holds the
 scheduler only when the votes pile onto one bank. Each cycle that it holds
 frees every bank, so the pass can never cost more than 256 cycles a tile.
+This holds in the four revisions that the chip takes. In the other five
+the read schedule starts about 10 cycles before the pass, so a flat tile
+costs 257 hold cycles and spread votes 2 a tile.
 That exceeds the share by 6 cycles only when one bank takes a vote in nearly
 every cycle of the window, as in a flat region that coalesces to one vote a
 beat. Such a tile has no conflicts and still runs at
@@ -403,7 +411,8 @@ The SRAM clear (256 cycles) runs once after each core reset and each rise of
 the enable, not once a tile. The first beat of tile ``n`` waits for the pass
 of tile ``n-2``, which ends within 1,500 cycles of that tile's last beat,
 while tile ``n-1`` takes at least 4,096 cycles, so this gate never stalls a
-run that keeps up.
+run that keeps up. In the five revisions without the fixes the bound holds
+only while ``dfo_ready`` keeps up around a tile's last beat.
 
 Timing budget
 -------------
@@ -1070,9 +1079,11 @@ The stepping's RTL patch is ``grade150/m1/rtl.patch`` and its bench patch
 The stepping's ECO
 ~~~~~~~~~~~~~~~~~~
 
-The stepping is a scripted stage on the grade's routed database
-(``grade150/m1/``, ``make m1_final``). No cell is added, removed, moved or
-resized:
+Until release 1.7 the stepping was a scripted stage on the grade's routed
+database, which still runs at commit 797ce77. With the fixes of "Fixes in
+the revisions that the chip takes" it is laid out anew, and the stage below
+is no longer part of the build. The stage (``grade150/m1/``, ``make
+m1_final`` at that commit) added, removed, moved or resized no cell:
 
 1. ``connect.tcl`` finds free spares by query: a spare whose inputs all sit
    on its cluster's tie nets and whose output drives nothing. The decode of
@@ -2446,6 +2457,169 @@ x16lp_bench_checks`` also runs the bench on the memory test revision's RTL
 assertions off, and the bank's assertion alone must each fail) and with the
 kit's core in place of the bench's (it must fail at once).
 
+Fixes in the revisions that the chip takes
+------------------------------------------
+
+The chip takes four revisions: the third revision (``seamark_dhc_floor``),
+the grade's first metal stepping (``seamark_dhc_150_m1``), the compact
+derivative (``seamark_dhc_compact``) and the power recovery revision
+(``seamark_dhc_x16_lp``). Each of them carries four fixes of the RTL, as a
+patch over its own sources (``fixes_rtl.patch`` in the revision's folder),
+and its bench carries a test of each (``fixes_tb.patch``). The base, the
+second stepping, the grade, the 512x16 derivative and its memory test
+revision keep the RTL of release 1.7 and the four faults, which the design
+review lists among the known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - fault
+     - failing case before the fix
+     - the fixed design
+   * - pass holds votes without need
+     - With one vote a beat, beat ``i`` to bank ``i mod 8``, ``pix_ready``
+       falls for 2 cycles after each tile (3 in the power recovery
+       revision) and ``STALLS[31:16]`` reads 2. A flat tile costs 257 hold
+       cycles, and 258 with two bins of one bank in each beat.
+     - The read schedule starts with the pass, so no bank is behind it at
+       the start. No hold in the first case, at most 256 on a flat tile.
+   * - output stall makes the pass late
+     - ``dfo_ready`` low for 3,000 cycles from 1 to 4 beats before a tile's
+       last beat holds the beats already accepted, so the pass waits for
+       ``dfo_ready``: ``PASS_MAX`` 3,445 and ``FLAGS.late_pass`` set.
+     - The difference stages never hold for the outgoing FIFO. Its
+       almost-full flag stops the input while there is room for every beat
+       already accepted, so the pass starts about 10 cycles after the
+       tile's last beat whatever ``dfo_ready`` does.
+   * - short core reset repeats a served access
+     - A 2 ns ``rst_n`` pulse just after the register side has seen the
+       acknowledge of a read of ``ALLOW0`` makes the core perform the read
+       again after the reset, and ``reg_rdata`` returns 0x0000_0010. A write
+       of 1 to ``CTRL`` is performed again, so ``CTRL.enable`` is 1 after
+       the reset.
+     - The core side of the handshake takes no reset of its own and
+       acknowledges an access only once the core has run through it, so an
+       acknowledged access completes with its own data and is never
+       performed again.
+   * - assertions fire in scan test
+     - The vote cache's assertion that its two entries never hold one word
+       fails in all eight banks within two scan edges.
+     - Every assertion is off while ``test_mode`` is 1.
+
+Threshold pass
+~~~~~~~~~~~~~~
+
+The pass starts once the votes of the tile's last beat are written, about
+10 cycles after that beat. Until release 1.7 the read schedule started at
+the beat itself, so at the pass's start it already asked about two words of
+every bank, every bank was behind it, and the pass held the scheduler. The
+schedule now asks for 256 x t / 1,400 words of every bank t cycles after the
+pass starts, while ``PASS_MAX`` and ``FLAGS.late_pass`` still count from the
+tile's last beat. A pass then ends within 1,400 cycles of its start, plus
+the search of the last cell. Its start waits for the votes in flight, a few
+cycles more where they meet in one bank, and in the power recovery revision
+for the cache's write-back of the finished set. The longest pass seen is
+1,427 cycles, in a review run with four bins of one bank in every beat; the
+benches' longest is 1,424.
+
+Outgoing FIFO
+~~~~~~~~~~~~~
+
+The outgoing stream keeps its head register and has a store of eight
+entries. Once its almost-full flag is seen, at most four beats can still
+arrive: those in the main register and both difference stages, and one in
+the skid register or at the port, since ``pix_ready`` is high only while the
+skid register is empty. The flag is a flop set when the store holds four or
+more beats after the edge, and it takes ``pix_ready`` low. With
+``dfo_ready`` high every beat goes through the head and the store stays
+empty, so the input runs at one beat a cycle. A short ``dfo_ready`` stall
+leaves beats in the store without stopping the input, and the sustained
+workload with ``dfo_ready`` high in a random 94% of cycles gives 3,701
+pixels per 1,000 cycles, against 3,737 before the fix and 3,754 for a store
+that never fills. The difference stages now hold only for the histogram,
+so every accepted beat reaches the banks, and an assertion states that the
+FIFO never takes a beat while it is full. A copy with room for three beats
+in flight fails that assertion in the bench's stream run.
+
+Register port under a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side of the handshake (the request synchronizer, a three-stage
+access pipeline and the acknowledge) has no reset. The register side's
+reset clears the request, which reaches the core through the request
+synchronizer. The core reset reaches the handshake through a two-stage
+synchronizer of its own, ``running``, so neither reset changes a
+handshake flop between ``clk`` edges. An access is performed in a cycle
+in which the synchronized request is high, the acknowledge and the
+pipeline are empty and the core runs. The acknowledge rises three edges
+later if the core ran throughout, so a core reset near the access, which
+may have torn the read data or reset the written register, cancels it,
+and the request waits for the reset's end and is performed then. An
+acknowledged access stays acknowledged through a core reset until the
+request falls, and its read data, in flops without reset that load only
+on a performed read, stay as they are. The acknowledge therefore reaches
+the register side three ``clk`` cycles later than before, so ``reg_ack``
+rises one ``reg_clk`` cycle later.
+
+Assertions in scan test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every module with an assertion takes ``test_mode`` on a port that no logic
+reads, and each assertion is disabled while it is 1, since scan shift loads
+states that functional operation never reaches. Leaving scan test with both
+resets restores functional operation, as before.
+
+Layouts
+~~~~~~~
+
+The fixes add about 350 flops and 760 cells to a synthesis (the compact
+derivative: 27,585 cells against 26,822), most of them six FIFO entries of
+56 bits, so neither the third revision's ECO on the second
+stepping's database nor the stepping's metal-only ECO on the grade's can
+carry them. Both are laid out anew on the chip's floorplan. The third
+revision is built from synthesis at 8.333 ns in the base's die, with the
+second stepping's pins and constraints and the grade's settings otherwise,
+spare cells included (``eco/floor/config.mk``). The stepping is built from
+synthesis with the grade's settings at 6.667 ns in the grade's die
+(``grade150/m1/config.mk``). Sign-off holds both to the chip's ports, pin
+shapes and outline with ``[frozen]``. Their earlier ECOs stay in the tree
+(``eco/floor/`` and ``grade150/m1/``) and run at commit 797ce77, release
+1.7. The compact derivative and the power recovery revision are laid out
+again with their own settings. The ``REVISION`` codes do not change, so a
+code does not tell a fixed part from one of release 1.7.
+
+Verification
+~~~~~~~~~~~~
+
+Each of the four revisions' bench runs its earlier runs, which pass
+unchanged, and these tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - test
+     - checks
+   * - ``pass_spread``
+     - the first fault's case for three tiles: ``pix_ready`` high in every
+       cycle after the clear and ``STALLS[31:16]`` 0 after each pass
+   * - ``pass_flat``
+     - flat tiles, one and two bins of one bank a beat: at most 256 hold
+       cycles a tile
+   * - ``output_stall``
+     - ``dfo_ready`` low for 3,000 cycles from several places around a
+       tile's last beat: ``PASS_MAX`` at most 1,500, ``FLAGS.late_pass``
+       clear, every difference beat on ``dfo`` in order
+   * - ``reset_ack``
+     - reads and writes with a short ``rst_n`` pulse swept across the
+       access: a read returns ``ALLOW0``'s value or, when acknowledged no
+       sooner than an access after the reset can be, its reset value, and
+       an acknowledged write of ``CTRL`` leaves the enable at 0
+   * - ``scan_assertions``
+     - scan shift and capture with random ``scan_in`` and inputs: no
+       assertion fires, and a tile runs after leaving scan test
+
 RTL freeze
 ----------
 
@@ -2454,7 +2628,7 @@ routing and sign-off showed no report, review or failing test that called for
 a change. A later RTL change needs a reason from a report, a review or a
 failing test, and its record names it.
 
-One change followed, at commit 6f216d3. The equivalence proof that pairs the
+Two changes followed. The first came at commit 6f216d3. The equivalence proof that pairs the
 netlist's registers one to one with the RTL's failed at the SRAM address pins
 and left the bin counts undecided, and sign-off's ``rtl`` check left the same
 bin counts to random runs. The cause was the library: its only flip-flop with
@@ -2468,5 +2642,10 @@ input relative to its reset value, so every flop resets to 0. Nothing changed
 at the ports or in the registers' read values; the testbench passes with the
 same figures, and the paired proof passes (run record "Register-by-register
 equivalence").
+
+The second came after release 1.7: four faults, each with a failing case at
+the ports, were fixed in patches of the four revisions that the chip takes
+(see "Fixes in the revisions that the chip takes"). The base's RTL and the
+other revisions' patches did not change.
 
 .. include:: workload.rst
