@@ -34,39 +34,39 @@ seamark_dhc_150,synth_cells,26779
 seamark_dhc_150,timed_endpoints,40361
 seamark_dhc_150,wire_length_um,2.82383e+06
 seamark_dhc_150_m1,bench_defect_latency_cycles,4
-seamark_dhc_150_m1,bench_pixels_per_kcycle,3990
+seamark_dhc_150_m1,bench_pixels_per_kcycle,3994
 seamark_dhc_150_m1,bench_threshold_pass_cycles,732
-seamark_dhc_150_m1,cell_area_um2,740680
+seamark_dhc_150_m1,cell_area_um2,771635
 seamark_dhc_150_m1,core_area_um2,3.6403e+06
 seamark_dhc_150_m1,die_area_um2,3.7275e+06
 seamark_dhc_150_m1,die_aspect_ratio,1.78775
-seamark_dhc_150_m1,excepted_endpoints,11957
+seamark_dhc_150_m1,excepted_endpoints,12336
 seamark_dhc_150_m1,exceptions,11
-seamark_dhc_150_m1,hold_slack_ns,0.09462
+seamark_dhc_150_m1,hold_slack_ns,0.088465
 seamark_dhc_150_m1,max_delays_ns,6.4
 seamark_dhc_150_m1,period_ns,6.667
-seamark_dhc_150_m1,power_mw,36.4726
-seamark_dhc_150_m1,setup_slack_ns,0.353531
-seamark_dhc_150_m1,synth_cells,26785
-seamark_dhc_150_m1,timed_endpoints,40361
-seamark_dhc_150_m1,wire_length_um,2.82684e+06
+seamark_dhc_150_m1,power_mw,37.7855
+seamark_dhc_150_m1,setup_slack_ns,0.120155
+seamark_dhc_150_m1,synth_cells,27488
+seamark_dhc_150_m1,timed_endpoints,42120
+seamark_dhc_150_m1,wire_length_um,2.94448e+06
 seamark_dhc_compact,bench_defect_latency_cycles,4
-seamark_dhc_compact,bench_pixels_per_kcycle,3990
+seamark_dhc_compact,bench_pixels_per_kcycle,3994
 seamark_dhc_compact,bench_threshold_pass_cycles,732
-seamark_dhc_compact,cell_area_um2,741934
+seamark_dhc_compact,cell_area_um2,775081
 seamark_dhc_compact,core_area_um2,2.90175e+06
 seamark_dhc_compact,die_area_um2,2.97971e+06
 seamark_dhc_compact,die_aspect_ratio,1.79342
-seamark_dhc_compact,excepted_endpoints,11957
+seamark_dhc_compact,excepted_endpoints,12336
 seamark_dhc_compact,exceptions,11
-seamark_dhc_compact,hold_slack_ns,0.059106
+seamark_dhc_compact,hold_slack_ns,0.064934
 seamark_dhc_compact,max_delays_ns,8
 seamark_dhc_compact,period_ns,8.333
-seamark_dhc_compact,power_mw,28.2239
-seamark_dhc_compact,setup_slack_ns,0.881101
-seamark_dhc_compact,synth_cells,26814
-seamark_dhc_compact,timed_endpoints,40361
-seamark_dhc_compact,wire_length_um,3.02691e+06
+seamark_dhc_compact,power_mw,28.849
+seamark_dhc_compact,setup_slack_ns,1.15887
+seamark_dhc_compact,synth_cells,27577
+seamark_dhc_compact,timed_endpoints,42120
+seamark_dhc_compact,wire_length_um,3.34749e+06
 seamark_dhc_eco,bench_defect_latency_cycles,4
 seamark_dhc_eco,bench_pixels_per_kcycle,3990
 seamark_dhc_eco,bench_threshold_pass_cycles,732
@@ -86,23 +86,22 @@ seamark_dhc_eco,synth_cells,26419
 seamark_dhc_eco,timed_endpoints,39967
 seamark_dhc_eco,wire_length_um,2.79545e+06
 seamark_dhc_floor,bench_defect_latency_cycles,4
-seamark_dhc_floor,bench_pixels_per_kcycle,3990
+seamark_dhc_floor,bench_pixels_per_kcycle,3994
 seamark_dhc_floor,bench_threshold_pass_cycles,732
-seamark_dhc_floor,cell_area_um2,729010
+seamark_dhc_floor,cell_area_um2,764354
 seamark_dhc_floor,core_area_um2,3.6403e+06
 seamark_dhc_floor,die_area_um2,3.7275e+06
 seamark_dhc_floor,die_aspect_ratio,1.78775
-seamark_dhc_floor,eco_changed_cells,243
-seamark_dhc_floor,excepted_endpoints,11897
+seamark_dhc_floor,excepted_endpoints,12276
 seamark_dhc_floor,exceptions,11
-seamark_dhc_floor,hold_slack_ns,0.07472
+seamark_dhc_floor,hold_slack_ns,0.081688
 seamark_dhc_floor,max_delays_ns,8
 seamark_dhc_floor,period_ns,8.333
-seamark_dhc_floor,power_mw,28.8852
-seamark_dhc_floor,setup_slack_ns,0.543431
-seamark_dhc_floor,synth_cells,26579
-seamark_dhc_floor,timed_endpoints,40163
-seamark_dhc_floor,wire_length_um,2.85136e+06
+seamark_dhc_floor,power_mw,29.724
+seamark_dhc_floor,setup_slack_ns,1.5434
+seamark_dhc_floor,synth_cells,27354
+seamark_dhc_floor,timed_endpoints,41922
+seamark_dhc_floor,wire_length_um,2.89044e+06
 seamark_dhc_x16,bench_defect_latency_cycles,4
 seamark_dhc_x16,bench_pixels_per_kcycle,3990
 seamark_dhc_x16,bench_threshold_pass_cycles,732
@@ -121,24 +120,24 @@ seamark_dhc_x16,synth_cells,26870
 seamark_dhc_x16,timed_endpoints,40361
 seamark_dhc_x16,wire_length_um,2.70991e+06
 seamark_dhc_x16_lp,bench_defect_latency_cycles,4
-seamark_dhc_x16_lp,bench_pixels_per_kcycle,3991
-seamark_dhc_x16_lp,bench_sram_mw,4.21
+seamark_dhc_x16_lp,bench_pixels_per_kcycle,3994
+seamark_dhc_x16_lp,bench_sram_mw,4.19
 seamark_dhc_x16_lp,bench_threshold_pass_cycles,414
-seamark_dhc_x16_lp,cell_area_um2,881602
+seamark_dhc_x16_lp,cell_area_um2,909778
 seamark_dhc_x16_lp,core_area_um2,2.23673e+06
 seamark_dhc_x16_lp,die_area_um2,2.30464e+06
 seamark_dhc_x16_lp,die_aspect_ratio,1.70027
-seamark_dhc_x16_lp,excepted_endpoints,13937
+seamark_dhc_x16_lp,excepted_endpoints,14316
 seamark_dhc_x16_lp,exceptions,11
-seamark_dhc_x16_lp,hold_slack_ns,0.07596
+seamark_dhc_x16_lp,hold_slack_ns,0.068292
 seamark_dhc_x16_lp,max_delays_ns,8
 seamark_dhc_x16_lp,period_ns,8.333
-seamark_dhc_x16_lp,power_counted_mw,22.2007
-seamark_dhc_x16_lp,power_mw,18.5089
-seamark_dhc_x16_lp,setup_slack_ns,1.21602
-seamark_dhc_x16_lp,synth_cells,30316
-seamark_dhc_x16_lp,timed_endpoints,46860
-seamark_dhc_x16_lp,wire_length_um,3.52026e+06
+seamark_dhc_x16_lp,power_counted_mw,22.7154
+seamark_dhc_x16_lp,power_mw,19.0392
+seamark_dhc_x16_lp,setup_slack_ns,1.62441
+seamark_dhc_x16_lp,synth_cells,31691
+seamark_dhc_x16_lp,timed_endpoints,48619
+seamark_dhc_x16_lp,wire_length_um,3.56531e+06
 seamark_dhc_x16_mbist,bench_defect_latency_cycles,4
 seamark_dhc_x16_mbist,bench_pixels_per_kcycle,3990
 seamark_dhc_x16_mbist,bench_threshold_pass_cycles,732
