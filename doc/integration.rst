@@ -433,7 +433,8 @@ Power recovery revision of the 512x16 derivative
 The 512x16 derivative's third base-layer revision, ``seamark_dhc_x16_lp``
 (``make x16lp_final``, sign-off configuration ``seamark_dhc_x16_lp``), has
 the memory test revision's function with a write-back vote cache in each
-bank and more clock gating, and draws 22.2 mW on the sustained workload
+bank and more clock gating, and draws 22.7 mW on the sustained workload
+(22.2 mW before the fixes)
 with every SRAM access counted, where the memory test revision draws
 33.7 mW on that basis. The chip takes it in the derivative's place, as it
 takes the memory test revision: die, outline, pins, pin order, SRAM places,

@@ -379,7 +379,10 @@ them are ignored.
        512x16 memories), ``seamark_dhc_x16_mbist`` reads 0x0102_7800
        (the same die's second base layers) and ``seamark_dhc_x16_lp``
        reads 0x0202_7800 (its third base layers). Every other revision
-       reads 0 here, as at any reserved address
+       reads 0 here, as at any reserved address. The fixes of the four
+       revisions that the chip takes left these codes as they were, so
+       ``seamark_dhc_150_m1``, laid out anew with them, still reads
+       stepping 1 on the first base layers
 
 Every other address is reserved: a read returns 0, and a write is acknowledged
 and ignored. In the base and the second stepping, 0x0C to 0x0F are reserved

@@ -933,8 +933,9 @@ Spares and the grade's first metal stepping
 The faster bin's masks come next, so the grade is laid out again with
 spare cells in its base layers, and its first metal stepping,
 ``seamark_dhc_150_m1``, adds a read-only ``REVISION`` register from those
-spares and metal alone. Both keep the grade's clocks, modes, ports, pins,
-die and limits. The new layout also fixes the grade's thinnest interface
+spares and metal alone until release 1.7; with the fixes of "Fixes in the
+revisions that the chip takes" it is laid out anew. Both keep the grade's
+clocks, modes, ports, pins, die and limits. The new layout also fixes the grade's thinnest interface
 paths at their cause, with the grade's own RTL patch
 (``grade150/rtl.patch``) over the third revision's sources.
 
@@ -2461,7 +2462,7 @@ Fixes in the revisions that the chip takes
 ------------------------------------------
 
 The chip takes four revisions: the third revision (``seamark_dhc_floor``),
-the grade's first metal stepping (``seamark_dhc_150_m1``), the compact
+the grade's first stepping (``seamark_dhc_150_m1``), the compact
 derivative (``seamark_dhc_compact``) and the power recovery revision
 (``seamark_dhc_x16_lp``). Each of them carries four fixes of the RTL, as a
 patch over its own sources (``fixes_rtl.patch`` in the revision's folder),
@@ -2474,49 +2475,45 @@ review lists among the known weaknesses.
    :header-rows: 1
    :widths: 18 41 41
 
-   * - fault
-     - failing case before the fix
-     - the fixed design
-   * - pass holds votes without need
-     - With one vote a beat, beat ``i`` to bank ``i mod 8``, ``pix_ready``
-       falls for 2 cycles after each tile (3 in the power recovery
-       revision) and ``STALLS[31:16]`` reads 2. A flat tile costs 257 hold
-       cycles, and 258 with two bins of one bank in each beat.
+   * - area
+     - with the fixes
+     - in the five revisions without them
+   * - threshold pass
      - The read schedule starts with the pass, so no bank is behind it at
-       the start. No hold in the first case, at most 256 on a flat tile.
-   * - output stall makes the pass late
-     - ``dfo_ready`` low for 3,000 cycles from 1 to 4 beats before a tile's
-       last beat holds the beats already accepted, so the pass waits for
-       ``dfo_ready``: ``PASS_MAX`` 3,445 and ``FLAGS.late_pass`` set.
-     - The difference stages never hold for the outgoing FIFO. Its
-       almost-full flag stops the input while there is room for every beat
-       already accepted, so the pass starts about 10 cycles after the
-       tile's last beat whatever ``dfo_ready`` does.
-   * - short core reset repeats a served access
-     - A 2 ns ``rst_n`` pulse just after the register side has seen the
-       acknowledge of a read of ``ALLOW0`` makes the core perform the read
-       again after the reset, and ``reg_rdata`` returns 0x0000_0010. A write
-       of 1 to ``CTRL`` is performed again, so ``CTRL.enable`` is 1 after
-       the reset.
+       the start: spread votes cost no hold cycle, and a flat tile at most
+       256.
+     - The schedule starts at the tile's last beat, about 10 cycles before
+       the pass: spread votes cost 2 hold cycles a tile, a flat tile 257,
+       and 258 with two bins of one bank in each beat.
+   * - outgoing FIFO
+     - The difference stages never hold for it. Its almost-full flag stops
+       the input while there is room for every beat already accepted, so
+       the pass starts about 10 cycles after the tile's last beat whatever
+       ``dfo_ready`` does.
+     - A full FIFO holds both difference stages and the input, so with
+       ``dfo_ready`` low from 1 to 4 beats before a tile's last beat the
+       pass waits for ``dfo_ready`` and can end late.
+   * - register port under a core reset
      - The core side of the handshake takes no reset of its own and
        acknowledges an access only once the core has run through it, so an
        acknowledged access completes with its own data and is never
        performed again.
-   * - assertions fire in scan test
-     - The vote cache's assertion that its two entries never hold one word
-       fails in all eight banks within two scan edges.
+     - A core reset alone that ends while the register side completes an
+       access makes the core perform it again, and a read's data can change
+       as the register side loads them.
+   * - assertions
      - Every assertion is off while ``test_mode`` is 1.
+     - Assertions may fire in scan test.
 
 Threshold pass
 ~~~~~~~~~~~~~~
 
 The pass starts once the votes of the tile's last beat are written, about
-10 cycles after that beat. Until release 1.7 the read schedule started at
-the beat itself, so at the pass's start it already asked about two words of
-every bank, every bank was behind it, and the pass held the scheduler. The
-schedule now asks for 256 x t / 1,400 words of every bank t cycles after the
-pass starts, while ``PASS_MAX`` and ``FLAGS.late_pass`` still count from the
-tile's last beat. A pass then ends within 1,400 cycles of its start, plus
+10 cycles after that beat. The schedule asks for 256 x t / 1,400 words of
+every bank t cycles after the pass starts, while ``PASS_MAX`` and
+``FLAGS.late_pass`` count from the tile's last beat. A schedule that started
+at the beat itself would already ask about two words of every bank at the
+pass's start, and every bank would then be behind it. A pass then ends within 1,400 cycles of its start, plus
 the search of the last cell. Its start waits for the votes in flight, a few
 cycles more where they meet in one bank, and in the power recovery revision
 for the cache's write-back of the finished set. The longest pass seen is
@@ -2536,8 +2533,7 @@ more beats after the edge, and it takes ``pix_ready`` low. With
 empty, so the input runs at one beat a cycle. A short ``dfo_ready`` stall
 leaves beats in the store without stopping the input, and the sustained
 workload with ``dfo_ready`` high in a random 94% of cycles gives 3,701
-pixels per 1,000 cycles, against 3,737 before the fix and 3,754 for a store
-that never fills. The difference stages now hold only for the histogram,
+pixels per 1,000 cycles, where a store that never fills would give 3,754. The difference stages now hold only for the histogram,
 so every accepted beat reaches the banks, and an assertion states that the
 FIFO never takes a beat while it is full. A copy with room for three beats
 in flight fails that assertion in the bench's stream run.
@@ -2558,9 +2554,9 @@ may have torn the read data or reset the written register, cancels it,
 and the request waits for the reset's end and is performed then. An
 acknowledged access stays acknowledged through a core reset until the
 request falls, and its read data, in flops without reset that load only
-on a performed read, stay as they are. The acknowledge therefore reaches
-the register side three ``clk`` cycles later than before, so ``reg_ack``
-rises one ``reg_clk`` cycle later.
+on a performed read, stay as they are. The three edges put ``reg_ack``
+about one ``reg_clk`` cycle later than in the revisions without the
+fixes.
 
 Assertions in scan test
 ~~~~~~~~~~~~~~~~~~~~~~~
