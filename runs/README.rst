@@ -509,6 +509,56 @@ Area is the standard-cell area without fill, SRAMs apart (1,205,201 um2, or
      -
      -
      - ``x16_lp_power.rst``
+   * - fixes: compact derivative and power recovery revision, global route with the fixes' cells
+     - working tree after 61f1d3a
+     - global route
+     -
+     -
+     -
+     - 26 and 12 edges, stage stopped
+     -
+     -
+     - ``fixes.rst``
+   * - fixes: third revision, laid out anew
+     - 05b5628 (recording run on the working tree)
+     - signed off
+     - +1.543
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 764,354
+     - ``fixes.rst``
+   * - fixes: grade's stepping, laid out anew
+     - 05b5628 (recording run on the working tree)
+     - signed off
+     - +0.120
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 771,635
+     - ``fixes.rst``
+   * - fixes: compact derivative (15 edges let through)
+     - 05b5628 (recording run on the working tree)
+     - signed off
+     - +1.159
+     - 0
+     - +0.065
+     - 15 edges let through
+     - 0
+     - 775,081
+     - ``fixes.rst``
+   * - fixes: power recovery revision (11 edges let through)
+     - 05b5628 (recording run on the working tree)
+     - signed off
+     - +1.624
+     - 0
+     - +0.068
+     - 11 edges let through
+     - 0
+     - 909,778
+     - ``fixes.rst``
 
 ``releases.rst`` is the release record. It holds each release's runs, each
 revision's table of targets and results with the run that measured every
@@ -516,10 +566,11 @@ figure, the open items, and the times of the release and recording runs.
 
 ``placed.png`` is drawn from the placed DEF by ``make runs/placed.png`` and
 ``routed.png`` from the final DEF, without fill, by ``make routed_picture``.
-``routed_eco.png`` and ``routed_floor.png`` are the second stepping's and the
-third revision's routed layouts, drawn the same way by
-``make runs/routed_eco.png runs/routed_floor.png``, and ``routed_150.png``
-the speed grade's with spares, by ``make g150_final``,
+``routed_eco.png`` is the second stepping's routed layout, drawn the same way
+by ``make runs/routed_eco.png``, ``routed_floor.png`` the third revision's,
+by ``make floor_final``, ``routed_150.png`` the speed grade's with spares,
+by ``make g150_final``, ``routed_150_m1.png`` its stepping's, by ``make
+m1_final``,
 ``routed_compact.png`` the compact derivative's, by ``make compact_final``,
 ``routed_x16.png`` the 512x16 derivative's, by ``make x16_final``, and
 ``routed_x16_mbist.png`` its memory test revision's, by ``make
@@ -530,7 +581,7 @@ and E2s of that derivative's floorplan record, drawn by ``flow/picture.py``
 at 900 pixels. ``signoff_first.txt``
 holds the verdict lines of the first whole sign-off run,
 ``signoff_record.txt`` those of the recording runs, ``signoff_release.txt``
-those of the release runs, and ``signoff.csv`` the figures of the eight
+those of the release runs, and ``signoff.csv`` the figures of the nine
 revisions that the sign-off's record check holds later runs to (written by
 ``make signoff SIGNOFF_FLAGS=--record``, or ``make g150_signoff m1_signoff
 SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
@@ -540,4 +591,4 @@ SIGNOFF_FLAGS=--record`` for the speed grade and its stepping alone).
 ``pins_seamark_dhc_x16.rst``, ``pins_seamark_dhc_x16_mbist.rst`` and
 ``pins_seamark_dhc_x16_lp.rst`` are generated pin tables (``make
 pin_tables``); the grade's and the stepping's differ only in the DEF they
-name.
+name; the third revision's names its level DEF.

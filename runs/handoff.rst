@@ -532,3 +532,50 @@ of flat timing at every port. The LEF gives the derivative's outline,
 (95), the same as the derivative's. The views of the eight earlier
 revisions were not built again for release 1.7: their final layouts are
 byte for byte release 1.6's, whose views are recorded above.
+
+Views of the four revisions with the fixes
+------------------------------------------
+
+``make handoff_check_floor handoff_check_m1 handoff_check_compact
+handoff_check_x16lp`` built and read back the views of the third revision,
+the grade's stepping, the compact derivative and the power recovery
+revision from the layouts of their recording runs with the fixes (working
+tree of commit 05b5628), one revision after another, 4 threads a step.
+Every view was read back, and each LEF gives the outline and pins of the
+revision before the fixes. Worst slack in ns with the hand-off SDC and the
+scaled SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup, flat, slow
+     - hold, flat, fast
+     - input setup, slow, model / flat
+     - largest model-to-flat difference at a port
+   * - ``seamark_dhc_floor``
+     - 1.324
+     - 0.065
+     - 1.417 / 1.399
+     - 0.018
+   * - ``seamark_dhc_150_m1``
+     - 0.119
+     - 0.076
+     - 0.205 / 0.180
+     - 0.025
+   * - ``seamark_dhc_compact``
+     - 1.293
+     - 0.082
+     - 1.479 / 1.443
+     - 0.037
+   * - ``seamark_dhc_x16_lp``
+     - 1.471
+     - 0.083
+     - 1.548 / 1.502
+     - 0.047
+
+The stepping's worst flat path at the slow corner lies inside the block
+(+0.119 ns; the check's log names only the port paths); its thinnest input
+is ``def_ready`` into the defect FIFO's count (+0.180 ns), through the
+output stream's count that the fixes restructured. The views of the other five revisions were not built again: their
+layouts are release 1.7's.
