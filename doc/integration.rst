@@ -301,10 +301,10 @@ third revision's only as the interface document says: ``dfr_ready`` may
 fall for one cycle more in front of a tile's first beat, and rises again
 one beat later under a stalled ``def_ready``.
 
-Metal stepping of the grade
+First stepping of the grade
 ---------------------------
 
-The grade's first metal stepping, ``seamark_dhc_150_m1`` (``make m1_final``,
+The grade's first stepping, ``seamark_dhc_150_m1`` (``make m1_final``,
 sign-off configuration ``seamark_dhc_150_m1``), adds ``REVISION`` at 0xFF,
 which reads 0x0000_9601; the base, its second stepping, the third revision
 and the grade read 0 there. It carries the fixes that the specification

@@ -196,6 +196,25 @@ fixes, before their commit:
    SIGNOFF PASS seamark_dhc_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS seamark_dhc_x16_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
+``make -k -j4 floor_signoff m1_signoff compact_signoff x16lp_signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=2`` on a clean checkout of 05b5628
+then built the four revisions (with the base, second stepping, grade and
+512x16 revisions that they need) and ran their own checks and sign-off with
+the release bars, in 100 minutes beside a CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS seamark_dhc_floor: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS seamark_dhc_150_m1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS seamark_dhc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS seamark_dhc_x16_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+Each run's record check held its 19 (21) figures to the recording run's,
+and the four final DEFs and netlists are byte for byte the recording runs';
+their GDS files differ only in the time stamps of their library and
+structure records. CI (``.ci/run``) passed 65 of 65 steps in 1,375 s on
+another clean clone of 05b5628 with an empty ``HOME``.
+
 Their main figures against release 1.7's:
 
 .. list-table::
