@@ -204,9 +204,9 @@ and sign-off's early checks, and the fixes' bench tests on the RTL without
 the fixes, in three lanes side by side (the base, third revision and grade
 in one, the derivatives and the fixes' bench checks in another, the power
 recovery revision and the grade's stepping in the third). It ends with a
-line that counts the passed and failed steps: 65 steps in 1,375 s on a
-clean clone of 05b5628 with an empty `HOME`, with four sign-off runs
-beside it.
+line that counts the passed and failed steps: 65 steps in 716 s on a
+clean clone of e852b67 with an empty `HOME` (1,375 s on 05b5628 with four
+sign-off runs beside it).
 
 `make signoff` builds every revision from a clean checkout to GDS, runs the
 project's own checks and the long testbench run, and runs the sign-off
