@@ -587,19 +587,22 @@ reset pins are used instead.
      - effect
    * - ``rst_n`` low
      - Every core register returns to its reset value, the streams stop and
-       their beats are lost. ``pix_ready``, ``dfr_ready``, ``dfo_valid`` and
-       ``def_valid`` are low. The register interface keeps its state. In the
-       four revisions that the chip takes, no access is performed while the
-       core is in reset, so a request waits. An access that the core
-       performed and acknowledged before the reset completes with its own
-       read data, also while the core is in reset, and is never performed
-       again; an access that the reset meets before its acknowledge is
-       performed again after the reset. In the other revisions a request
-       waits and is not acknowledged while the core is in reset, except an
-       acknowledge that had already reached the register clock domain, which
-       completes with the read data of the completed access; a reset that
-       ends before the register side has dropped that request makes the
-       core perform the access again.
+       their beats are lost. ``pix_ready``, ``dfr_ready``, ``dfo_valid``
+       and ``def_valid`` are low. The register interface keeps its state.
+       In the four revisions that the chip takes, no access is performed
+       while the core is in reset, so a request waits. A core reset that
+       begins before the first ``clk`` edge after the one at which the core
+       performed an access makes the core perform it again after the reset.
+       One that begins later lets the access complete with its read data
+       from before the reset, also while the core is in reset, and a write
+       so completed is cleared by the reset. The access is then not
+       performed again. Seen from the ports, a reset that begins before
+       ``reg_ack`` rises may give either outcome. In the other revisions a
+       request waits and is not acknowledged while the core is in reset,
+       except an acknowledge that had already reached the register clock
+       domain, which completes with the read data of the completed access;
+       a reset that ends before the register side has dropped that request
+       makes the core perform the access again.
    * - ``rst_n`` released
      - The SRAM clear runs. ``CTRL.enable`` is 0, so the streams stay stopped
        until software sets it. A request that waited is then performed, at
@@ -651,8 +654,9 @@ Where requests meet
        of tile ``k`` enters the lookup, so every beat of tile ``k-1`` and none
        of tile ``k`` uses the old thresholds
    * - register access during a core reset
-     - waits, then is performed after the reset; an access acknowledged
-       before the reset completes with its own read data and is not
-       performed again (in the revisions without the fixes, only an
-       acknowledge already in the register clock domain completes so, and
-       a short reset can make the core perform it again)
+     - waits, then is performed after the reset; an access that the core
+       performed at least one ``clk`` edge before the reset began completes
+       with its own read data and is not performed again, and a write so
+       completed is cleared by the reset (in the revisions without the
+       fixes, only an acknowledge already in the register clock domain
+       completes so, and a short reset can make the core perform it again)

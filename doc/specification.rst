@@ -2549,14 +2549,15 @@ synchronizer of its own, ``running``, so neither reset changes a
 handshake flop between ``clk`` edges. An access is performed in a cycle
 in which the synchronized request is high, the acknowledge and the
 pipeline are empty and the core runs. The acknowledge rises three edges
-later if the core ran throughout, so a core reset near the access, which
-may have torn the read data or reset the written register, cancels it,
-and the request waits for the reset's end and is performed then. An
-acknowledged access stays acknowledged through a core reset until the
-request falls, and its read data, in flops without reset that load only
-on a performed read, stay as they are. The three edges put ``reg_ack``
-about one ``reg_clk`` cycle later than in the revisions without the
-fixes.
+later if the core ran throughout, so a core reset that begins before the
+first edge after the access, which may have torn the read data, cancels
+it, and the request waits for the reset's end and is performed then. A
+reset that begins later does not cancel the access. Its read data are
+whole, and a write is cleared by the reset. An acknowledged access stays
+acknowledged through a core reset until the request falls, and its read
+data, in flops without reset that load only on a performed read, stay as
+they are. The three edges put ``reg_ack`` about one ``reg_clk`` cycle
+later than in the revisions without the fixes.
 
 Assertions in scan test
 ~~~~~~~~~~~~~~~~~~~~~~~
