@@ -221,3 +221,23 @@ figure: a miss is open only under the revision's row in
 fails as stale. On this table's reports it gave OPEN for the three rows;
 with a pending list that lacked the compact derivative's row it failed on
 that revision, as it must.
+
+Power check run again (signoff 1.6d, commit e9638c0)
+-----------------------------------------------------
+
+The power check alone (``signoff run ... --only power``, four cores each,
+the three side by side) was run again on the layouts of commit e9638c0,
+which are those of the fixes' recording runs. It passes all three again
+and still reads the SRAMs from the independent duties of their enable
+pins:
+
+.. code-block:: text
+
+   revision               power_mw  macro_power_mw
+   seamark_dhc_compact       28.85            8.18
+   seamark_dhc_x16           24.06            4.62
+   seamark_dhc_x16_mbist     24.90            4.60
+
+The figures are those of the rows in ``signoff/pending``, so the three
+rows stay open with the reason that starts with 'tool:'. The counted
+figures were not run again.

@@ -142,6 +142,9 @@ stay open:
   512x16 revisions. Their power is therefore not signed off, though the
   sign-off command passes them (`signoff/pending`, checked by `make
   counted_power` and the revisions' own checks, [record](runs/power_reconcile.rst)).
+  The power check alone, run again with signoff 1.6d on the layouts of
+  e9638c0, gave the same figures (28.85, 24.06 and 24.90 mW, SRAMs 8.18,
+  4.62 and 4.60 mW), so the rows stay open.
   The base, its steppings and the grade have no power limit; counted they
   draw 44.6 to 57.9 mW. The power recovery revision meets its limit on the
   counted basis, which its sign-off checks (22.72 mW).
@@ -206,7 +209,7 @@ in one, the derivatives and the fixes' bench checks in another, the power
 recovery revision and the grade's stepping in the third). It ends with a
 line that counts the passed and failed steps: 65 steps in 716 s on a
 clean clone of e852b67 with an empty `HOME` (1,375 s on 05b5628 with four
-sign-off runs beside it).
+sign-off runs beside it; 759 s on e9638c0 with three power checks beside it).
 
 `make signoff` builds every revision from a clean checkout to GDS, runs the
 project's own checks and the long testbench run, and runs the sign-off
